@@ -1,0 +1,127 @@
+include = ["signoff/fte.limits.toml", "signoff/variant/$variant.toml"]
+name = "fte-$variant"
+design = "design.json"
+
+[vars]
+variant = "func"
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# port budgets that the specification's limits leave open
+# bus_rst_n is synchronous to bus_clk and is timed like bus_in_*.
+[[timing.port]]
+name = "bus_rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+
+# The tester drives and strobes the functional pins like the test pins.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "bus_in_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "bus_out_*"
+modes = ["shift", "capture"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode the pin bypasses the reset synchronizer and drives every clear directly, timed on test_clk at the tester budget"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+modes = ["func", "bist"]
+reason = "an outside pin with no clock, sampled by a two-flop synchronizer"
+
+# scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, scan_mode = 0 }
+stage = "layout"
+reason = "the chains are stitched after global placement; until then the scan inputs are unread and the scan outputs tied low"
+
+# lockup latches
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) hold the scan data for half a cycle where a chain crosses between the bus_clk and core_clk trees"
+
+# Supply taps on TopMetal1, five a rail: three on the north edge centred at
+# W/6, W/2 and 5W/6, two on the south edge at W/4 and 3W/4, VDD 30 um west of
+# each centre and VSS 30 um east. Points lie at the middle of each 20 um pin.
+# W and H follow the first estimate of the die (2960.32 x 1500.32 um, a
+# core of 2920 x 1460 um with 20.16 um margins) until the floorplan fixes it.
+[power.sources]
+VDD = [
+    ["TopMetal1", 463.39, 1490.32],
+    ["TopMetal1", 1450.16, 1490.32],
+    ["TopMetal1", 2436.93, 1490.32],
+    ["TopMetal1", 710.08, 10.0],
+    ["TopMetal1", 2190.24, 10.0],
+]
+VSS = [
+    ["TopMetal1", 523.39, 1490.32],
+    ["TopMetal1", 1510.16, 1490.32],
+    ["TopMetal1", 2496.93, 1490.32],
+    ["TopMetal1", 770.08, 10.0],
+    ["TopMetal1", 2250.24, 10.0],
+]

@@ -1,0 +1,4 @@
+# Functional power: the sustained run, both paths busy
+[power]
+mode = "func"
+workload = "test=workload"

@@ -1,0 +1,4 @@
+# Shift power: random scan patterns, staggered by group
+[power]
+mode = "shift"
+workload = "test=shift"
