@@ -1,0 +1,4 @@
+// stub
+
+module fte_popcount;
+endmodule
