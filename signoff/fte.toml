@@ -105,23 +105,9 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches (sg13g2_dllrq_1) hold the scan data for half a cycle where a chain crosses between the bus_clk and core_clk trees"
 
-# Supply taps on TopMetal1, five a rail: three on the north edge centred at
-# W/6, W/2 and 5W/6, two on the south edge at W/4 and 3W/4, VDD 30 um west of
-# each centre and VSS 30 um east. Points lie at the middle of each 20 um pin.
-# W and H follow the first estimate of the die (2960.32 x 1500.32 um, a
-# core of 2920 x 1460 um with 20.16 um margins) until the floorplan fixes it.
-[power.sources]
-VDD = [
-    ["TopMetal1", 463.39, 1490.32],
-    ["TopMetal1", 1450.16, 1490.32],
-    ["TopMetal1", 2436.93, 1490.32],
-    ["TopMetal1", 710.08, 10.0],
-    ["TopMetal1", 2190.24, 10.0],
-]
-VSS = [
-    ["TopMetal1", 523.39, 1490.32],
-    ["TopMetal1", 1510.16, 1490.32],
-    ["TopMetal1", 2496.93, 1490.32],
-    ["TopMetal1", 770.08, 10.0],
-    ["TopMetal1", 2250.24, 10.0],
-]
+# Supply feed. The grid is fed at its own supply pins, five TopMetal1 taps a
+# rail: three on the north edge centred at W/6, W/2 and 5W/6, two on the
+# south edge at W/4 and 3W/4, VDD 30 um west of each centre and VSS 30 um
+# east, each 20 um wide. The power grid stage places them from the die
+# width, which follows the synthesized area, so power.sources is left out
+# and the drop is taken from those pins wherever the die ends up.
