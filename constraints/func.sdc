@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk bus_clk}]
 set_case_analysis 0 [get_ports scan_mode]
 # Hold scan_en low, which clears the phase counter and opens every group gate.
 set_case_analysis 0 [get_ports scan_en]
-# Hold test_clk low: it is stopped outside scan test, and the muxes
-# deselect it anyway.
+# Hold test_clk low. It is stopped outside scan mode (Gadulka-FTE
+# interface, Test modes), and the muxes deselect it anyway.
 set_case_analysis 0 [get_ports test_clk]
 
 source [file join [file dirname [info script]] common.sdc]

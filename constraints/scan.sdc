@@ -1,7 +1,7 @@
 # Test clock and tester pins
 
-# Hold the functional clocks low: they are stopped during scan test, and
-# the muxes deselect them anyway.
+# Hold the functional clocks low. They are stopped in scan mode (Gadulka-FTE
+# interface, Test modes), and the muxes deselect them anyway.
 set_case_analysis 0 [get_ports {core_clk bus_clk}]
 
 # clock
