@@ -92,6 +92,10 @@ from = ["bist_start"]
 modes = ["func", "bist"]
 reason = "an outside pin with no clock, sampled by a two-flop synchronizer"
 
+# scan_en needs no entry. It is held in func, bist and shift, and capture
+# times it on test_clk, its clear of the phase counter included. Naming it
+# here would take its timed fanout out of the search.
+
 # scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
