@@ -1,0 +1,36 @@
+# Repair, detailed placement and timing
+
+source flow/load.tcl
+load_checkpoint 5_1_gplace
+read_sdc $::env(FUNC_SDC)
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# buffer high fanout nets, scan_en included, and fix slew and load
+repair_design
+global_connect
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# timing at the slow corner with placement parasitics
+estimate_parasitics -placement
+set timing $build/reports/place_timing.txt
+tee -file $timing -quiet {report_worst_slack -max -digits 3}
+tee -file $timing -append -quiet {report_tns -digits 3}
+tee -file $timing -append -quiet {report_worst_slack -min -digits 3}
+tee -file $timing -append -quiet {report_checks -path_delay max -group_path_count 10 \
+    -fields {slew cap input_pins fanout} -digits 3}
+tee -file $timing -append -quiet {report_checks -path_delay min -group_path_count 3 -digits 3}
+tee -file $build/reports/place_electrical.txt -quiet \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $build/reports/place_area.txt {report_design_area}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+save_checkpoint 5_place
+write_def $build/5_place.def

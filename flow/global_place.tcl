@@ -1,0 +1,26 @@
+# Global placement and scan stitching
+
+source flow/load.tcl
+load_checkpoint 4_pdn
+read_sdc $::env(FUNC_SDC)
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers
+
+# Timing-driven placement is left off: it needs repeated parasitic
+# estimates on every macro pin and gained nothing here before the tree.
+set placement_options [list -density $place_density]
+
+# place cells, then the pins by the cells, then cells again
+global_placement -skip_io {*}$placement_options
+set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
+set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+global_placement {*}$placement_options
+
+source flow/scan_stitch.tcl
+
+# put the scan pins next to their chains' ends
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+
+save_checkpoint 5_1_gplace

@@ -1,0 +1,84 @@
+# Flow settings by stage
+
+# synthesis
+set clock_period_ns 8.695
+set clock_port core_clk
+
+# floorplan size
+set target_utilization 0.52
+set utilization_tolerance 0.02
+set core_aspect 2.0
+# Margins keep the core origin on the site, row and track grids.
+set core_margin_x 20.16
+set core_margin_y 22.68
+set site_width 0.48
+set row_height 3.78
+
+# Area allowances on top of the synthesized cells. Scan is counted from
+# the flops themselves; the tree, hold and setup repair are a share of
+# the scanned logic.
+set scan_flop_growth {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set tree_repair_allowance 0.18
+
+# macro arrangement
+set macro_halo 15.0
+set pin_channel 80.0
+set pair_gap 30.0
+set west_margin 60.0
+set east_margin 120.0
+set middle_channel 100.0
+set rescue_margin 40.0
+set north_band_share 0.35
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set north_pins {s_axis_* core_clk core_rst_n}
+set south_pins {m_axis_* test_clk scan_* bist_*}
+set west_pins {bus_in_* bus_clk bus_rst_n}
+set east_pins {bus_out_*}
+
+# routing
+set signal_layers Metal1-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 1.2
+set strap_pitch 30.0
+set stripe_layer TopMetal1
+set stripe_width 4.0
+set stripe_pitch 40.0
+set supply_pin_width 20.0
+set supply_pin_depth 20.0
+set supply_pin_offset 30.0
+set north_tap_fractions {0.1666667 0.5 0.8333333}
+set south_tap_fractions {0.25 0.75}
+
+# Bus corridor on Metal5. A supply line takes three track positions so
+# that TopVia1 can land on it, and four signal tracks lie between lines.
+set corridor_macros {u_tdesc0 u_tdesc1}
+set corridor_bits 145
+set corridor_signals_per_line 4
+set corridor_line_width 0.62
+set corridor_line_tracks 3
+set corridor_keepout 2.0
+
+# scan
+set unscanned_flops u_clock_ctrl.phase_q*
+set scan_chains 16
+set scan_groups 4
+set scan_balance 0.05
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set scan_out_buffer sg13g2_buf_4
+
+# placement
+set place_density 0.60
