@@ -37,7 +37,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=resets_min +verilator+rand+reset+2 +seed=3",
+                 "+test=resets_sweep", "+test=config", "+test=bist", "+test=backpressure +seed=5",
+                 "+test=malformed", "+test=edge", "+test=bus +seed=7", "+test=shift"]
   },
   "spec": "doc/interface.rst",
   "model": "model/fte_model.py",

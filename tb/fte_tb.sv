@@ -1,0 +1,1034 @@
+// Gadulka-FTE top-level testbench
+
+module fte_tb;
+
+  localparam int BEATS = 1 << 17;
+  localparam int RESULTS = 1 << 13;
+  localparam int FRAMES = 256;
+  localparam int SCRATCH_BEATS = BEATS - 64;
+  localparam int SCRATCH_RESULTS = RESULTS - 16;
+  localparam logic [67:0] EMPTY = '1;
+
+  // run settings
+  string test_name = "workload";
+  string case_folder = "tests/cases";
+  int seed = 1;
+  real core_period = 8.695;
+  real bus_period = 10.0;
+  real test_period = 12.5;
+  real limit_ns = 2.0e6;
+  bit configured = 1'b0;
+  int errors = 0;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic bus_clk = 1'b0;
+  logic test_clk = 1'b0;
+  bit core_run = 1'b1;
+  bit bus_run = 1'b1;
+  bit test_run = 1'b0;
+
+  initial begin
+    wait (configured);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = core_run ? ~core_clk : 1'b0;
+    end
+  end
+
+  // Start the bus clock 2.3 ns late so that its edges drift against the core's.
+  initial begin
+    wait (configured);
+    #2.3;
+    forever begin
+      #(bus_period / 2.0);
+      bus_clk = bus_run ? ~bus_clk : 1'b0;
+    end
+  end
+
+  initial begin
+    wait (configured);
+    #1.1;
+    forever begin
+      #(test_period / 2.0);
+      test_clk = test_run ? ~test_clk : 1'b0;
+    end
+  end
+
+  // ports
+  logic         core_rst_n = 1'b1;
+  logic [63:0]  s_axis_tdata = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tlast = 1'b0;
+  wire          s_axis_tready;
+  wire  [63:0]  m_axis_tdata;
+  wire          m_axis_tvalid;
+  wire          m_axis_tlast;
+  logic         m_axis_tready = 1'b0;
+  logic         bus_rst_n = 1'b1;
+  logic [127:0] bus_in_data = '0;
+  logic [15:0]  bus_in_strb = '0;
+  logic         bus_in_valid = 1'b0;
+  wire  [127:0] bus_out_data;
+  wire  [15:0]  bus_out_strb;
+  wire          bus_out_valid;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b1;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+  wire  [1:0]   scan_phase;
+  logic         bist_start = 1'b0;
+  wire          bist_done;
+  wire          bist_fail;
+
+  fte_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .bus_clk       (bus_clk),
+    .bus_rst_n     (bus_rst_n),
+    .bus_in_data   (bus_in_data),
+    .bus_in_strb   (bus_in_strb),
+    .bus_in_valid  (bus_in_valid),
+    .bus_out_data  (bus_out_data),
+    .bus_out_strb  (bus_out_strb),
+    .bus_out_valid (bus_out_valid),
+    .test_clk      (test_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_phase    (scan_phase),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // core cycle count
+  longint core_cycles = 0;
+  longint stall_limit = 20000;
+
+  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+
+  // verdict
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0.1f ns] ERROR %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // Stop at once; the process waits so that nothing runs in the final time step.
+  task automatic fail_now(string message);
+    errors++;
+    $display("[%0.1f ns] ERROR %s", $realtime, message);
+    $display("FIGURE cycles %0d", core_cycles);
+    $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+    #1000;
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    wait (configured);
+    #(limit_ns);
+    fail_now($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+  end
+
+  // case files
+  logic [67:0] in_beat [BEATS];
+  logic [67:0] out_beat [RESULTS];
+  logic [67:0] frame_list [FRAMES + 1];
+  int in_count = 0;
+  int out_count = 0;
+  int frame_count = 0;
+  int trailer_count = 0;
+  int frame_first [FRAMES];
+  int result_first [FRAMES];
+  int trailer_at [FRAMES];
+
+  function automatic int packet_type(int index);
+    return int'(in_beat[index][63:60]);
+  endfunction
+
+  // Read a list whose first line gives the number of lines that follow
+  function automatic int read_list(string path, int size, bit beats);
+    int found = 0;
+    logic [67:0] count;
+    if (beats) begin
+      for (int i = 0; i < size; i++) in_beat[i] = EMPTY;
+      $readmemh(path, in_beat);
+      while (found + 1 < size && in_beat[found + 1] != EMPTY) found++;
+      count = in_beat[0];
+      for (int i = 0; i < found; i++) in_beat[i] = in_beat[i + 1];
+    end else begin
+      for (int i = 0; i < size; i++) out_beat[i] = EMPTY;
+      $readmemh(path, out_beat);
+      while (found + 1 < size && out_beat[found + 1] != EMPTY) found++;
+      count = out_beat[0];
+      for (int i = 0; i < found; i++) out_beat[i] = out_beat[i + 1];
+    end
+    if (count != found) begin
+      fail($sformatf("%s: count %0d on the first line, %0d lines follow", path, count, found));
+      return 0;
+    end
+    return found;
+  endfunction
+
+  task automatic load_case(string name);
+    string base = {case_folder, "/", name};
+    int found;
+
+    // stimulus and expected results
+    in_count = read_list({base, ".in.hex"}, SCRATCH_BEATS, 1'b1);
+    out_count = read_list({base, ".out.hex"}, SCRATCH_RESULTS, 1'b0);
+    if (in_count == 0) fail_now({base, ".in.hex holds no beats"});
+
+    // frame starts
+    for (int i = 0; i <= FRAMES; i++) frame_list[i] = EMPTY;
+    $readmemh({base, ".frames.hex"}, frame_list);
+    found = 0;
+    while (found < FRAMES && frame_list[found + 1] != EMPTY) found++;
+    if (frame_list[0] != found) fail_now($sformatf("%s.frames.hex: count %0d, %0d lines follow", base, frame_list[0], found));
+    frame_count = found;
+    for (int f = 0; f < frame_count; f++) begin
+      frame_first[f] = int'(frame_list[f + 1]);
+      if (frame_first[f] >= in_count || packet_type(frame_first[f]) != 2)
+        fail_now($sformatf("%s.frames.hex: entry %0d (%0d) is not a FRAME_START beat", base, f, frame_first[f]));
+    end
+
+    // expected results of each frame
+    trailer_count = 0;
+    result_first[0] = 0;
+    for (int i = 0; i < out_count; i++)
+      if (out_beat[i][64]) begin
+        trailer_at[trailer_count] = i;
+        trailer_count++;
+        result_first[trailer_count] = i + 1;
+      end
+    $display("case %s: %0d input beats, %0d frames, %0d result beats, %0d trailers",
+             name, in_count, frame_count, out_count, trailer_count);
+  endtask
+
+  // Index of the first WINDOW header at or after a beat
+  function automatic int first_window(int from);
+    bit header = 1'b1;
+    for (int i = 0; i < in_count; i++) begin
+      if (i >= from && header && packet_type(i) == 5) return i;
+      header = in_beat[i][64];
+    end
+    return -1;
+  endfunction
+
+  // Build a check frame in the scratch area: FRAME_START with no tracks and
+  // no keypoints, one packet of unknown type, FRAME_END. Its trailer counts
+  // one error.
+  function automatic int check_frame(int slot, logic [15:0] id);
+    int at = SCRATCH_BEATS + 4 * slot;
+    in_beat[at] = {3'b0, 1'b1, 4'h2, 12'h0, 16'd0, 16'd0, id};
+    in_beat[at + 1] = {3'b0, 1'b1, 4'hf, 44'h0, id};
+    in_beat[at + 2] = {3'b0, 1'b1, 4'h6, 60'h0};
+    out_beat[SCRATCH_RESULTS + slot] = {3'b0, 1'b1, 31'h0, 8'd1, 9'd0, id};
+    return at;
+  endfunction
+
+  // stream source
+  int send_next = 0;
+  int send_end = 0;
+  bit send_on = 1'b0;
+  int gap_pct = 0;
+  longint accept_cycle [BEATS];
+  longint last_progress = 0;
+  longint frozen_after = -1;
+
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      accept_cycle[send_next] = core_cycles;
+      last_progress = core_cycles;
+      if (frozen_after >= 0 && core_cycles > frozen_after && !bist_done)
+        fail($sformatf("input beat %0d accepted after the trailer while BIST was pending", send_next));
+      send_next++;
+    end
+
+    // hold an offered beat until it is taken
+    if (s_axis_tvalid && !s_axis_tready) begin
+    end else if (send_on && send_next < send_end && $urandom_range(99) >= gap_pct) begin
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= in_beat[send_next][63:0];
+      s_axis_tlast <= in_beat[send_next][64];
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata <= {$urandom, $urandom};
+      s_axis_tlast <= 1'($urandom);
+    end
+  end
+
+  // Offer a range of beats, the first one at once. Call between clock edges.
+  task automatic stream_start(int first, int last, int gap);
+    send_next = first;
+    send_end = last;
+    gap_pct = gap;
+    send_on = 1'b1;
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = in_beat[first][63:0];
+    s_axis_tlast = in_beat[first][64];
+  endtask
+
+  task automatic stream_stop();
+    send_on = 1'b0;
+    send_end = send_next;
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  // result sink and port checks
+  int expect_next = 0;
+  int expect_end = 0;
+  int next_track = 0;
+  int ready_pct = 100;
+  bit judge_core = 1'b0;
+  int since_release = 0;
+  bit stalled = 1'b0;
+  logic [64:0] stalled_beat = '0;
+  longint result_cycle [RESULTS];
+  bit bist_allowed = 1'b0;
+  bit bist_requested = 1'b0;
+  bit bist_done_seen = 1'b0;
+  longint bist_done_cycle = 0;
+
+  function automatic string describe(logic [64:0] beat);
+    if (beat[64])
+      return $sformatf("%h (trailer: frame %0d, %0d tracks, %0d errors)", beat[63:0], beat[15:0], beat[24:16], beat[32:25]);
+    return $sformatf("%h (track %0d, status %0d, keypoint %0d, distance %0d, x %h, y %h)",
+                     beat[63:0], beat[9:2], beat[1:0], beat[18:10], beat[27:19], beat[47:32], beat[63:48]);
+  endfunction
+
+  task automatic take_result(logic [64:0] beat);
+    last_progress = core_cycles;
+    if (expect_next >= expect_end) begin
+      fail($sformatf("unexpected result beat %s", describe(beat)));
+    end else begin
+      if (beat !== out_beat[expect_next][64:0])
+        fail($sformatf("result %0d is %s, expected %s", expect_next, describe(beat), describe(out_beat[expect_next][64:0])));
+      result_cycle[expect_next] = core_cycles;
+      expect_next++;
+    end
+
+    // track order within the frame
+    if (!beat[64]) begin
+      if (int'(beat[9:2]) != next_track % 256 || next_track >= 256)
+        fail($sformatf("result for track %0d where track %0d was due", beat[9:2], next_track));
+      next_track++;
+    end else begin
+      if (int'(beat[24:16]) != next_track)
+        fail($sformatf("trailer gives %0d tracks after %0d results", beat[24:16], next_track));
+      next_track = 0;
+      if (bist_requested && frozen_after < 0) frozen_after = core_cycles;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (judge_core) begin
+      if (!core_rst_n) begin
+        since_release = 0;
+        stalled = 1'b0;
+        next_track = 0;
+        if (s_axis_tready !== 1'b0) fail("s_axis_tready is high during core reset");
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is high during core reset");
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail is high during core reset");
+      end else begin
+        if (since_release < 1000) since_release++;
+        if (since_release <= 2 && s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready is high before edge %0d after core reset release", since_release));
+        if ($isunknown({s_axis_tready, m_axis_tvalid, bist_done, bist_fail, scan_phase, scan_out}))
+          fail("unknown value on a control output");
+        if (m_axis_tvalid && $isunknown({m_axis_tlast, m_axis_tdata}))
+          fail("unknown value on a valid result beat");
+
+        // AXI4-Stream: a beat stays put until it is taken
+        if (stalled && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== stalled_beat))
+          fail($sformatf("result beat %s withdrawn or changed before m_axis_tready", describe(stalled_beat)));
+        if (m_axis_tvalid && m_axis_tready) take_result({m_axis_tlast, m_axis_tdata});
+        stalled = m_axis_tvalid && !m_axis_tready;
+        stalled_beat = {m_axis_tlast, m_axis_tdata};
+
+        if (!scan_mode && scan_phase !== 2'd0) fail($sformatf("scan_phase is %0d in functional mode", scan_phase));
+      end
+
+      // memory BIST outputs
+      if (bist_fail) fail("bist_fail is high");
+      if (bist_done && !bist_done_seen) begin
+        if (!bist_allowed) fail("bist_done rose with no BIST requested");
+        else if (bist_requested && frozen_after < 0) fail("bist_done rose before the open frame's trailer left");
+        bist_done_seen = 1'b1;
+        bist_done_cycle = core_cycles;
+        bist_requested = 1'b0;
+        frozen_after = -1;
+        last_progress = core_cycles;
+      end
+      if (!bist_done) bist_done_seen = 1'b0;
+    end
+    m_axis_tready <= $urandom_range(99) < ready_pct;
+  end
+
+  // bus source
+  bit bus_random = 1'b0;
+  int bus_valid_pct = 50;
+  int bus_beat_delay = -1;
+  int bus_reset_delay = -1;
+  int bus_reset_length = 1;
+  int bus_reset_left = 0;
+  bit bus_flank = 1'b0;
+
+  // Drive the bus on the falling edge. A requested reset holds bus_rst_n low
+  // for bus_reset_length rising edges; with bus_flank, valid beats go in
+  // the last cycle of the reset (dropped) and the first after it (carried).
+  always @(negedge bus_clk) begin
+    bus_in_data = {$urandom, $urandom, $urandom, $urandom};
+    bus_in_strb = 16'($urandom);
+    bus_in_valid = bus_random && $urandom_range(99) < bus_valid_pct;
+    if (bus_beat_delay == 0) bus_in_valid = 1'b1;
+    if (bus_beat_delay >= 0) bus_beat_delay--;
+    if (bus_reset_delay == 0) bus_reset_left = bus_reset_length;
+    if (bus_reset_delay >= 0) bus_reset_delay--;
+    if (bus_reset_left > 0) begin
+      bus_rst_n = 1'b0;
+      bus_reset_left--;
+      if (bus_reset_left == 0 && bus_flank) bus_in_valid = 1'b1;
+    end else if (!bus_rst_n) begin
+      bus_rst_n = 1'b1;
+      if (bus_flank) bus_in_valid = 1'b1;
+    end
+  end
+
+  // Request a bus reset; call after a rising edge of bus_clk
+  task automatic bus_reset(int delay, int length, bit flank);
+    bus_reset_length = length;
+    bus_flank = flank;
+    bus_reset_delay = delay;
+  endtask
+
+  // bus checker: a beat sampled on edge e must be on bus_out_* before edge e+2
+  logic [144:0] bus_seen1 = '0;
+  logic [144:0] bus_seen2 = '0;
+  bit bus_reset1 = 1'b0;
+  bit bus_reset2 = 1'b0;
+  bit judge_bus = 1'b0;
+  bit bus_armed = 1'b0;
+  logic [143:0] bus_last = '0;
+  bit bus_last_known = 1'b0;
+  longint bus_beats = 0;
+  longint bus_dropped = 0;
+
+  always @(posedge bus_clk) begin
+    logic expect_valid;
+    if (judge_bus) begin
+      expect_valid = bus_seen2[144] && !bus_reset2 && !bus_reset1;
+      if ($isunknown(bus_out_valid)) begin
+        fail("bus_out_valid is unknown");
+      end else if (bus_out_valid !== expect_valid) begin
+        fail($sformatf("bus_out_valid is %0d, expected %0d", bus_out_valid, expect_valid));
+      end else if (expect_valid) begin
+        bus_beats++;
+        if ({bus_out_strb, bus_out_data} !== bus_seen2[143:0])
+          fail($sformatf("bus beat out %h/%h, expected %h/%h", bus_out_strb, bus_out_data, bus_seen2[143:128], bus_seen2[127:0]));
+      end else if (bus_last_known && {bus_out_strb, bus_out_data} !== bus_last) begin
+        fail($sformatf("bus_out_* changed to %h/%h while bus_out_valid was low", bus_out_strb, bus_out_data));
+      end
+      if (bus_seen2[144] && !expect_valid) bus_dropped++;
+      if (bus_out_valid) begin
+        bus_last = {bus_out_strb, bus_out_data};
+        bus_last_known = 1'b1;
+      end
+    end
+
+    // The data that a reset leaves behind is not specified, so the hold
+    // check waits for the next valid beat after a reset.
+    if (!bus_rst_n) bus_last_known = 1'b0;
+    if (bus_armed && !scan_mode) judge_bus = 1'b1;
+    if (!bus_rst_n && !scan_mode) bus_armed = 1'b1;
+    bus_seen2 = bus_seen1;
+    bus_reset2 = bus_reset1;
+    bus_seen1 = {bus_in_valid, bus_in_strb, bus_in_data};
+    bus_reset1 = !bus_rst_n;
+  end
+
+  // scan phase checker
+  int shift_edges = 0;
+
+  always @(posedge test_clk) begin
+    if (scan_mode) begin
+      if (scan_en) begin
+        if (scan_phase !== 2'(shift_edges % 4))
+          fail($sformatf("scan_phase is %0d on shift edge %0d, expected %0d", scan_phase, shift_edges + 1, shift_edges % 4));
+        shift_edges++;
+      end else if (scan_phase !== 2'd0) begin
+        fail($sformatf("scan_phase is %0d while scan_en is low", scan_phase));
+      end
+    end
+  end
+
+  // common steps
+  task automatic between_edges(real fraction);
+    @(posedge core_clk);
+    #(fraction * core_period);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Assert both resets from whatever state the registers start in
+  task automatic power_up(int core_length, int bus_length);
+    #1.0;
+    scan_en = 1'b0;
+    core_rst_n = 1'b0;
+    judge_core = 1'b1;
+    bus_reset(0, bus_length, 1'b0);
+    #(core_length * core_period);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+    $display("[%0.1f ns] reset: core %0d cycles, bus %0d cycles", $realtime, core_length, bus_length);
+  endtask
+
+  task automatic expect_results(int first, int last);
+    expect_next = first;
+    expect_end = last;
+  endtask
+
+  task automatic wait_results(int index, string what);
+    last_progress = core_cycles;
+    while (expect_next < index) begin
+      @(posedge core_clk);
+      if (core_cycles - last_progress > stall_limit)
+        fail_now($sformatf("%s: nothing taken or returned for %0d cycles, %0d of %0d results, %0d of %0d beats sent",
+                           what, stall_limit, expect_next, index, send_next, send_end));
+    end
+  endtask
+
+  task automatic wait_accepted(int index);
+    last_progress = core_cycles;
+    while (send_next < index) begin
+      @(posedge core_clk);
+      if (core_cycles - last_progress > stall_limit)
+        fail_now($sformatf("input stalled at beat %0d of %0d for %0d cycles", send_next, send_end, stall_limit));
+    end
+  endtask
+
+  // Play a whole case and check every result
+  task automatic play_case(int gap, string what);
+    between_edges(0.5);
+    expect_results(0, out_count);
+    stream_start(0, in_count, gap);
+    wait_results(out_count, what);
+    wait_accepted(in_count);
+    wait_cycles(100);
+    $display("[%0.1f ns] %s: %0d results correct", $realtime, what, out_count);
+  endtask
+
+  // Reset the core in the middle of traffic and play the case again from its
+  // start, offering the first beat in the first cycle after release.
+  task automatic core_reset_replay(int length, real phase, string what);
+    longint released;
+    between_edges(phase);
+    core_rst_n = 1'b0;
+    stream_stop();
+    expect_results(0, 0);
+    #(length * core_period);
+    core_rst_n = 1'b1;
+    released = core_cycles;
+    expect_results(0, out_count);
+    stream_start(0, in_count, 0);
+    wait_accepted(1);
+    $display("[%0.1f ns] %s: core reset of %0d cycles, first beat taken on edge %0d after release",
+             $realtime, what, length, accept_cycle[0] - released + 1);
+    if (accept_cycle[0] - released + 1 > 50) fail("first beat after core reset waited over 50 cycles");
+  endtask
+
+  // Reset the core and check a small frame built here
+  task automatic core_reset_check(int length, int slot, string what);
+    int at;
+    core_rst_n = 1'b0;
+    stream_stop();
+    expect_results(0, 0);
+    #(length * core_period);
+    core_rst_n = 1'b1;
+    at = check_frame(slot, 16'(16'h0a00 + slot));
+    expect_results(SCRATCH_RESULTS + slot, SCRATCH_RESULTS + slot + 1);
+    stream_start(at, at + 3, 0);
+    stall_limit = 2000;
+    wait_results(SCRATCH_RESULTS + slot + 1, what);
+    stall_limit = 20000;
+  endtask
+
+  // workload: sustained run with both frames
+  task automatic run_workload();
+    longint span = 0;
+    longint tracks = 0;
+    longint frame_cycles;
+    int windows;
+    int window_first;
+    int window_last;
+    real track_cycles;
+
+    load_case("workload");
+    limit_ns = 1.0e7;
+    power_up(5, 2);
+    bus_random = 1'b1;
+    ready_pct = 100;
+    play_case(0, "workload");
+
+    // Cycles a track: the spacing of result beats from a frame's first
+    // result to its last, summed over the frames and divided by the number
+    // of intervals. The input stays valid and the output ready, so this is
+    // the throughput of the tracking paths and leaves out the latency of
+    // the first track.
+    for (int f = 0; f < trailer_count; f++)
+      if (trailer_at[f] - result_first[f] >= 2) begin
+        span += result_cycle[trailer_at[f] - 1] - result_cycle[result_first[f]];
+        tracks += trailer_at[f] - result_first[f] - 1;
+      end
+    if (tracks == 0) fail_now("workload: no frame with two or more results");
+    track_cycles = real'(span) / real'(tracks);
+    $display("FIGURE track_cycles %0.1f", track_cycles);
+
+    // The bench cannot read PIXEL_LANES; this mirrors fte_top's default.
+    $display("FIGURE pixel_lanes 4");
+
+    // Core cycles from the first FRAME_START taken to its trailer
+    frame_cycles = result_cycle[trailer_at[0]] - accept_cycle[frame_first[0]];
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+
+    // spacing of frame 0's WINDOW headers once the eight slots are full
+    window_first = -1;
+    window_last = -1;
+    windows = 0;
+    for (int i = first_window(frame_first[0]); i >= 0; i = first_window(i + 1)) begin
+      if (frame_count > 1 && i >= frame_first[1]) break;
+      if (windows == 8) window_first = i;
+      window_last = i;
+      windows++;
+    end
+    if (windows > 9)
+      $display("frame 0: a WINDOW header taken every %0.1f cycles once the slots are full",
+               real'(accept_cycle[window_last] - accept_cycle[window_first]) / real'(windows - 9));
+    $display("bus: %0d beats checked", bus_beats);
+  endtask
+
+  // resets: each reset alone in mid-traffic
+  task automatic run_resets();
+    int half;
+    load_case("small");
+    limit_ns = 4.0e6;
+    power_up(5, 2);
+    bus_random = 1'b1;
+    ready_pct = 80;
+    half = frame_first[0] + (in_count - frame_first[0]) / 4;
+
+    // core reset in the middle of a frame, with the bus running
+    between_edges(0.5);
+    expect_results(0, out_count);
+    stream_start(0, in_count, 0);
+    wait_accepted(half);
+    core_reset_replay(5, 0.3, "core reset mid-frame");
+    wait_results(out_count, "after core reset mid-frame");
+
+    // bus resets during a frame, with the core unaffected
+    core_reset_replay(4, 0.6, "fresh start");
+    for (int n = 0; expect_next < out_count; n++) begin
+      @(posedge bus_clk);
+      #1.0;
+      bus_reset(0, 1 + n % 3, 1'b1);
+      repeat (40 + $urandom_range(300)) @(posedge bus_clk);
+      if (n > 400) fail_now("results did not finish while the bus was reset");
+    end
+    wait_results(out_count, "bus resets during a frame");
+    $display("[%0.1f ns] bus resets during a frame: core results correct, %0d bus beats checked", $realtime, bus_beats);
+
+    // core reset while a result is held by m_axis_tready low
+    core_reset_replay(3, 0.2, "fresh start");
+    ready_pct = 0;
+    while (!(m_axis_tvalid && stalled)) begin
+      @(posedge core_clk);
+      if (core_cycles - last_progress > stall_limit) fail_now("no result came while m_axis_tready was low");
+    end
+    wait_cycles(5);
+    ready_pct = 100;
+    core_reset_replay(4, 0.45, "core reset with a result held");
+    wait_results(out_count, "after core reset with a result held");
+    wait_cycles(100);
+  endtask
+
+  // resets at their minimum length, alone and together, from a random start
+  task automatic run_resets_min();
+    int part;
+    load_case("small");
+    limit_ns = 4.0e6;
+    power_up(3, 1);
+    bus_random = 1'b1;
+    ready_pct = 100;
+    part = (in_count - frame_first[0]) / 5;
+
+    between_edges(0.5);
+    expect_results(0, out_count);
+    stream_start(0, in_count, 0);
+    wait_accepted(frame_first[0] + part);
+
+    // core alone
+    core_reset_replay(3, 0.1 + 0.8 * $urandom_range(100) / 100.0, "minimum core reset");
+    wait_accepted(frame_first[0] + 2 * part);
+
+    // bus alone, a few times in the frame
+    for (int n = 0; n < 6; n++) begin
+      @(posedge bus_clk);
+      #1.0;
+      bus_reset(0, 1, 1'b1);
+      repeat (20 + $urandom_range(100)) @(posedge bus_clk);
+    end
+    wait_accepted(frame_first[0] + 3 * part);
+
+    // together
+    between_edges(0.1 + 0.8 * $urandom_range(100) / 100.0);
+    core_rst_n = 1'b0;
+    stream_stop();
+    expect_results(0, 0);
+    bus_reset(0, 1, 1'b1);
+    #(3 * core_period);
+    core_rst_n = 1'b1;
+    expect_results(0, out_count);
+    stream_start(0, in_count, 0);
+    $display("[%0.1f ns] minimum core and bus resets together", $realtime);
+    wait_results(out_count, "after minimum resets together");
+    wait_cycles(100);
+    $display("bus: %0d beats checked, %0d dropped by resets", bus_beats, bus_dropped);
+  endtask
+
+  // resets swept over the cycles of a transfer
+  task automatic run_resets_sweep();
+    int window;
+    int slot = 0;
+    load_case("small");
+    limit_ns = 4.0e6;
+    power_up(4, 2);
+    ready_pct = 100;
+    window = first_window(frame_first[0]);
+    if (window < 0) fail_now("the small case has no WINDOW packet");
+
+    // core reset in each cycle from a FRAME_START through the next packet
+    for (int k = 0; k < 8; k++) begin
+      between_edges(0.5);
+      expect_results(0, out_count);
+      stream_start(0, in_count, 0);
+      wait_accepted(frame_first[0] + 1);
+      while (core_cycles < accept_cycle[frame_first[0]] + k + 1) @(posedge core_clk);
+      #(0.4 * core_period);
+      core_reset_check(3, slot, $sformatf("core reset %0d cycles after FRAME_START", k));
+      slot++;
+    end
+
+    // core reset in each cycle around the first WINDOW packet's header
+    for (int k = 0; k < 4; k++) begin
+      between_edges(0.5);
+      expect_results(0, out_count);
+      stream_start(0, in_count, 0);
+      wait_accepted(window + 1);
+      while (core_cycles < accept_cycle[window] + k) @(posedge core_clk);
+      #(0.6 * core_period);
+      core_reset_check(3, slot, $sformatf("core reset %0d cycles after a WINDOW header", k));
+      slot++;
+    end
+    $display("[%0.1f ns] core reset swept over %0d cycles of a transfer", $realtime, slot);
+
+    // bus reset of one cycle in each cycle of a lone beat's passage
+    for (int offset = -1; offset <= 3; offset++) begin
+      @(posedge bus_clk);
+      #1.0;
+      bus_beat_delay = 3;
+      bus_reset(3 + offset, 1, 1'b0);
+      repeat (10) @(posedge bus_clk);
+    end
+
+    // two-cycle bus reset over a burst
+    for (int offset = 0; offset <= 2; offset++) begin
+      @(posedge bus_clk);
+      #1.0;
+      bus_random = 1'b1;
+      bus_valid_pct = 100;
+      bus_reset(2 + offset, 2, 1'b0);
+      repeat (8) @(posedge bus_clk);
+      bus_random = 1'b0;
+      repeat (4) @(posedge bus_clk);
+    end
+    $display("[%0.1f ns] bus reset swept over a beat: %0d beats out, %0d dropped", $realtime, bus_beats, bus_dropped);
+
+    // minimum resets together, the bus reset in each cycle of the core's
+    bus_random = 1'b1;
+    bus_valid_pct = 60;
+    for (int k = 0; k < 4; k++) begin
+      between_edges(0.3);
+      core_rst_n = 1'b0;
+      @(posedge bus_clk);
+      #1.0;
+      bus_reset(k, 1, 1'b1);
+      between_edges(0.2);
+      core_reset_check(2, slot, $sformatf("resets together, bus reset %0d cycles in", k));
+      slot++;
+    end
+
+    // a whole case after the sweep
+    core_reset_replay(3, 0.5, "after the sweep");
+    wait_results(out_count, "small case after the reset sweep");
+    wait_cycles(100);
+  endtask
+
+  // Run a case as it stands
+  task automatic run_case(string name, int gap, int ready);
+    load_case(name);
+    limit_ns = 6.0e6;
+    power_up(5, 2);
+    bus_random = 1'b1;
+    ready_pct = ready;
+    play_case(gap, name);
+  endtask
+
+  // memory BIST requested mid-frame, and held through a reset
+  task automatic run_bist();
+    longint bist_cycles;
+    longint since;
+    load_case("small");
+    if (frame_count < 2) fail_now("the small case needs two frames for the BIST run");
+    limit_ns = 8.0e6;
+    stall_limit = 400000;
+    power_up(5, 2);
+    bus_random = 1'b1;
+    ready_pct = 100;
+
+    // request in the middle of the first frame
+    between_edges(0.5);
+    expect_results(0, out_count);
+    stream_start(0, in_count, 0);
+    wait_accepted(frame_first[0] + (frame_first[1] - frame_first[0]) / 2);
+    between_edges(0.37);
+    bist_allowed = 1'b1;
+    bist_requested = 1'b1;
+    bist_start = 1'b1;
+    #(4 * core_period);
+    bist_start = 1'b0;
+    $display("[%0.1f ns] BIST requested in frame 0 at input beat %0d", $realtime, send_next);
+    wait_results(trailer_at[0] + 1, "frame 0 with BIST pending");
+    while (!bist_done_seen) begin
+      @(posedge core_clk);
+      if (core_cycles - last_progress > stall_limit) fail_now("bist_done did not rise");
+    end
+    bist_cycles = bist_done_cycle - result_cycle[trailer_at[0]];
+    $display("[%0.1f ns] BIST done %0d cycles after frame 0's trailer, bist_fail %0d", $realtime, bist_cycles, bist_fail);
+    wait_results(out_count, "frames after BIST");
+    if (bist_done !== 1'b1) fail("bist_done fell before a new request or reset");
+    $display("[%0.1f ns] frames after BIST correct", $realtime);
+
+    // bist_start held high through a core reset
+    between_edges(0.2);
+    bist_start = 1'b1;
+    #(4 * core_period);
+    bist_allowed = 1'b0;
+    core_reset_replay(4, 0.5, "reset with bist_start high");
+    since = core_cycles;
+    wait_results(out_count, "case with bist_start held high");
+    while (core_cycles - since < bist_cycles + bist_cycles / 2) @(posedge core_clk);
+    between_edges(0.5);
+    bist_start = 1'b0;
+    wait_cycles(10);
+    $display("[%0.1f ns] bist_start held through reset started nothing", $realtime);
+
+    // bist_start rising near a reset, in each cycle around its assertion
+    stall_limit = 20000;
+    for (int k = 0; k < 5; k++) begin
+      between_edges(0.3);
+      if (k < 3) begin
+        bist_start = 1'b1;
+        #((3 - k) * core_period);
+        core_rst_n = 1'b0;
+      end else begin
+        core_rst_n = 1'b0;
+        #((k - 3) * core_period);
+        bist_start = 1'b1;
+      end
+      #(0.5 * core_period);
+      core_reset_check(3, k, $sformatf("bist_start rising %0d cycles from a reset", k - 3));
+      between_edges(0.5);
+      bist_start = 1'b0;
+      #(4 * core_period);
+    end
+
+    // a fresh request on an idle engine
+    between_edges(0.6);
+    bist_allowed = 1'b1;
+    bist_start = 1'b1;
+    #(4 * core_period);
+    bist_start = 1'b0;
+    since = core_cycles;
+    while (!bist_done_seen) begin
+      @(posedge core_clk);
+      if (core_cycles - since > 2 * bist_cycles + 1000) fail_now("bist_done did not rise on an idle engine");
+    end
+    $display("[%0.1f ns] BIST on an idle engine took %0d cycles", $realtime, bist_done_cycle - since);
+    between_edges(0.5);
+    expect_results(SCRATCH_RESULTS + 8, SCRATCH_RESULTS + 9);
+    stream_start(check_frame(8, 16'h0b00), check_frame(8, 16'h0b00) + 3, 0);
+    wait_results(SCRATCH_RESULTS + 9, "frame after BIST");
+    wait_cycles(20);
+  endtask
+
+  // random result stalls and input gaps
+  task automatic run_backpressure();
+    load_case("small");
+    limit_ns = 6.0e6;
+    power_up(5, 2);
+    bus_random = 1'b1;
+    between_edges(0.5);
+    expect_results(0, out_count);
+    stream_start(0, in_count, 30);
+    last_progress = core_cycles;
+    for (int n = 0; expect_next < out_count; n++) begin
+      ready_pct = (n % 7 == 3) ? 0 : 10 * $urandom_range(10);
+      gap_pct = 10 * $urandom_range(9);
+      wait_cycles(n % 7 == 3 ? 3000 : 200);
+      if (core_cycles - last_progress > stall_limit) fail_now("backpressure: no progress");
+    end
+    ready_pct = 100;
+    wait_accepted(in_count);
+    wait_cycles(100);
+    $display("[%0.1f ns] backpressure: %0d results correct", $realtime, out_count);
+  endtask
+
+  // random bus traffic
+  task automatic run_bus();
+    limit_ns = 1.0e6;
+    in_count = 0;
+    out_count = 0;
+    power_up(5, 2);
+    ready_pct = 100;
+    bus_random = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      @(posedge bus_clk);
+      #1.0;
+      bus_valid_pct = (n % 4) * 33 + (n % 3);
+      if (n % 3 == 1) bus_reset($urandom_range(200), 1 + $urandom_range(2), 1'($urandom));
+      if (n == 20) begin
+        between_edges(0.4);
+        core_reset_check(3, 0, "core reset during bus traffic");
+      end
+      repeat (500) @(posedge bus_clk);
+    end
+    $display("[%0.1f ns] bus: %0d beats checked, %0d dropped by resets", $realtime, bus_beats, bus_dropped);
+    if (bus_beats < 5000) fail("bus: too few beats checked");
+  endtask
+
+  // staggered shift with random patterns, then back to function
+  task automatic run_shift();
+    real start;
+    load_case("small");
+    limit_ns = 4.0e6;
+    power_up(5, 2);
+    bus_random = 1'b1;
+
+    // leave some state in the registers
+    between_edges(0.5);
+    expect_results(0, out_count);
+    stream_start(0, in_count, 0);
+    wait_accepted(in_count / 2);
+
+    // enter scan mode with the clocks stopped
+    between_edges(0.5);
+    stream_stop();
+    judge_core = 1'b0;
+    judge_bus = 1'b0;
+    bus_armed = 1'b0;
+    bus_random = 1'b0;
+    core_run = 1'b0;
+    bus_run = 1'b0;
+    test_run = 1'b0;
+    #(2 * test_period);
+    scan_mode = 1'b1;
+    #1.0;
+    scan_en = 1'b1;
+    shift_edges = 0;
+    #1.0;
+    start = $realtime;
+    test_run = 1'b1;
+    $display("FIGURE shift_start_ns %0d", longint'(start));
+
+    // shift, with a capture pulse every 250 cycles
+    for (int n = 0; n < 4000; n++) begin
+      @(negedge test_clk);
+      scan_in = 16'($urandom);
+      if (n % 250 == 249) begin
+        scan_en = 1'b0;
+      end else if (!scan_en) begin
+        scan_en = 1'b1;
+        shift_edges = 0;
+      end
+    end
+    @(posedge test_clk);
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
+    $display("[%0.1f ns] shifted 4000 test_clk cycles from %0.1f ns", $realtime, start);
+
+    // leave scan mode with the clocks stopped, then reset
+    test_run = 1'b0;
+    #(2 * test_period);
+    scan_mode = 1'b0;
+    #1.0;
+    scan_en = 1'b0;
+    #1.0;
+    core_run = 1'b1;
+    bus_run = 1'b1;
+    #(3 * core_period);
+    power_up(5, 2);
+    bus_random = 1'b1;
+    play_case(0, "small case after scan mode");
+  endtask
+
+  // run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    configured = 1'b1;
+    $display("test %s, core_clk %0.3f ns, bus_clk %0.1f ns, test_clk %0.1f ns, seed %0d",
+             test_name, core_period, bus_period, test_period, seed);
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "resets_min": run_resets_min();
+      "resets_sweep": run_resets_sweep();
+      "config": run_case("config", 0, 100);
+      "malformed": run_case("malformed", 5, 90);
+      "edge": run_case("edge", 5, 90);
+      "bist": run_bist();
+      "backpressure": run_backpressure();
+      "bus": run_bus();
+      "shift": run_shift();
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
