@@ -8,8 +8,12 @@ set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# buffer high fanout nets, scan_en included, and fix slew and load
+# Buffer high fanout nets and fix slew and load. The functional mode
+# holds scan_en constant, so repair would leave its net alone: release it
+# while repairing.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # legalize

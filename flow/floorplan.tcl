@@ -126,8 +126,9 @@ proc snap {value pitch origin} {
     return [expr {$origin + $pitch * round(($value - $origin) / $pitch)}]
 }
 
-proc place {name x y orientation} {
-    global site_width row_height core_margin_x core_margin_y
+proc place {name x y} {
+    global site_width row_height core_margin_x core_margin_y macro_orientation
+    set orientation [dict get $macro_orientation $name]
     set x [snap $x $site_width $core_margin_x]
     set y [snap $y $row_height $core_margin_y]
     place_macro -macro_name $name.u_macro -location [list $x $y] -orientation $orientation -exact
@@ -136,30 +137,30 @@ proc place {name x y orientation} {
 }
 
 # keypoint descriptors and track descriptors, slices 0 and 1 above the rescue centre
-place u_kdesc0 $west_a $kd_upper R0
-place u_kdesc1 $west_b $kd_upper R0
-place u_tdesc0 $west_a $td_upper MX
-place u_tdesc1 $west_b $td_upper MX
+place u_kdesc0 $west_a $kd_upper
+place u_kdesc1 $west_b $kd_upper
+place u_tdesc0 $west_a $td_upper
+place u_tdesc1 $west_b $td_upper
 
 # keypoint positions in the rescue centre, pins facing down
 set kp_x [expr {($west_a + $west_b + $kd_width - $kp_width) / 2}]
-place u_kpos $kp_x [expr {$td_upper - 2 * $macro_halo - $kp_height}] R0
+place u_kpos $kp_x [expr {$td_upper - 2 * $macro_halo - $kp_height}]
 
 # slices 2 and 3 below the rescue centre
-place u_tdesc2 $west_a $td_lower R0
-place u_tdesc3 $west_b $td_lower R0
-place u_kdesc2 $west_a $kd_lower MX
-place u_kdesc3 $west_b $kd_lower MX
+place u_tdesc2 $west_a $td_lower
+place u_tdesc3 $west_b $td_lower
+place u_kdesc2 $west_a $kd_lower
+place u_kdesc3 $west_b $kd_lower
 
 # search windows around the LK channel
-place u_win0 $east_a $kd_upper R0
-place u_win1 $east_b $kd_upper R0
+place u_win0 $east_a $kd_upper
+place u_win1 $east_b $kd_upper
 set sw_lower [expr {$td_lower + $td_height - $sw_height}]
-place u_win2 $east_a $sw_lower MX
-place u_win3 $east_b $sw_lower MX
+place u_win2 $east_a $sw_lower
+place u_win3 $east_b $sw_lower
 
 # track table in the south band, pins facing the merger
-place u_ttab [expr {($left + $right - $tt_width) / 2}] [expr {$bottom + $macro_halo}] MX
+place u_ttab [expr {($left + $right - $tt_width) / 2}] [expr {$bottom + $macro_halo}]
 
 # Fix the macros, cut the rows under them and their halos, and block
 # global placement from the halos too.

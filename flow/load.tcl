@@ -68,3 +68,58 @@ proc corridor_geometry {} {
         top [expr {($first + $count - 0.5) * $track_pitch_y}] \
         lines $lines signal_tracks $signals]
 }
+
+proc is_scan_flop {inst} {
+    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+
+# Clock group and tree of every scan flop, by name. Group g is clocked by
+# its gate in the clock control, the bus stages by the bus gate, which
+# shifts with group 3. The trace runs through clock gates and buffers.
+proc scan_flop_groups {} {
+    global scan_groups
+    set block [ord::get_db_block]
+    set gates {}
+    for {set group 0} {$group < $scan_groups} {incr group} {
+        dict set gates u_clock_ctrl.u_group${group}_gate.u_cell [list $group core]
+    }
+    dict set gates u_clock_ctrl.u_bus_gate.u_cell [list 3 bus]
+
+    set found {}
+    dict for {gate_name tree} $gates {
+        # A gate that synthesis removed clocks nothing.
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            puts "no gate $gate_name in the netlist"
+            continue
+        }
+        set queue [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $queue] > 0} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[is_scan_flop $inst] && $pin eq "CLK"} {
+                    dict set found [$inst getName] $tree
+                } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
+                    lappend queue [[$inst findITerm GCLK] getNet]
+                } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output getIoType] eq "OUTPUT"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}

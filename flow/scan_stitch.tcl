@@ -4,18 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Group clocks: group g from its gate in the clock control, and the bus
-# stages from the bus gate, which shifts with group 3.
-set group_gates {}
-for {set group 0} {$group < $scan_groups} {incr group} {
-    dict set group_gates u_clock_ctrl.u_group${group}_gate.u_cell [list $group core]
-}
-dict set group_gates u_clock_ctrl.u_bus_gate.u_cell [list 3 bus]
-
-proc is_scan_flop {inst} {
-    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
-}
-
 proc center {inst} {
     set box [$inst getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,44 +11,7 @@ proc center {inst} {
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# follow each group clock through clock gates and buffers to its flops
-set flop_group {}
-dict for {gate_name tree} $group_gates {
-    # A gate that synthesis removed clocks nothing; a flop left without
-    # a group fails below.
-    set gate [$block findInst $gate_name]
-    if {$gate eq "NULL"} {
-        puts "no gate $gate_name in the netlist"
-        continue
-    }
-    set queue [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[is_scan_flop $inst] && $pin eq "CLK"} {
-                dict set flop_group [$inst getName] $tree
-            } elseif {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
-                lappend queue [[$inst findITerm GCLK] getNet]
-            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output getIoType] eq "OUTPUT"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-}
+set flop_group [scan_flop_groups]
 
 # sort the scan flops into groups, bus stages apart
 set members {}

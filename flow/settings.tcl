@@ -35,6 +35,22 @@ set middle_channel 100.0
 set rescue_margin 40.0
 set north_band_share 0.35
 
+# Macro orientations. Pins are on each macro's bottom edge, so the upper
+# macro of a pair is in R0 and the lower one in MX, and they face a
+# shared channel.
+set macro_orientation {
+    u_kdesc0 R0 u_kdesc1 R0 u_tdesc0 MX u_tdesc1 MX
+    u_kpos R0
+    u_tdesc2 R0 u_tdesc3 R0 u_kdesc2 MX u_kdesc3 MX
+    u_win0 R0 u_win1 R0 u_win2 MX u_win3 MX
+    u_ttab MX
+}
+set macro_pairs {
+    u_kdesc0 u_tdesc0 u_kdesc1 u_tdesc1
+    u_tdesc2 u_kdesc2 u_tdesc3 u_kdesc3
+    u_win0 u_win2 u_win1 u_win3
+}
+
 # pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -76,6 +92,7 @@ set unscanned_flops u_clock_ctrl.phase_q*
 set scan_chains 16
 set scan_groups 4
 set scan_balance 0.05
+set group_balance 0.005
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 set scan_out_buffer sg13g2_buf_4

@@ -30,12 +30,12 @@ foreach macro_lib $::env(MACRO_SLOW_LIBS) {
 }
 
 # read the design
-read_slang --keep-hierarchy --top $top {*}$::env(RTL)
+read_slang --keep-hierarchy --ignore-assertions --top $top {*}$::env(RTL)
 hierarchy -check -top $top
 setattr -set keep 1 t:RM_*
 
-# Map each top-level unit on its own, so that every cell keeps its
-# unit's instance name as a prefix after flattening.
+# Map each top-level unit on its own, so that the cell count can be
+# taken per unit.
 setattr -mod -set keep_hierarchy 1 "fte_*\$$top.u_*"
 setattr -mod -unset keep_hierarchy "fte_*\$$top.u_*.*"
 
@@ -77,9 +77,6 @@ opt_clean -purge
 # give every constant its own tie cell
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
-# name the remaining cells, so that they keep their unit after flattening
-autoname
-
 # keep the statistic of the units as mapped
 tee -q -o $build/reports/synth_stat_units.txt stat -liberty $lib
 set units {}
@@ -88,8 +85,10 @@ foreach cell [split [string trim [tee -q -s result.string select -list "$top/t:f
 }
 
 # flatten
+# Registers keep their unit's instance name as a prefix; the other cells
+# get a scopename attribute, which the count below uses.
 setattr -mod -unset keep_hierarchy *
-flatten
+flatten -scopename
 opt_clean -purge
 hierarchy -check -top $top
 check -assert -mapped
@@ -118,7 +117,7 @@ proc cell_classes {statistics} {
     return $counts
 }
 
-# count cells per unit by instance prefix
+# count cells per unit by instance prefix or scope
 set report [open $build/reports/synth_units.txt w]
 puts $report [format "%-14s %8s %8s %8s %8s %8s %8s %12s" \
     unit logic flops buffers ties "clk gates" macros "area um2"]
@@ -126,9 +125,9 @@ set format "%-14s %8d %8d %8d %8d %8d %8d %12.1f"
 set rows {}
 set outside [list "$top/c:*"]
 foreach unit [lsort $units] {
-    set selection "$top/c:$unit.*"
-    dict set rows $unit [cell_classes [tee -q -s result.string stat -liberty $lib $selection]]
-    lappend outside $selection %d
+    set selection [list "$top/c:$unit.*" "$top/a:scopename=$unit" %u]
+    dict set rows $unit [cell_classes [tee -q -s result.string stat -liberty $lib {*}$selection]]
+    lappend outside {*}$selection %d
 }
 dict set rows (top) [cell_classes [tee -q -s result.string stat -liberty $lib {*}$outside]]
 
