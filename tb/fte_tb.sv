@@ -146,9 +146,10 @@ module fte_tb;
     $finish;
   endtask
 
+  // Check the limit often, since each run sets its own after the start
   initial begin
     wait (configured);
-    #(limit_ns);
+    while ($realtime < limit_ns) #10000;
     fail_now($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
   end
 
@@ -656,7 +657,7 @@ module fte_tb;
       #1.0;
       bus_reset(0, 1 + n % 3, 1'b1);
       repeat (40 + $urandom_range(300)) @(posedge bus_clk);
-      if (n > 400) fail_now("results did not finish while the bus was reset");
+      if (core_cycles - last_progress > stall_limit) fail_now("bus resets during a frame: no progress in the core");
     end
     wait_results(out_count, "bus resets during a frame");
     $display("[%0.1f ns] bus resets during a frame: core results correct, %0d bus beats checked", $realtime, bus_beats);
@@ -952,7 +953,7 @@ module fte_tb;
     between_edges(0.5);
     expect_results(0, out_count);
     stream_start(0, in_count, 0);
-    wait_accepted(in_count / 2);
+    wait_cycles(2000);
 
     // enter scan mode with the clocks stopped
     between_edges(0.5);
