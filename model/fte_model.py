@@ -277,6 +277,7 @@ class RescueResult:
         self.second = NO_DISTANCE
         self.index = 0
         self.candidates = 0
+        self.distances = []         # (index, distance) of every candidate, for checks
 
 
 def popcount(value):
@@ -296,6 +297,7 @@ def rescue(descriptor, px, py, keypoints, count, config):
             continue
         result.candidates += 1
         distance = popcount(descriptor ^ kdesc)
+        result.distances.append((index, distance))
         if distance < result.best:
             result.second = result.best
             result.best = distance
@@ -482,6 +484,7 @@ class Engine:
         frame = self.frame
         self.frame = None
         self.frames.append(frame)
+        frame.keypoint_view = dict(self.keypoint_table)
         config = frame.config
         for track in range(frame.tracks):
             entry = self.track_table.get(track)
@@ -506,6 +509,7 @@ class Engine:
                     status, x, y = STATUS_LOST, 16 * px, 16 * py
                 index, distance = found.index, found.best
             outcome["status"] = status
+            outcome["descriptor"] = descriptor
             frame.outcomes.append(outcome)
             self.results.append((0, result_word(status, track, index, distance, x, y)))
         self.results.append((1, trailer_word(frame.frame_id, frame.tracks, frame.errors)))

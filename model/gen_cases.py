@@ -168,13 +168,16 @@ def full_iterations(result, config):
 
 
 def search_tracked(rng, px, py, config, residual_limit, tolerance=1.5, tries=120, want_full=True,
-                   gain_range=(1.15, 1.4), reach=2.5):
+                   gain_range=(1.15, 1.4), reach=2.5, motion_range=None):
     """Find a scene and motion that LK tracks, preferring five iterations on every level."""
     best = None
     for attempt in range(tries):
         if attempt % 6 == 0:
             texture = Texture(rng)
-        motion = (rng.uniform(-reach, reach), rng.uniform(-reach, reach))
+        if motion_range:
+            motion = (rng.uniform(*motion_range[0]), rng.uniform(*motion_range[1]))
+        else:
+            motion = (rng.uniform(-reach, reach), rng.uniform(-reach, reach))
         gain = rng.uniform(*gain_range) if want_full else 1.0
         record = scene_record(px, py, texture, texture, motion, gain)
         result = model.lk_track(record, px, py, config)
@@ -233,6 +236,98 @@ def make_occluded(rng, px, py):
     return record, {"motion": motion, "occluder": share}
 
 
+# Model self-checks
+
+class Audit:
+    """Checks of the model against independent computations, gathered over every case."""
+
+    def __init__(self):
+        self.updates = 0
+        self.update_errors = []
+        self.rescues = 0
+        self.rescue_faults = 0
+        self.records = 0
+
+    def record_round_trip(self, rng, count):
+        for _ in range(count):
+            levels = {level: ([[rng.randrange(256) for _ in range(8)] for _ in range(8)],
+                              [[rng.randrange(256) for _ in range(model.WINDOW_SIZE[level])]
+                               for _ in range(model.WINDOW_SIZE[level])]) for level in model.LEVELS}
+            payload = model.encode_record(levels, filler_for(rng))
+            if model.decode_record(payload) != levels or len(payload) != model.RECORD_BEATS:
+                raise RuntimeError("window record does not survive encoding")
+            self.records += 1
+
+    def check(self, engine):
+        for frame in engine.frames:
+            for outcome in frame.outcomes:
+                if outcome["lk"] is not None:
+                    self.check_updates(outcome["lk"])
+                if "rescue" in outcome:
+                    self.check_rescue(frame, outcome)
+
+    def check_updates(self, lk):
+        """Compare the fixed-point update before clamping with the exact solution of the 2x2 system."""
+        for level, dx, dy, ux, uy, setup, detail in lk.updates:
+            hxx, hyy, hxy = setup["hxx"], setup["hyy"], setup["hxy"]
+            determinant = hxx * hyy - hxy * hxy
+            if determinant <= 0:
+                continue
+            exact_x = 2.0 * (hyy * detail["bx"] - hxy * detail["by"]) / determinant
+            exact_y = 2.0 * (hxx * detail["by"] - hxy * detail["bx"]) / determinant
+            scale = max(1.0, abs(exact_x), abs(exact_y))
+            error = max(abs(detail["ux_raw"] - exact_x), abs(detail["uy_raw"] - exact_y))
+            self.update_errors.append((error, error / scale, abs(exact_x) <= 32 and abs(exact_y) <= 32, scale))
+            self.updates += 1
+
+            # the same with the scaled a, b, c and exact division in place of r
+            a, b, c, k = setup["a"], setup["b"], setup["c"], setup["k"]
+            scaled = setup["det"] * (1 << k) / 2.0
+            nx = c * detail["bx"] - b * detail["by"]
+            ny = a * detail["by"] - b * detail["bx"]
+            worst = max(abs(detail["ux_raw"] - nx / scaled), abs(detail["uy_raw"] - ny / scaled))
+            self.reciprocal_worst = max(getattr(self, "reciprocal_worst", 0.0), worst)
+
+    def check_rescue(self, frame, outcome):
+        """Search the keypoints again by sorting, with the window test written out once more."""
+        config = frame.config
+        found = outcome["rescue"]
+        candidates = []
+        for index in range(frame.keypoints):
+            kx, ky, descriptor = frame.keypoint_view[index]
+            if max(abs(kx - outcome["px"]), abs(ky - outcome["py"])) <= config.radius:
+                candidates.append((bin(descriptor ^ outcome["descriptor"]).count("1"), index))
+        candidates.sort()
+        best = candidates[0] if candidates else (511, 0)
+        second = candidates[1][0] if len(candidates) > 1 else 511
+        rescued = best[0] <= config.max_dist and 16 * best[0] < config.ratio * second
+        self.rescues += 1
+        if (best[0], best[1], second, rescued, len(candidates)) != (found.best, found.index, found.second,
+                                                                   found.rescued, found.candidates):
+            self.rescue_faults += 1
+
+    def lines(self):
+        errors = sorted(e[0] for e in self.update_errors)
+        inside = sorted(e[0] for e in self.update_errors if e[2])
+        relative = sorted(e[1] for e in self.update_errors if e[3] >= 8)
+        return ["Window records encoded and decoded back unchanged: %d of %d." % (self.records, self.records),
+                "LK updates compared with the exact solution 2 H^-1 (bx, by) in floating point, before",
+                "clamping: %d updates over every case. Absolute difference in 1/16 pixel: median %.3f, 99%% %.3f," % (
+                    self.updates, errors[len(errors) // 2], errors[len(errors) * 99 // 100]),
+                "largest %.3f (largest %.3f where the update lies within the clamp). Relative to updates of" % (
+                    errors[-1], inside[-1]),
+                "half a pixel or more (%d of them): largest %.4f. Half a step is the rounding, the rest comes" % (
+                    len(relative), relative[-1]),
+                "from a, b and c, which keep 11 bits after the shift by k.",
+                "With the scaled a, b, c kept and exact division in place of r and the shift by h, the largest",
+                "difference is %.3f step, so r and h add no more than the rounding." % self.reciprocal_worst,
+                "Rescue searches repeated by sorting the candidates: %d, of which %d disagree." % (
+                    self.rescues, self.rescue_faults)]
+
+
+AUDIT = Audit()
+
+
 # Case writing
 
 def write_hex(path, beats, comment):
@@ -245,6 +340,7 @@ def write_hex(path, beats, comment):
 
 def write_case(name, stream, notes):
     engine = model.run(stream.beats)
+    AUDIT.check(engine)
     starts = [(0, frame.start_beat) for frame in engine.frames]
     sizes = 0
     sizes += write_hex(os.path.join(CASES, name + ".in.hex"), stream.beats, name)
@@ -836,13 +932,293 @@ def case_malformed():
     return write_case("malformed", stream, notes)
 
 
+def level_scene(rng, px, py, motion, replace):
+    """A matching scene on every level but those in replace, which maps a level to a maker of its images."""
+    texture = Texture(rng)
+    levels = {}
+    for level, make in replace.items():
+        size = model.WINDOW_SIZE[level]
+        levels[level] = make(rng, level, size, texture, px >> level, py >> level)
+    return scene_record(px, py, texture, texture, motion, levels=levels)
+
+
+def flat_template(rng, level, size, texture, x, y):
+    return flat_image(8, rng.randrange(30, 230)), texture.image(level, x - size // 2, y - size // 2, size)
+
+
+def shifted_window(rng, level, size, texture, x, y):
+    angle = rng.uniform(0.0, 2.0 * math.pi)
+    step = rng.uniform(4.0, 7.0) * (1 << level)
+    smooth = Texture(rng, band=0.9, lowest=0.05)
+    return (smooth.image(level, x - 4, y - 4, 8),
+            smooth.image(level, x - size // 2, y - size // 2, size, (step * math.cos(angle), step * math.sin(angle))))
+
+
+def stripe_template(rng, level, size, texture, x, y):
+    profile = [rng.randrange(0, 256) for _ in range(8)]
+    vertical = rng.random() < 0.5
+    template = [[profile[i] if vertical else profile[j] for i in range(8)] for j in range(8)]
+    return template, texture.image(level, x - size // 2, y - size // 2, size)
+
+
+def case_edge():
+    progress("edge: empty frames, K 0, rescue ties and bounds, LK rules at each level, positions at 0 and 4095")
+    rng = random.Random(0x5EED0005)
+    config = model.Config()
+    stream = Stream(junk=random.Random(21))
+    filler = filler_for(rng)
+    notes = ["Edge cases on the reset settings, then three frames that each follow their own CONFIG.", ""]
+    checks = []
+
+    def send(frame_id, features, keypoints, text):
+        send_frame(stream, rng, frame_id, features, keypoints)
+        notes.append("0x%04x  %s" % (frame_id, text))
+        checks.append(features)
+
+    # empty frames
+    stream.frame_start(0xFFFF, 0, 0)
+    stream.frame_end()
+    notes.append("0xffff  N 0 and K 0: the trailer alone, frame id 65535.")
+    checks.append([])
+    stream.frame_start(0xED01, 0, 4)
+    for index in range(4):
+        stream.keypoint(index, rng.randrange(4096), rng.randrange(4096), random_descriptor(rng))
+    stream.frame_end()
+    notes.append("0xed01  N 0 and K 4: the trailer alone.")
+    checks.append([])
+
+    # K 0: nothing to compare against
+    features = small_features(rng, 3, [("flat", "none"), ("exit", "none"), ("tracked", None)], config,
+                              (64, 64, 639, 479))
+    for feature in features[:2]:
+        feature.expect = model.STATUS_LOST
+    send(0xED02, features, [], "K 0: two tracks lost by LK find no candidate (keypoint 0, distance 511).")
+
+    # rescue arithmetic: every track is flat, so LK loses it at level 2
+    layouts = [
+        ("tie for best: earlier keypoint wins, ratio fails", [(0, 0, 20), (5, 5, 20)], model.STATUS_LOST),
+        ("best equal to max_dist", [(3, -2, 64)], model.STATUS_RESCUED),
+        ("best one above max_dist", [(3, -2, 65)], model.STATUS_LOST),
+        ("16 best equal to ratio x second", [(1, 1, 12), (2, 2, 16)], model.STATUS_LOST),
+        ("16 best one below ratio x second", [(1, 1, 12), (2, 2, 17)], model.STATUS_RESCUED),
+        ("second best taken from a later candidate", [(1, 0, 30), (0, 1, 20), (1, 1, 25)], model.STATUS_LOST),
+        ("a later tie with best becomes second", [(0, 0, 20), (1, 1, 40), (2, 2, 20)], model.STATUS_LOST),
+        ("candidate exactly at +radius in x", [(32, 0, 10)], model.STATUS_RESCUED),
+        ("keypoints one beyond the radius", [(-33, 0, 10), (0, 33, 10)], model.STATUS_LOST),
+        ("candidate at the corner (-radius, +radius)", [(-32, 32, 10)], model.STATUS_RESCUED),
+        ("identical descriptor, distance 0", [(4, 4, 0)], model.STATUS_RESCUED),
+        ("complement descriptor, distance 256", [(4, 4, 256)], model.STATUS_LOST),
+        ("near the origin, keypoint at (0, 0)", [(None, None, 15)], model.STATUS_RESCUED),
+        ("near 4095, keypoint at (4095, 4095)", [(None, None, 15)], model.STATUS_RESCUED),
+    ]
+    features = []
+    keypoints = []
+    texts = []
+    for number, (text, planted, status) in enumerate(layouts):
+        if text.startswith("near the origin"):
+            px, py = 3, 5
+        elif text.startswith("near 4095"):
+            px, py = 4090, 4095
+        else:
+            px, py = 300 + 100 * (number % 8), 300 + 200 * (number // 8)
+        feature = Feature(px, py, random_descriptor(rng))
+        feature.record, feature.detail = search_lost(rng, px, py, config, "det", make=make_flat)
+        feature.kind = "flat"
+        feature.expect = status
+        features.append(feature)
+        for dx, dy, distance in planted:
+            if dx is None:
+                x, y = (0, 0) if px < 100 else (4095, 4095)
+            else:
+                x, y = px + dx, py + dy
+            descriptor = feature.descriptor ^ ((1 << 256) - 1) if distance == 256 else \
+                near_descriptor(rng, feature.descriptor, distance)
+            keypoints.append((x, y, descriptor))
+        texts.append("track %d: %s" % (number, text))
+    keypoints.append((2000, 2000, random_descriptor(rng)))
+    send(0xED03, features, keypoints, "Rescue on the reset settings (radius 32, max_dist 64, ratio 12), keypoints in "
+         "index order as listed:")
+    notes += ["        " + text for text in texts]
+
+    # LK rules at each level
+    rules = [("det", 2, {2: flat_template}), ("det", 1, {1: flat_template}), ("det", 0, {0: flat_template}),
+             ("det", 2, {2: stripe_template}), ("det", 1, {1: stripe_template}),
+             ("window", 2, {2: shifted_window}), ("window", 2, {2: shifted_window}),
+             ("window", 1, {1: shifted_window}), ("window", 1, {1: shifted_window}),
+             ("window", 0, {0: shifted_window}), ("window", 0, {0: shifted_window})]
+    features = []
+    texts = []
+    for number, (reason, level, replace) in enumerate(rules):
+        px, py = 200 + 90 * number, 600 + 7 * number
+
+        def make(rng, px, py, replace=replace):
+            motion = (rng.uniform(-1.5, 1.5), rng.uniform(-1.5, 1.5))
+            return level_scene(rng, px, py, motion, replace), {"motion": motion}
+
+        feature = Feature(px, py, random_descriptor(rng))
+        feature.record, feature.detail = search_lost(rng, px, py, config, reason, level, make=make, tries=3000)
+        feature.kind = reason
+        feature.expect = model.STATUS_LOST
+        features.append(feature)
+        setup, _ = model.level_setup(feature.record[level][0])
+        kind = {"flat_template": "flat template", "stripe_template": "stripes in one direction",
+                "shifted_window": "window moved by 4 to 7 pixels"}[replace[level].__name__]
+        extra = " (det %d)" % setup["det"] if reason == "det" else ""
+        texts.append("track %d: %s at level %d, %s%s" % (number, reason, level, kind, extra))
+    feature = Feature(1500, 1500, random_descriptor(rng))
+    feature.record, feature.detail = search_lost(rng, 1500, 1500, config, "sad", 0, make=make_occluded)
+    feature.kind = "sad"
+    feature.expect = model.STATUS_LOST
+    features.append(feature)
+    texts.append("track %d: residual above 256 sad after level 0 (occlusion)" % (len(features) - 1))
+    send(0xED04, features, [(3000, 3000, random_descriptor(rng))], "A track lost on each LK rule at each level:")
+    notes += ["        " + text for text in texts]
+
+    # positions at 0 and 4095, results wrapping modulo 2^16
+    out, inward = (-2.2, -1.2), (0.3, 1.5)
+    corners = [((0, 0), (out, out)), ((4095, 4095), ((1.2, 2.2), (1.2, 2.2))),
+               ((0, 4095), (out, (1.2, 2.2))), ((4095, 0), ((1.2, 2.2), out)),
+               ((1, 4094), (inward, inward)), ((4094, 1), ((-1.5, -0.3), (-1.5, -0.3)))]
+    features = []
+    for number, ((px, py), motion_range) in enumerate(corners):
+        feature = Feature(px, py, random_descriptor(rng))
+        for _ in range(50):
+            feature.record, feature.detail = search_tracked(rng, px, py, config, 256 * config.sad, want_full=False,
+                                                            motion_range=motion_range, tolerance=2.0)
+            result = model.lk_track(feature.record, px, py, config)
+            x = 16 * px + result.displacement[0][0]
+            y = 16 * py + result.displacement[0][1]
+            wraps = not (0 <= x < 65536) and not (0 <= y < 65536)
+            if wraps == (number < 4):
+                break
+        else:
+            raise RuntimeError("edge: no tracked scene with the planned wrap at (%d, %d)" % (px, py))
+        feature.kind = "tracked"
+        feature.expect = model.STATUS_TRACKED
+        features.append(feature)
+    send(0xED05, features, [(2048, 2048, random_descriptor(rng))],
+         "Tracked at positions 0 and 4095. Both 12.4 coordinates of tracks 0 to 3 wrap modulo 2^16, and those of "
+         "tracks 4 and 5 (at 1 and 4094) do not.")
+
+    # the sad bound exactly
+    tracked_config = model.Config(sad=255)
+    pool = []
+    while True:
+        px, py = rng.randint(100, 600), rng.randint(100, 600)
+        record, _ = make_occluded(rng, px, py)
+        result = model.lk_track(record, px, py, tracked_config)
+        if result.lost:
+            continue
+        pool.append((result.residual, px, py, record))
+        exact = [item for item in pool if item[0] % 256 == 0]
+        if exact:
+            bound = exact[0][0] // 256
+            above = [item for item in pool if bound * 256 < item[0] < (bound + 1) * 256]
+            below = [item for item in pool if (bound - 1) * 256 < item[0] < bound * 256]
+            if above and below:
+                break
+    sad_config = model.Config(sad=bound)
+    features = []
+    for (residual, px, py, record), status in ((exact[0], model.STATUS_TRACKED), (above[0], model.STATUS_LOST),
+                                               (below[0], model.STATUS_TRACKED)):
+        feature = Feature(px, py, random_descriptor(rng))
+        feature.record = record
+        feature.expect = status
+        features.append(feature)
+    stream.config(sad_config)
+    send(0xED06, features, [(3000, 10, random_descriptor(rng))],
+         "CONFIG sad %d. Residuals %d (exactly 256 sad, tracked), %d (lost) and %d (tracked)." % (
+             bound, exact[0][0], above[0][0], below[0][0]))
+
+    # max_iter 0 and 7 stand for 5
+    features = small_features(rng, 8, [], model.Config(eps=0), (64, 64, 639, 479))
+    keypoints = place_keypoints(rng, features, 8, 32, (64, 64, 639, 479))
+    part = Stream()
+    send_frame(part, random.Random(5), 0xED07, features, keypoints)
+    variants = {}
+    for max_iter in (0, 7, 5, 2):
+        variants[max_iter] = frame_results(part.beats, model.Config(max_iter=max_iter, eps=0))
+    for frame_id, max_iter in ((0xED07, 0), (0xED08, 7)):
+        stream.config(model.Config(max_iter=max_iter, eps=0))
+        send(frame_id, features, keypoints, "CONFIG max_iter %d, eps 0." % max_iter)
+    same = variants[0] == variants[5] and variants[7] == variants[5]
+    changed = sum(1 for a, b in zip(variants[2], variants[5]) if a != b)
+    notes.append("        Frames 0xed07 and 0xed08 carry the same tracks. Their results equal those of max_iter 5:"
+                 " %s. With max_iter 2, %d of %d result beats would differ." % (same, changed, len(features)))
+    if not same:
+        raise RuntimeError("edge: max_iter 0 or 7 differs from 5")
+
+    def finish(engine):
+        for number, features in enumerate(checks):
+            check_plan(engine, number, features, "edge frame %d" % number)
+        lines = list(notes)
+        for frame in engine.frames:
+            if frame.outcomes:
+                lines += ["", "Frame 0x%04x tracks" % frame.frame_id] + track_table(frame)
+        return lines
+
+    return write_case("edge", stream, finish)
+
+
+
+def case_shift():
+    progress("shift: a frame of pure sub-pixel shifts, checked against the true motion at every level")
+    rng = random.Random(0x5EED0006)
+    config = model.Config(max_iter=5, eps=0, sad=255)
+    area = (64, 64, 1215, 895)
+    features = []
+    for _ in range(64):
+        px, py = rng.randint(area[0], area[2]), rng.randint(area[1], area[3])
+        feature = Feature(px, py, random_descriptor(rng))
+        texture = Texture(rng)
+        motion = (rng.uniform(-2.5, 2.5), rng.uniform(-2.5, 2.5))
+        feature.record = scene_record(px, py, texture, texture, motion)
+        feature.detail = {"motion": motion}
+        features.append(feature)
+    stream = Stream()
+    stream.config(config)
+    send_frame(stream, rng, 0x0500, features, [])
+    AUDIT.record_round_trip(rng, 50)
+
+    def notes(engine):
+        frame = engine.frames[0]
+        lines = ["One frame of 64 tracks on max_iter 5 and eps 0. Each window is its template's scene moved by a",
+                 "known motion of up to 2.5 pixels in x and y, with no other change, so the LK unit must find",
+                 "that motion. The table gives the error of the displacement at the end of each level against",
+                 "the true motion at that level (16 m / 2^L), in 1/16 pixel of that level, over both axes.", "",
+                 "level  tracks  mean   rms    95%    largest  within 1/16  within 2/16"]
+        lost = sum(1 for outcome in frame.outcomes if outcome["status"] != model.STATUS_TRACKED)
+        for level in model.LEVELS:
+            errors = []
+            for feature, outcome in zip(features, frame.outcomes):
+                lk = outcome["lk"]
+                if lk is None or level not in lk.displacement:
+                    continue
+                truth = 16.0 * feature.detail["motion"][0] / (1 << level), 16.0 * feature.detail["motion"][1] / (1 << level)
+                errors += [abs(lk.displacement[level][0] - truth[0]), abs(lk.displacement[level][1] - truth[1])]
+            errors.sort()
+            lines.append("%5d  %6d  %5.2f  %5.2f  %5.2f  %7.2f  %10.0f%%  %10.0f%%" % (
+                level, len(errors) // 2, sum(errors) / len(errors), math.sqrt(sum(e * e for e in errors) / len(errors)),
+                errors[len(errors) * 95 // 100], errors[-1],
+                100.0 * sum(1 for e in errors if e <= 1.0) / len(errors),
+                100.0 * sum(1 for e in errors if e <= 2.0) / len(errors)))
+        lines += ["", "Tracks lost: %d." % lost, "", "Model self-checks over every case", ""] + AUDIT.lines()
+        lines += ["", "Frame tracks"] + track_table(frame)
+        return lines
+
+    return write_case("shift", stream, notes)
+
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     progress("writing cases to %s" % CASES)
     case_small()
     case_config()
     case_malformed()
+    case_edge()
     case_workload()
+    case_shift()
     progress("done")
 
 
