@@ -27,7 +27,7 @@ set timing $build/reports/place_timing.txt
 tee -file $timing -quiet {report_worst_slack -max -digits 3}
 tee -file $timing -append -quiet {report_tns -digits 3}
 tee -file $timing -append -quiet {report_worst_slack -min -digits 3}
-tee -file $timing -append -quiet {report_checks -path_delay max -group_path_count 10 \
+tee -file $timing -append -quiet {report_checks -path_delay max -group_path_count 10 -sort_by_slack \
     -fields {slew cap input_pins fanout} -digits 3}
 tee -file $timing -append -quiet {report_checks -path_delay min -group_path_count 3 -digits 3}
 tee -file $build/reports/place_electrical.txt -quiet \
