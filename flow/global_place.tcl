@@ -7,8 +7,8 @@ set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $signal_layers
 
-# Timing-driven placement is left off: it needs repeated parasitic
-# estimates on every macro pin and gained nothing here before the tree.
+# Timing-driven placement is left off until the clock tree stage, where
+# timing is repaired against propagated clocks.
 set placement_options [list -density $place_density]
 
 # place cells, then the pins by the cells, then cells again
