@@ -1,0 +1,475 @@
+Gadulka-FTE plan
+================
+
+Gadulka-FTE is the feature-tracking engine of the camera SoC, one flat block in IHP SG13G2 with a 115 MHz core clock,
+about 31,000 cells and 14 SRAM macros. It tracks up to 256 features a frame for eight cameras at 60 frames/s. A
+Lucas-Kanade (LK) unit refines every track, and a rescue unit re-finds the tracks that LK loses by matching binary
+descriptors. The block also carries the ISP's 145-bit DRAM write bus from its west edge to its east edge through two
+pipeline stages on the bus clock.
+
+This plan gives the units, memories, clocks, test structure, floorplan and power grid, and derives the sizes and margins
+that they rest on. What is seen at the ports is specified in the Gadulka-FTE interface, which you should read first.
+Figures marked as estimates rest on the cell-area and power estimates given below, and are replaced by measured figures
+as the flow produces them.
+
+Units and data flow
+-------------------
+
+Packets enter on the input stream and the loader writes them into the memories. The merger issues each track to the LK
+unit when its window record is complete, passes the tracks that LK loses to the rescue unit, and emits the results in
+track order followed by the frame trailer.
+
+====================  ======================================  =========================================================
+Unit                  Modules                                 Function
+====================  ======================================  =========================================================
+Loader                ``fte_loader``                          Parses packets, writes windows, keypoints, track
+                                                              descriptors, track records and the configuration shadow
+                                                              set, and drives ``s_axis_tready``.
+LK unit               ``fte_lk``, ``fte_lk_lane`` x           Translational LK on 8x8 patches over three levels. Each
+                      ``PIXEL_LANES``, ``fte_lk_solve``       lane interpolates one pixel a cycle. Two tracks are
+                                                              interleaved, and the template of the current level with
+                                                              its border and gradients is kept in registers for both.
+Rescue unit           ``fte_rescue``, ``fte_popcount`` x 4    Compares one keypoint a cycle with the lost track's
+                                                              descriptor and keeps the best and second-best distance.
+Merger                ``fte_merge``                           Holds each track's owner (none, LK, rescue, done) in
+                                                              flip-flops, issues tracks and orders the results.
+Output                ``fte_out``                             Drives ``m_axis_*``.
+Memory BIST           ``fte_bist``                            Runs March C- on the macros through the wrappers.
+Bus stages            ``fte_bus_stage``                       Two registered stages on ``bus_clk``.
+Clock and test        ``fte_clock_ctrl``                      Clock muxes, group gates, shift phase counter and the
+control                                                       core reset synchronizer.
+====================  ======================================  =========================================================
+
+The rescue pipeline takes four edges from address to updated best match. The keypoint address is presented on edge 0,
+the five rescue macros' ``A_DOUT`` is captured on edge 1, the four 7-bit partial popcounts are registered on edge 2, the
+9-bit distance and window test on edge 3, and the best and second best are updated on edge 4. The compare-and-update
+loop closes in one cycle, and so does the merger's ownership check and issue, which reads only flip-flops.
+
+Throughput
+~~~~~~~~~~
+
+At four lanes one LK iteration covers the 64 template pixels in 16 cycles, and each level adds 16 cycles of Hessian
+set-up. A track on which every level runs five iterations therefore takes 3 x (16 + 5 x 16) = 288 cycles against the
+300 allowed. The figure scales inversely with the lane count, so two lanes give 576 cycles against 600. Above four lanes
+a footprint needs two words of one window memory in one cycle, so ``PIXEL_LANES`` is limited to 2 to 4.
+
+==============================================  ========================================  ============
+Figure                                          Derivation                                Cycles
+==============================================  ========================================  ============
+Cycles available a frame                        115 MHz / (8 cameras x 60 frames/s)       239,583
+LK load of a full frame                         256 tracks x 288                          73,728
+Rescue load, worst frame                        256 lost tracks x 512 keypoints           131,072
+Loading before the first WINDOW, worst frame    1 + 512 x 5 + 256 x 5 beats               3,841
+Worst frame, start to trailer (estimate)        3,841 + 288 + 256 x (512 + 8)             about 137,000
+==============================================  ========================================  ============
+
+The worst frame assumes that LK loses every track after its full 288 cycles and that rescue spends 8 cycles a track
+outside the comparisons (descriptor read and pipeline fill), which is an estimate. It uses 57% of the frame budget.
+Because a FRAME_START is held until the previous trailer has left, frames never overlap and this is the whole cost.
+
+The loader writes a window record in the cycles that the LK unit leaves free. While LK is busy it reads at most 10 words
+of each window memory in every aligned span of 16 cycles, so each pair of memories is free in at least 6 cycles of 16,
+which is 108 cycles during one track. A record is 120 beats, and each beat goes to one pair. Beats written strictly in
+stream order can only use the free cycles of the pair that the next beat addresses. In the worst case, with 6 free
+cycles in 16, that gives 108 of the 120 writes while LK works on one track, and the last 12 stretch the track to 300
+cycles. The 288-cycle figure holds only when the loader can use the free cycles of both pairs, for example by holding
+one tile row (up to five beats) for each pair, or when the LK schedule leaves at least 7 cycles of 16 free for each pair
+(7 x 18 = 126 writes). The sustained workload run measures the figure.
+
+Memories
+--------
+
+=====================  ==================================  ================  =====  ====================  ==============
+Memory                 Macro                               Instances         Group  Reader                Writer
+=====================  ==================================  ================  =====  ====================  ==============
+Search windows         RM_IHPSG13_1P_512x32_c2_bm_bist     ``u_win0`` to     g      LK unit               loader
+                                                           ``u_win3``
+Keypoint descriptors   RM_IHPSG13_1P_512x64_c2_bm_bist     ``u_kdesc0`` to   g      rescue, every cycle   loader
+                                                           ``u_kdesc3``
+Keypoint positions     RM_IHPSG13_1P_512x32_c2_bm_bist     ``u_kpos``        2      rescue, every cycle   loader
+Track descriptors      RM_IHPSG13_1P_256x64_c2_bm_bist     ``u_tdesc0`` to   g      rescue, once a track  loader
+                                                           ``u_tdesc3``
+Track table            RM_IHPSG13_1P_256x64_c2_bm_bist     ``u_ttab``        3      merger, LK unit       loader, merger
+=====================  ==================================  ================  =====  ====================  ==============
+
+Instance g of a set belongs to clock group g. A keypoint or track descriptor is split in four 64-bit slices, slice g in
+memory g, so the four popcount slices read in parallel.
+
+Every macro sits in a wrapper (``fte_sram_512x32``, ``fte_sram_512x64``, ``fte_sram_256x64``). The wrapper muxes the
+BIST controller onto the functional port, holds ``A_MEN`` low while ``scan_mode`` is high, ties ``A_DLY`` and every
+``A_BM`` bit high, and ties the macro's own BIST port off (``A_BIST_EN`` low), so that it can never override the
+functional port and its pins need no timing. Read data is captured in the wrapper by flip-flops placed next to the
+``A_DOUT`` pins, clocked through a gate that opens only in the cycle after a read.
+
+Window record
+~~~~~~~~~~~~~
+
+Eight tracks are in flight, one in each slot (track mod 8). A slot owns 64 words of every window memory, so the four
+window memories hold 8 x 64 x 4 words of 32 bits, which is 8 KB. A word holds a 2x2 pixel tile, and tile (tx, ty) goes
+to memory (tx mod 2) + 2 (ty mod 2), so any 2x2 tile block is one word from each memory.
+
+=====  ===================  ===============  ===========================  =========================
+Level  Search window        Template         Words in each memory         Reach at full resolution
+=====  ===================  ===============  ===========================  =========================
+2      12 x 12 (6x6 tiles)  8 x 8            9 + 4                        -8 to +7.8 pixels
+1      14 x 14 (7x7 tiles)  8 x 8            16 + 4                       -6 to +5.9 pixels
+0      20 x 20 (10x10)      8 x 8            25 + 4                       -6 to +5.9 pixels
+=====  ===================  ===============  ===========================  =========================
+
+A record uses 50 + 12 = 62 of the slot's 64 words in each memory. The reach follows from the patch position range 0 to
+S_L - 9 around the patch origin o_L (2, 3 and 6 on levels 2, 1 and 0), scaled by 2^L. A patch that leaves its window
+loses the track. The record's layout and word offsets are in the Gadulka-FTE interface, section Window record.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The 512-word read sets the clock. The figures are from the kit's Liberty files at the slow corner (1.08 V, 125 C), taken
+at a clock slew of 0.2 ns, a data slew of 0.1 to 0.2 ns and an ``A_DOUT`` load of 10 fF.
+
+==================================================================  ==========
+Term                                                                ns
+==================================================================  ==========
+``core_clk`` period                                                 8.695
+Clock to ``A_DOUT``, RM_IHPSG13_1P_512x64_c2_bm_bist                -6.50
+5% late derate on it                                                -0.32
+Setup of the capturing scan flop (sg13g2_sdfrbpq_1, ``D``)          -0.31
+Setup uncertainty                                                   -0.26
+Left for the ``A_DOUT`` wire and the clock skew to the flop         1.30
+==================================================================  ==========
+
+The 512x32 macro is 0.03 ns faster and the 256x64 macro 1.26 ns faster. At the corner of the Liberty table (0.6 ns
+clock slew, 64 fF) the clock-to-output delay grows to 6.73 ns and only 1.06 ns is left. For that reason every ``A_DOUT``
+bit goes straight into a flip-flop with no logic between, and the clock slew at the macros is held to 0.5 ns by the
+constraints. At the fast corner (1.32 V, -55 C) clock to ``A_DOUT`` is 1.9 to 2.4 ns, which leaves no hold risk on the
+capture.
+
+The macro inputs are the hold problem, not the setup one.
+
+===============================  ========================  ========================  ========================
+Macro input                      Setup, slow               Hold, slow                Hold, fast
+===============================  ========================  ========================  ========================
+``A_ADDR``                       -0.66 to -0.52            0.62 to 0.77              0.21 to 0.26
+``A_DIN``                        -0.80 to -0.60            0.70 to 0.92              0.19 to 0.27
+``A_MEN``, ``A_WEN``             0.39 to 0.53              0.29                      0.09 to 0.10
+``A_REN``                        0.00 to 0.20              0.33                      0.10 to 0.11
+===============================  ========================  ========================  ========================
+
+The values are in ns at the same slews, rise and fall, over the three macros. A register that drives a macro input
+reaches it about 0.5 ns after the clock at the slow corner (sg13g2_sdfrbpq_1 clock to output with early derate, plus the
+BIST mux), so ``A_ADDR`` and ``A_DIN`` are short of hold by about 0.3 to 0.5 ns and need a delay cell each. The control
+pins meet hold and have more than 6 ns of setup slack.
+
+Clocks and modes
+----------------
+
+============  =========  ==============================================================================
+Clock         Period     Use
+============  =========  ==============================================================================
+``core_clk``  8.695 ns   Every core register and macro in ``func`` and ``bist``
+``bus_clk``   10.0 ns    The two bus stages in ``func`` and ``bist``. Asynchronous to ``core_clk``, and no
+                         data crosses between the two.
+``test_clk``  12.5 ns    Every register in ``shift`` and ``capture``. Stopped outside scan mode.
+============  =========  ==============================================================================
+
+Setup uncertainty is 0.26 ns on ``core_clk`` and 0.30 ns on the others, hold uncertainty is 0.05 ns, and every path is
+derated by 5% for on-chip variation.
+
+===========  ================================  ================================================================
+Mode         Case analysis                     Clocks on the registers
+===========  ================================  ================================================================
+``func``     ``scan_mode`` 0, ``scan_en`` 0    ``core_clk``, ``bus_clk``
+``bist``     as ``func``                       ``core_clk``, ``bus_clk``, with the BIST controller on the macros
+``shift``    ``scan_mode`` 1, ``scan_en`` 1    ``test_clk``, one group on each edge
+``capture``  ``scan_mode`` 1                   ``test_clk``, all groups while ``scan_en`` is low. ``scan_en`` is
+                                               timed at the tester budget.
+===========  ================================  ================================================================
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+All clock cells are instantiated in ``fte_clock_ctrl`` and the wrappers, and synthesis inserts none.
+
+======================  ==================  ========================================================================
+Instance                Cell                Function
+======================  ==================  ========================================================================
+``u_core_mux``          sg13g2_mux2_2       Selects ``test_clk`` instead of ``core_clk`` while ``scan_mode`` is high
+``u_bus_mux``           sg13g2_mux2_2       Selects ``test_clk`` instead of ``bus_clk`` while ``scan_mode`` is high
+``u_group0_gate`` to    sg13g2_slgcp_1      Group g clock, enabled while ``scan_en`` is low or the shift phase is g
+``u_group3_gate``
+``u_bus_gate``          sg13g2_slgcp_1      Bus stage clock, enabled with group 3
+Functional gates        sg13g2_slgcp_1      Inside the units, below a group gate, with ``SCE`` on ``scan_en``
+``phase_q``             2 flip-flops        Shift phase counter on the core mux output, cleared while ``scan_en``
+                                            is low
+``u_core_reset``        2 flip-flops        Core reset synchronizer on group 3, bypassed in scan mode
+======================  ==================  ========================================================================
+
+Every register takes its clock from exactly one group. Lane g, window memory g, descriptor memories g and rescue slice g
+are in group g. The loader is in group 0, the shared LK logic in group 1, the shared rescue logic and the keypoint
+positions in group 2, and the merger, output, BIST controller and track table in group 3. The merger's ownership rows
+for tracks 64g to 64g + 63 are in group g. The bus stages are in group 3, so each group holds a quarter of all flops to
+within 0.5%, bus flops counted.
+
+The clock muxes are plain cells. They switch cleanly only with both of their clocks stopped low, which is why the
+Gadulka-FTE interface, section Test modes, requires that sequence for entering and leaving scan mode.
+
+Resets
+~~~~~~
+
+``core_rst_n`` is asserted asynchronously and released through the two-flop synchronizer, and ``bus_rst_n`` is a
+synchronous reset of the two bus stages' valid flags. The minimum lengths are given in the Gadulka-FTE interface,
+section Resets, and follow from this structure.
+
+``core_rst_n``, 3 ``core_clk`` cycles
+    Every core register clears asynchronously, so the reset needs no clock while it is low. The low level must pass
+    the reset tree to every clear, which the capture mode times from the pin at the tester budget and so bounds to
+    less than one core period, and must leave the clears low for their minimum pulse width. Two full cycles cover
+    both with margin. A low level of three periods always contains two full ``core_clk`` cycles, whatever its phase
+    against the clock. Release then takes two edges through the synchronizer.
+
+``bus_rst_n``, 1 ``bus_clk`` cycle
+    Both stages' valid flags clear on the same edge, so one edge with the pin low empties the whole pipeline. No
+    synchronizer is used, because the bus has no ready and the beat presented in the first cycle after release must
+    be carried.
+
+``bist_start`` is not a reset, but it passes a two-flop synchronizer in the same way. Each level must last three
+``core_clk`` cycles, so that at least two edges sample it cleanly and the edge detector sees both levels.
+
+Scan
+----
+
+Every register except the two phase counter flops is a scan flop (sg13g2_sdfrbpq_1 and its relatives). The 16 chains run
+four to a group, chain c in group c/4, on ``scan_in[c]`` and ``scan_out[c]``. They are stitched after global placement
+in placement order within their group, never cross between groups, and are balanced to within 5% of each other. Where
+a chain in group 3 crosses between the ``bus_clk`` tree and the ``core_clk`` tree, a lockup latch (sg13g2_dllrq_1) holds
+the data for half a cycle.
+
+The phase counter counts ``test_clk`` edges while ``scan_en`` is high and is cleared asynchronously while it is low, so
+its state is known on the first shift edge. Group g's gate is enabled when ``scan_en`` is low or the phase equals g.
+Group g therefore shifts on the (g+1)th edge after ``scan_en`` rises and on every fourth edge after that, and loading
+chains of L flops takes 4L ``test_clk`` cycles. Capture pulses all groups together. The counter is the one unscanned
+logic, because it drives the shift. In scan mode the core reset synchronizer is bypassed, so ``core_rst_n`` reaches
+every clear directly and must be held high while you shift and capture.
+
+Staggered shift keeps the supply noise of shift within what the grid is built for. A random scan pattern toggles about
+half of the flops that shift on an edge, and if every group shifted on the same edge, each edge would draw four times
+the current step of staggered shift through the package, the taps and the grid. That step sets the inductive drop L
+di/dt of the supply (Wire Scaling and On-Chip Inductance, sections Ground Bounce and I/O Pad Inductance), so clocking
+one group on each edge cuts it to a quarter. The grid is sized for the functional peak, and the 25% toggle limit is
+measured on the random-pattern shift workload and on a 0011 chain flush.
+
+Memory BIST
+-----------
+
+A ``bist_start`` request waits until the open frame's trailer has left and the input has stopped. The controller then
+selects the BIST port of every wrapper and runs March C- on one group of macros at a time, with the keypoint positions
+in group 2 and the track table in group 3. March C- takes 10 operations a word, so a group of 512-word macros takes
+5,120 cycles and a run at least 20,480 cycles (about 180 us, an estimate that ignores the controller's own steps). Reads
+are checked two edges after their address, as in functional use. The 14-bit fail register is on the scan chains.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the block's registers, and every minimum delay is 0 ns. The inside
+figure is what remains for the path between the pin and its register, after the outside delay, the uncertainty and,
+for inputs, the flop setup.
+
+==============================================  ==========  ===========  ============  ============
+Ports                                           Clock       Period (ns)  Outside (ns)  Inside (ns)
+==============================================  ==========  ===========  ============  ============
+``s_axis_tdata``, ``s_axis_tvalid``,            core_clk    8.695        3.9           4.2
+``s_axis_tlast`` (in)
+``s_axis_tready`` (out)                         core_clk    8.695        3.9           4.5
+``m_axis_*`` (out)                              core_clk    8.695        3.5           4.9
+``m_axis_tready`` (in)                          core_clk    8.695        3.5           4.6
+``bus_in_*``, ``bus_rst_n`` (in, west)          bus_clk     10.0         5.0           4.4
+``bus_out_*`` (out, east)                       bus_clk     10.0         4.5           5.2
+Test pins and, in scan modes, every other       test_clk    12.5         5.0 (40%)     6.9 in,
+data pin                                                                                7.2 out
+==============================================  ==========  ===========  ============  ============
+
+``core_rst_n`` and ``bist_start`` pass synchronizers and are bounded to one core period from the pin, and ``bist_done``
+and ``bist_fail`` are static while read. Between the bus stages a path crosses the whole block and has 10.0 - 0.30 -
+0.31 = 9.4 ns, less clock to output, for the wire and its repeaters.
+
+Hold budget
+~~~~~~~~~~~
+
+Hold buffers must stay under 10% of cell area over all modes. The cell area is taken as 0.75 mm2 (an estimate, see
+Floorplan), so 1% is 7,500 um2.
+
+===================================  ==========  =====================================================================
+Share                                Budget      Estimate
+===================================  ==========  =====================================================================
+Macro inputs                         2%          857 ``A_ADDR`` and ``A_DIN`` pins, one sg13g2_dlygate4sd3_1 each
+                                                 (16.3 um2, 0.7 ns at the slow corner), 14,000 um2 or 1.9%
+Ports with 0 ns minimum delay        1%          About 230 inputs (stream, bus, ``m_axis_tready``, and ``scan_en`` and
+                                                 ``scan_in`` in the scan modes), up to two sg13g2_dlygate4sd1_1 each
+                                                 (14.5 um2), 6,700 um2 or 0.9%
+Paths between groups in capture      7%          The four group trees are balanced apart, so their skew is estimated at
+and bus flops in capture             together    0.2 ns. About 4,000 paths cross between groups, half of them needing
+                                                 one sg13g2_dlygate4sd1_1, 29,000 um2 or 3.9%. The bus tree can be
+                                                 late against the mean ``test_clk`` arrival, so the 146 bus inputs
+                                                 may need two more cells each in ``capture``, 4,200 um2 or 0.6%.
+Total                                under 10%   About 7.2%
+===================================  ==========  =====================================================================
+
+The macro-input count and delays come from the Liberty files. The path counts and the skew are estimates, to be replaced
+by the hold-buffer area report of the first routed run.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 2:1 rectangle, long side east-west, sized so that cells and macros fill 52% of it.
+
+=======================================================  ===========================================
+Term                                                     Area
+=======================================================  ===========================================
+5 x RM_IHPSG13_1P_512x32_c2_bm_bist (416.64 x 191.34)    398,600 um2
+4 x RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34)    600,400 um2
+5 x RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78)    465,900 um2
+Macros                                                   1,464,900 um2
+Standard cells after clock tree and repair (estimate)    750,000 um2
+Core at 52%                                              (1.465 + 0.75) / 0.52 = 4.26 mm2
+Core, 2:1                                                about 2,920 x 1,460 um
+=======================================================  ===========================================
+
+The cell area estimate is about 31,000 cells at an average of 20 um2 (scan flops are 63.5 um2, most logic cells 7 to 15
+um2), which is 620,000 um2, plus 18% for the clock tree, hold and setup repair, which gives 730,000 um2, rounded up to
+0.75 mm2. The floorplan stage sizes the core from the synthesized netlist in the same way, adding the scan flops'
+growth and the 18% allowance, and holds the utilization to within 2% of the target.
+
+The macro arrangement needs a core of at least 2,742 um by 1,355 um (see the next section), so at full size the 52%
+target decides the outline. The first flow run synthesized every unit but the wrappers and the clock control as port
+stubs, which gave 43,000 um2 of cells. Its core was therefore set by the arrangement to 2,744.64 x 1,372.14 um at 40.2%
+utilization, and the estimate above stands until the units are synthesized.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has its pins on its bottom edge, so macros are placed in pairs that face a shared channel, the upper one in
+R0 and the lower one in MX. The descriptor macros form a west column pair and the window memories an east column pair.
+
+=================  ===========  ==============  ==============================================================
+Macros             Orientation  Position        Reason
+=================  ===========  ==============  ==============================================================
+KD0, KD1           R0           west, upper     Face TD0 and TD1 across rescue slices 0 and 1
+TD0, TD1           MX           west, upper     The bus corridor runs over them
+KP                 R0           west, middle    Rescue centre, where the four partial counts meet
+TD2, TD3           R0           west, lower     Face KD2 and KD3 across rescue slices 2 and 3
+KD2, KD3           MX           west, lower     Face TD2 and TD3
+SW0, SW1           R0           east, upper     Face SW2 and SW3 across the LK channel
+SW2, SW3           MX           east, lower     Lanes, accumulators and solver lie east of the channel
+TT                 MX           south band      Pins face the merger
+=================  ===========  ==============  ==============================================================
+
+The west column is 2 x (191.34 + 118.78 + 80) + (191.34 + 80) = 1,051.6 um tall, with 80 um pin channels and 40 um of
+margin above and below KP. With a south band of at least 303.8 um for the track table, the core must be 1,355.4 um tall.
+Across, 60 um west margin + 2 x (784.48 + 30 + 416.64) + 100 um middle channel + 120 um east margin gives 2,742.2 um.
+At 2,920 x 1,460 um the middle channel grows to 278 um, the LK channel between the window pairs is 470 um tall, and
+35% of the remaining height goes to the north band (the loader) and 65% to the south band. Every macro has a 15 um
+halo without rows.
+
+Pins
+~~~~
+
+======  =================================================================  =====================================
+Edge    Pins                                                               Layer
+======  =================================================================  =====================================
+North   ``s_axis_*``, ``core_clk``, ``core_rst_n`` (69 pins)               Metal2
+South   ``m_axis_*``, ``test_clk``, ``scan_*``, ``bist_*`` (107 pins)      Metal2
+West    ``bus_in_*``, ``bus_clk``, ``bus_rst_n`` (147 pins)                Metal5, on the corridor's tracks
+East    ``bus_out_*`` (145 pins)                                           Metal5, on the corridor's tracks
+======  =================================================================  =====================================
+
+The bus pins are in the same order on both edges, so each bit runs straight across. The scan pins are moved next to
+their chains' ends after stitching.
+
+Bus corridor
+~~~~~~~~~~~~
+
+The bus crosses the macro field on Metal5, over TD0 and TD1, where the macros block Metal1 to Metal4. Stage 1 sits in
+rows between the west edge and the descriptor macros, and stage 2 in rows by the east edge. Repeaters go in the channels
+that the corridor crosses. Inside the corridor a VDD or VSS line follows every four signal tracks, alternating between
+the nets, and these lines also strap the macros' Metal4 supply pins below.
+
+A supply line must land TopVia1, whose 0.42 um cut needs 0.1 um of Metal5 enclosure on each side, so the line is 0.62 um
+wide. On the 0.42 um track pitch such a line blocks its two neighbouring tracks, so it takes three track positions. A
+group of four signals and one line takes seven tracks. For 145 signals and 37 lines that is at least (145 + 3 x 37) x
+0.42 um, which is 107.5 um or about 108 um. The flow closes the last group and adds a line at each end, which gives 37 x
+7 + 3 = 262 tracks or 110.0 um, with 148 signal tracks for the 147 west pins. With 2 um of row keep-out on each side the
+corridor fits over TD0 and TD1, which are 118.78 um tall, and KD0 and KD1 (191.34 um) would leave more room.
+
+The 145 bits switch together on one edge, and a wide bus far from its return path couples inductively to every bit
+that is as close to it as to the return (Wire Scaling and On-Chip Inductance, section Inductive Crosstalk). With one
+supply line in every four signals the return path is fixed, and the delay and noise stay within 7% of what an RC model
+predicts (Bounding Bus Delay and Noise Effects of On-Chip Inductance, sections Supply and Interconnect Topology and
+Conclusion). Timing with extracted RC is then enough for the corridor, and the 9.4 ns stage-to-stage budget covers the
+small penalty.
+
+Power grid
+----------
+
+============================  ==============  ================================================================
+Level                         Layer           Shape
+============================  ==============  ================================================================
+Rails                         Metal1          0.44 um, on every row
+Straps                        Metal5          1.2 um, east-west, alternating VDD and VSS every 4 rows, so each
+                                              net every 30.24 um. Left out across the bus corridor.
+Corridor lines                Metal5          0.62 um, after every four signal tracks
+Regular stripes               TopMetal1       4 um, north-south, alternating every 20 um, so each net every
+                                              40 um (10% of the area for each rail)
+Tap stripes                   TopMetal1       20 um, north-south, from each tap across the whole core
+Taps                          TopMetal1       20 x 20 um pins at the die edge, the block's only supply pins
+============================  ==============  ================================================================
+
+Each rail has five taps, fixed by the chip: three on the north edge centred at W/6, W/2 and 5W/6, and two on the south
+edge centred at W/4 and 3W/4, where W is the die width. The VDD tap is 30 um west of each centre and the VSS tap 30 um
+east. Regular stripes are left out within 16 um of a tap stripe. Metal1 connects to TopMetal1 by via stacks, the Metal5
+straps and corridor lines connect to TopMetal1, and the Metal5 straps cross every macro's Metal4 supply pins (``VDD!``
+and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS). TopMetal2 belongs to the chip.
+
+Drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits apply at 1.25 times the worst workload's power in each mode, the sustained run with both paths busy in
+``func`` and random scan patterns in ``shift``. Static drop scales with current, so the 2% limit at 1.25 times is 2% /
+1.25 = 1.6% at the measured power. The current density limit of 70% of DCCURRENTDENSITY at 1.25 times is likewise 56% at
+the measured power.
+
+The technology LEF gives the grid layers these values.
+
+===========  ==============  ==================
+Layer        Sheet (ohm/sq)  DCCURRENTDENSITY
+===========  ==============  ==================
+Metal1       0.135           1 mA/um
+Metal5       0.103           2 mA/um
+TopMetal1    0.021           15 mA/um
+TopVia1      4 ohm a cut     1.4 (cut layer)
+===========  ==============  ==================
+
+Functional power is estimated at 75 mW, 52 mW of it in SRAM reads, and shift power at 10 mW. At 1.2 V and 1.25 times,
+the functional current is 78 mA a rail, about 16 mA a tap. The drop was estimated on a 10 um mesh of the die at the
+full-size outline, with the regular TopMetal1 stripes as a 0.21 ohm/sq sheet north-south, the Metal5 straps (2.6
+ohm/sq) and Metal1 rails (2.3 ohm/sq) east-west, the tap stripes as lines, the logic current spread over the rows and
+the SRAM current in the 38.8 um band of supply pins of each macro that is read in the workload. Vias were not
+modelled.
+
+=============================================  ============================  ============================
+Figure in ``func`` at 1.25 times               Estimate                      Limit
+=============================================  ============================  ============================
+Worst static drop                              5.7 mV, 0.48% of 1.2 V        2%
+Tap currents                                   13.8 to 17.2 mA
+TopMetal1 tap stripe                           0.86 mA/um, 6%                70%
+TopMetal1 regular stripe                       0.31 mA/um, 2%                70%
+Metal5 strap                                   0.50 mA/um, 25%               70%
+=============================================  ============================  ============================
+
+The worst drop is at the east end of the core, by the lower window memories, furthest from the taps. At the measured
+power it is 0.38% against 1.6%, so the block leaves most of its share unused. ``shift`` draws less than a fifth of that
+current. Sign-off replaces these figures with the static IR analysis of the routed design in both modes.
