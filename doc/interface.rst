@@ -178,7 +178,8 @@ j +- 1 to 0 to 7:
    ux = (nx r + 2^(h-1)) >>> h, uy = (ny r + 2^(h-1)) >>> h, each then clamped to -32 to 32.
 5. d = d - (ux, uy). If abs(ux) <= ``eps`` and abs(uy) <= ``eps``, the level ends.
 
-**Next level.** d = 2 d - 16 q, where q is bit L-1 of the predicted coordinate, for x and y alike.
+**Next level.** d = 2 d, for x and y alike. The template and the window of every level are cut at the same
+predicted position p_L, so d measures the image motion there, which doubles from one level to the next.
 
 **Outcome.** After level 0, the track is lost if the last iteration's residual exceeds 256 ``sad``. Otherwise it is
 tracked at 16 p + d, in 12.4 fixed point, modulo 2^16.

@@ -251,8 +251,8 @@ def lk_track(record, px, py, config):
             break
         result.displacement[level] = (dx, dy)
         if level > 0:
-            dx = 2 * dx - 16 * ((px >> (level - 1)) & 1)
-            dy = 2 * dy - 16 * ((py >> (level - 1)) & 1)
+            dx = 2 * dx
+            dy = 2 * dy
     if not result.lost:
         result.residual = residual
         if residual > 256 * config.sad:
