@@ -1,0 +1,138 @@
+Gadulka-FTE design review
+=========================
+
+Before design work the plan was reviewed against the requirements by working concrete cases through it, and every
+finding below comes with the case that fails. The plan was then fixed. Rows R1 to R10 are from the first review, and
+rows R11 to R15 from a second review of the fixed plan, in which each case was worked by reading alone and is now
+settled in the Gadulka-FTE interface. In the last column, a bench run is a run of the top-level testbench with
+``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - At four lanes LK read all four window memories in every cycle, so the loader's 64 writes a track in each
+       memory stalled it, giving 352 cycles a track against 300. Reading the template in every iteration left no
+       port free at all.
+     - The current level's template with its border sits in registers for both interleaved tracks, and a tile-row
+       buffer limits LK to 10 words of each memory in every 16 cycles. The loader writes each beat into the pair
+       of memories left free.
+     - Bench run ``workload`` (``FIGURE track_cycles`` against 300 at four lanes) and the port-schedule assertion
+       in the LK unit
+   * - R2
+     - moderate
+     - At eight lanes a 2x4 pixel block needs two words of one memory in a cycle, so an iteration still takes 16
+       cycles and a track 264 cycles against 150.
+     - ``PIXEL_LANES`` is limited to 2 to 4 with this window organization, and the plan says why.
+     - Elaboration check on ``PIXEL_LANES`` in the LK unit, and the cell count of trial synthesis
+   * - R3
+     - moderate
+     - With groups equal to within 2% and the 290 bus flops outside the balance, one group could hold 28.9% of
+       the flops, and a 0101 flush toggles every clocked flop.
+     - Each group holds a quarter of all flops to within 0.5%, bus flops counted in group 3. The 25% limit is
+       measured on random shift patterns and a 0011 flush.
+     - Shift toggle script on the final netlist, and the floorplan check (``make check-floorplan``) for flops per
+       group and chain balance
+   * - R4
+     - serious
+     - The macro's own BIST port overrides ``A_MEN``. A random scan load could enable it and write the macro in
+       shift, and a ``bist_start`` in mid-frame took the window memories from LK and gave wrong results with no
+       error.
+     - The macros' BIST ports are tied off. BIST is muxed onto the functional port in the wrapper, which holds
+       ``A_MEN`` low in scan mode, and ``bist_start`` is a request that the engine serves when it is free. A level
+       held through a reset starts nothing.
+     - Bench runs ``bist`` (request in mid-frame, then frames checked, and ``bist_start`` held through a core
+       reset) and ``shift``, and the scan shift simulation on the final netlist
+   * - R5
+     - serious
+     - The bus has no ready, and with a two-flop synchronizer on ``bus_rst_n`` the beat presented in the first cycle
+       after release was dropped.
+     - ``bus_rst_n`` is synchronous to ``bus_clk``, timed like ``bus_in_*``, and clears only the valid flags.
+     - Bench runs ``resets``, ``resets_min``, ``resets_sweep`` and ``bus`` (a beat in the first cycle after
+       release appears two cycles later)
+   * - R6
+     - serious
+     - ``scan_en`` was held by case analysis in every mode, so its fall before the capture edge and its rise after
+       it were never timed, and its fanout got no hold repair.
+     - ``capture`` holds only ``scan_mode``, and ``scan_en`` is timed there at its 40% budget.
+     - Sign-off timing in ``capture`` at both corners
+   * - R7
+     - moderate
+     - The phase counter had no defined start. Netlist simulation filled every chain with X, a tester with a fixed
+       schedule lost bits, and the scan ports ran on one edge in four with no phase visible.
+     - The counter is cleared asynchronously while ``scan_en`` is low, group g shifts on the (g+1)th edge after
+       ``scan_en`` rises, and the phase leaves on ``scan_phase``.
+     - Bench run ``shift`` from a random start, the shift simulation through all 16 chains on the final netlist,
+       and the four-state simulation (no X on ``scan_phase`` or a group enable)
+   * - R8
+     - moderate
+     - A configuration packet in mid-frame either stalled the stream behind its own frame or split one frame
+       across two configurations.
+     - Configuration goes to a shadow set that a frame takes as a whole (settled further in R12).
+     - Bench run ``config``
+   * - R9
+     - moderate
+     - The plan said that the macro inputs have negative setup. ``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 1.0 ns
+       of setup, and address and data hold at the slow corner is close to 1 ns, so with the BIST port timed some 3,270
+       pins needed hold delay, 7% of cell area.
+     - The statement is corrected. The BIST ports are tied off, ``A_BM`` is tied high, the BIST mux supplies part
+       of the delay, and the macro inputs get 2% of cell area in the hold budget.
+     - Hold-buffer area script over all modes, reporting the share at the macro inputs
+   * - R10
+     - moderate
+     - A corridor supply line one track wide (0.22 um) cannot take TopVia1, which needs 0.62 um of Metal5, so the
+       corridor band was fed only from its ends.
+     - Corridor supply lines are 0.62 um wide and take three track positions, one after every four signals. The
+       corridor is about 110 um tall and fits over TD0 and TD1.
+     - Floorplan check (line width, TopVia1 landings, four signals to a line) and sign-off static IR in both modes
+   * - R11
+     - serious
+     - Equal 16x16 windows on every level let a patch move only 4 pixels either way on each level. A feature 10
+       pixels from its prediction is found on the coarse level, but level 0 then starts beyond its own window, so
+       every motion above 4 pixels is lost or reads another slot's data.
+     - Windows are 20x20, 14x14 and 12x12 from the finest level to the coarsest, within 62 words a memory, and
+       reach 6 full-resolution pixels either way. A patch that leaves its window loses the track.
+     - Bench runs ``edge`` (patches leaving their window on each level) and ``workload`` (motions of several
+       pixels), both checked bit for bit against the reference model
+   * - R12
+     - serious
+     - Two configuration packets ahead of a frame hung the stream, because the second waited for a trailer that only
+       the frame behind it could produce. Between frames, output back-pressure decided whether new settings reached
+       the next frame or the one after.
+     - The shadow set becomes active when the next FRAME_START is accepted, and a further CONFIG packet overwrites
+       it. A CONFIG packet never stalls the stream.
+     - Bench run ``config`` (two settings before the first frame, and two inside a frame, each frame checked on
+       the settings it must use)
+   * - R13
+     - serious
+     - With 256 lost tracks, rescue still needs about 110 tracks' worth of comparisons when LK has finished. If the
+       next frame followed at once, its keypoints and descriptors overwrote the ones rescue was still reading, and
+       the remaining tracks got plausible wrong positions.
+     - A FRAME_START is held until the previous trailer has left, so the block never holds two frames, and rescue
+       starts only after the frame's first WINDOW, when its keypoints and descriptors are complete.
+     - Bench runs ``workload`` (frames back to back with many lost tracks) and ``backpressure``, checked against
+       the reference model
+   * - R14
+     - serious
+     - A ``bist_start`` in mid-frame stopped the loader at a packet boundary. Waiting for the trailer then never
+       ended, because the rest of the frame was held outside. Starting BIST anyway erased the frame's memories and
+       left its output open while the source went on with the same frame.
+     - The block finishes the open frame, waits until its trailer has left, and only then stops the input and runs
+       March C-.
+     - Bench run ``bist`` (fails if ``bist_done`` rises before the open frame's trailer, or if an input beat is
+       taken after that trailer while BIST is pending)
+   * - R15
+     - moderate
+     - Raising ``scan_mode`` while ``core_clk`` is high and ``test_clk`` low sends a short pulse through the plain
+       clock mux, which can corrupt the BIST fail register before it is read through the chains. Timing holds
+       ``scan_mode`` constant and zero-delay simulation shows no pulse, so nothing caught it.
+     - Scan mode is entered and left with ``core_clk``, ``bus_clk`` and ``test_clk`` stopped low. ``scan_mode``
+       changes first, then ``scan_en``, then the clocks start again, and a core and a bus reset follow the exit.
+     - Bench run ``shift``, which enters and leaves scan mode in that sequence
