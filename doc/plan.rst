@@ -344,10 +344,12 @@ um2), which is 620,000 um2, plus 18% for the clock tree, hold and setup repair, 
 0.75 mm2. The floorplan stage sizes the core from the synthesized netlist in the same way, adding the scan flops'
 growth and the 18% allowance, and holds the utilization to within 2% of the target.
 
-The macro arrangement needs a core of at least 2,742 um by 1,355 um (see the next section), so at full size the 52%
-target decides the outline. The first flow run synthesized every unit but the wrappers and the clock control as port
-stubs, which gave 43,000 um2 of cells. Its core was therefore set by the arrangement to 2,744.64 x 1,372.14 um at 40.2%
-utilization, and the estimate above stands until the units are synthesized.
+The macro arrangement needs a core of at least 2,742 um by 1,355 um (see the next section). At 2:1 that core is 3.76
+mm2, and 52% of it holds the macros and 0.49 mm2 of cells, so the 52% target decides the outline only while the cells
+after repair exceed 0.49 mm2. Below that the arrangement sets the core and the utilization falls under the target. The
+latest flow run synthesized every unit except the LK unit, which is still a port stub. It gave 261,000 um2 of cells, or
+352,000 um2 with the scan flops' growth and the 18% allowance, so its core was set by the macro arrangement to 2,744.64
+x 1,372.14 um at 48.2% expected utilization. The estimate above stands until the LK unit is synthesized.
 
 Macro placement
 ~~~~~~~~~~~~~~~
