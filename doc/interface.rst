@@ -307,14 +307,17 @@ next request or core reset, and ``s_axis_tready`` returns. ``bist_fail`` rises a
 a core reset. A 14-bit fail register, one bit a memory, can be read through the scan chains. The memories' contents are
 lost, so the next frame must be sent whole, as every frame is.
 
-=====  ========================  =====
-Group  Memories                  Fail bits
-=====  ========================  =====
-0      window 0, keypoint descriptor 0, track descriptor 0    0, 4, 8
-1      window 1, keypoint descriptor 1, track descriptor 1    1, 5, 9
-2      window 2, keypoint descriptor 2, track descriptor 2, keypoint positions    2, 6, 10, 12
-3      window 3, keypoint descriptor 3, track descriptor 3, track table    3, 7, 11, 13
-=====  ========================  =====
+=====  ==========================================================================  ===============
+Group  Memories                                                                    Fail bits
+=====  ==========================================================================  ===============
+0      window 0, keypoint descriptor 0, track descriptor 0                         0, 4, 8
+1      window 1, keypoint descriptor 1, track descriptor 1                         1, 5, 9
+2      window 2, keypoint descriptor 2, track descriptor 2, keypoint positions     2, 6, 10, 12
+3      window 3, keypoint descriptor 3, track descriptor 3, track table            3, 7, 11, 13
+=====  ==========================================================================  ===============
+
+A rising edge of ``bist_start`` while a request is pending or a run is in progress is ignored. The scan description
+of the hand-off gives the fail register's place in the chains.
 
 Test modes
 ----------
@@ -333,4 +336,5 @@ Enter and leave scan mode with the clocks stopped, to avoid a short pulse at the
 3. set ``scan_en`` as required;
 4. start ``test_clk`` (entering) or ``core_clk`` and ``bus_clk`` (leaving).
 
-After leaving scan mode, apply a core reset and a bus reset before functional use.
+In scan mode ``core_rst_n`` bypasses the reset synchronizer and clears the core registers directly, so hold it high
+while you shift and capture. After leaving scan mode, apply a core reset and a bus reset before functional use.
