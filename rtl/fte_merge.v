@@ -1,4 +1,4 @@
-// stub
+// Track merger
 
 module fte_merge (
     input  wire          clk_i,
@@ -49,21 +49,559 @@ module fte_merge (
     output wire          res_last_o
 );
 
-    assign frame_idle_o = 0;
-    assign lk_issue_valid_o = 0;
-    assign lk_issue_track_o = 0;
-    assign lk_issue_x_o = 0;
-    assign lk_issue_y_o = 0;
-    assign rs_issue_valid_o = 0;
-    assign rs_issue_track_o = 0;
-    assign rs_issue_x_o = 0;
-    assign rs_issue_y_o = 0;
-    assign ttab_en_o = 0;
-    assign ttab_we_o = 0;
-    assign ttab_addr_o = 0;
-    assign ttab_wdata_o = 0;
-    assign res_valid_o = 0;
-    assign res_data_o = 0;
-    assign res_last_o = 0;
+    // ownership states
+    localparam [1:0] NONE   = 2'd0;
+    localparam [1:0] LK     = 2'd1;
+    localparam [1:0] RESCUE = 2'd2;
+    localparam [1:0] DONE   = 2'd3;
+
+    // ownership readers, also the table read destinations
+    localparam [1:0] READ_NONE   = 2'd0;
+    localparam [1:0] READ_LK     = 2'd1;
+    localparam [1:0] READ_RESCUE = 2'd2;
+    localparam [1:0] READ_OUT    = 2'd3;
+
+    // result status
+    localparam [1:0] TRACKED = 2'd0;
+    localparam [1:0] RESCUED = 2'd1;
+    localparam [1:0] LOST    = 2'd2;
+
+    wire [511:0] owner;
+    reg          frame_open;
+    reg          end_seen;
+    reg  [15:0]  frame_id;
+    reg  [8:0]   tracks;
+    reg  [7:0]   errors;
+    reg  [8:0]   head;
+    reg  [8:0]   tail;
+    reg  [7:0]   scan;
+    reg  [8:0]   out;
+    reg  [1:0]   turn;
+    reg          lk_hold_valid;
+    reg          lk_hold_lost;
+    reg  [7:0]   lk_hold_track;
+    reg  [15:0]  lk_hold_x;
+    reg  [15:0]  lk_hold_y;
+    reg          rs_hold_valid;
+    reg          port_en;
+    reg          port_we;
+    reg  [7:0]   port_addr;
+    reg  [63:0]  port_wdata;
+    reg  [1:0]   read_issued;
+    reg  [1:0]   read_sampled;
+    reg  [1:0]   read_captured;
+    reg          lk_busy;
+    reg          lk_valid;
+    reg  [7:0]   lk_track;
+    reg  [11:0]  lk_x;
+    reg  [11:0]  lk_y;
+    reg          rs_busy;
+    reg          out_busy;
+    reg          result_valid;
+    reg          result_last;
+    reg  [63:0]  result;
+
+    wire         lk_wants;
+    wire         scan_wants;
+    wire         out_wants;
+    reg  [1:0]   reader;
+    reg  [1:0]   reader_next;
+    reg  [7:0]   read_track;
+    wire [1:0]   read_owner;
+    reg          eligible;
+    wire         port_free;
+    wire         reader_done;
+    wire         trailer_load;
+    wire         grant_lk_done;
+    wire         grant_rs_done;
+    wire         grant_read;
+    wire         grant_lk_issue;
+    wire         grant_rs_issue;
+    wire         grant_out;
+    wire         table_write;
+    wire         owner_write;
+    reg  [7:0]   owner_track;
+    reg  [1:0]   owner_value;
+    wire [1:0]   owner_next;
+    reg  [7:0]   port_addr_next;
+    reg  [63:0]  port_wdata_next;
+    wire [63:0]  lk_word;
+    wire [63:0]  rs_word;
+    wire [63:0]  trailer;
+    wire         lk_return;
+    wire         out_return;
+    wire         lk_accept;
+    wire         result_accept;
+    wire [7:0]   scan_next;
+    wire         frame_clk;
+    wire         lk_hold_clk;
+    wire         wdata_clk;
+    wire         lk_clk;
+    wire         result_clk;
+    genvar       g;
+    integer      e;
+
+    // Three walkers share one read of the ownership state: the LK queue
+    // head, the rescue scan and the output pointer. The turn rotates
+    // among those with work, so each gets at least one check in three
+    // cycles.
+    assign lk_wants = frame_open & (head != tail) & ~lk_busy;
+    assign scan_wants = frame_open & ~rs_busy & ({1'b0, scan} < tracks);
+    assign out_wants = frame_open & ~out_busy & (out < tracks);
+
+    always @(*) begin
+        case (turn)
+            READ_LK: begin
+                if (lk_wants) begin
+                    reader = READ_LK;
+                end else if (scan_wants) begin
+                    reader = READ_RESCUE;
+                end else if (out_wants) begin
+                    reader = READ_OUT;
+                end else begin
+                    reader = READ_NONE;
+                end
+            end
+            READ_RESCUE: begin
+                if (scan_wants) begin
+                    reader = READ_RESCUE;
+                end else if (out_wants) begin
+                    reader = READ_OUT;
+                end else if (lk_wants) begin
+                    reader = READ_LK;
+                end else begin
+                    reader = READ_NONE;
+                end
+            end
+            default: begin
+                if (out_wants) begin
+                    reader = READ_OUT;
+                end else if (lk_wants) begin
+                    reader = READ_LK;
+                end else if (scan_wants) begin
+                    reader = READ_RESCUE;
+                end else begin
+                    reader = READ_NONE;
+                end
+            end
+        endcase
+    end
+
+    always @(*) begin
+        case (reader)
+            READ_LK: begin
+                read_track = head[7:0];
+                reader_next = READ_RESCUE;
+            end
+            READ_RESCUE: begin
+                read_track = scan;
+                reader_next = READ_OUT;
+            end
+            default: begin
+                read_track = out[7:0];
+                reader_next = READ_LK;
+            end
+        endcase
+    end
+
+    assign read_owner = owner[2*read_track +: 2];
+
+    // check the reader's track
+    always @(*) begin
+        case (reader)
+            READ_LK: begin
+                eligible = read_owner == NONE;
+            end
+            READ_RESCUE: begin
+                eligible = (read_owner == RESCUE) | ((read_owner == NONE) & end_seen & ({1'b0, scan} >= tail));
+            end
+            READ_OUT: begin
+                eligible = read_owner == DONE;
+            end
+            default: begin
+                eligible = 1'b0;
+            end
+        endcase
+    end
+
+    // Fixed priority on the track table port: loader writes, LK results,
+    // rescue results, then the reader's table read. Results go first
+    // because the units cannot be stalled, and each also takes the
+    // cycle's single ownership update.
+    assign port_free = ~tt_we_i & ~lk_hold_valid & ~rs_hold_valid;
+    assign grant_lk_done = ~tt_we_i & lk_hold_valid;
+    assign grant_rs_done = ~tt_we_i & ~lk_hold_valid & rs_hold_valid;
+    assign grant_read = port_free & eligible;
+    assign grant_lk_issue = grant_read & (reader == READ_LK);
+    assign grant_rs_issue = grant_read & (reader == READ_RESCUE);
+    assign grant_out = grant_read & (reader == READ_OUT);
+    assign reader_done = port_free | ~eligible;
+    assign table_write = tt_we_i | (grant_lk_done & ~lk_hold_lost) | grant_rs_done;
+    assign owner_write = grant_lk_done | grant_rs_done | grant_lk_issue | grant_rs_issue;
+    assign trailer_load = frame_open & ~out_busy & (out == tracks) & end_seen;
+
+    // result words
+    assign lk_word = {lk_hold_y, lk_hold_x, 4'd0, 9'd0, 9'd0, lk_hold_track, TRACKED};
+    assign rs_word = {rs_done_y_i, rs_done_x_i, 4'd0, rs_done_distance_i, rs_done_index_i, rs_done_track_i, rs_done_found_i ? RESCUED : LOST};
+    assign trailer = {31'd0, errors, tracks, frame_id};
+
+    // select the granted access
+    always @(*) begin
+        owner_track = read_track;
+        owner_value = reader == READ_LK ? LK : RESCUE;
+        port_addr_next = read_track;
+        port_wdata_next = tt_wdata_i;
+        if (tt_we_i) begin
+            port_addr_next = tt_addr_i;
+        end else if (lk_hold_valid) begin
+            owner_track = lk_hold_track;
+            owner_value = lk_hold_lost ? RESCUE : DONE;
+            port_addr_next = lk_hold_track;
+            port_wdata_next = lk_word;
+        end else if (rs_hold_valid) begin
+            owner_track = rs_done_track_i;
+            owner_value = DONE;
+            port_addr_next = rs_done_track_i;
+            port_wdata_next = rs_word;
+        end
+    end
+
+    // update ownership, a quarter of the tracks in each clock group
+    assign owner_next = frame_start_i ? NONE : owner_value;
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : group
+            wire         bank_clk;
+            reg  [127:0] bank;
+
+            fte_clock_gate u_bank_gate (
+                .clk_i         (state_clk_i[g]),
+                .enable_i      (frame_start_i | (owner_write & (owner_track[7:6] == g))),
+                .test_enable_i (test_enable_i),
+                .gclk_o        (bank_clk)
+            );
+
+            always @(posedge bank_clk or negedge rst_n_i) begin
+                if (!rst_n_i) begin
+                    bank <= 128'd0;
+                end else begin
+                    for (e = 0; e < 64; e = e + 1) begin
+                        if (frame_start_i | (owner_write & (owner_track[5:0] == e[5:0]))) begin
+                            bank[2*e +: 2] <= owner_next;
+                        end
+                    end
+                end
+            end
+
+            assign owner[128*g+127:128*g] = bank;
+        end
+    endgenerate
+
+    // open and close frames
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            frame_open <= 1'b0;
+            end_seen <= 1'b0;
+        end else begin
+            if (frame_start_i) begin
+                frame_open <= 1'b1;
+                end_seen <= 1'b0;
+            end else begin
+                if (result_accept & result_last) begin
+                    frame_open <= 1'b0;
+                end
+                if (frame_end_i) begin
+                    end_seen <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign frame_idle_o = ~frame_open;
+
+    fte_clock_gate u_frame_gate (
+        .clk_i         (clk_i),
+        .enable_i      (frame_start_i),
+        .test_enable_i (test_enable_i),
+        .gclk_o        (frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            frame_id <= 16'd0;
+            tracks <= 9'd0;
+        end else begin
+            frame_id <= frame_id_i;
+            tracks <= frame_tracks_i;
+        end
+    end
+
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            errors <= 8'd0;
+        end else if (frame_end_i) begin
+            errors <= frame_errors_i;
+        end
+    end
+
+    // Walk the window queue, the rescue scan and the output. The scan
+    // stays on a track that it issued until the result is in, so that
+    // track is the rescue issue's track.
+    assign scan_next = ({1'b0, scan} + 9'd1 == tracks) ? 8'd0 : scan + 8'd1;
+
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            head <= 9'd0;
+            tail <= 9'd0;
+            scan <= 8'd0;
+            out <= 9'd0;
+            turn <= READ_LK;
+        end else if (frame_start_i) begin
+            head <= 9'd0;
+            tail <= 9'd0;
+            scan <= 8'd0;
+            out <= 9'd0;
+        end else begin
+            if (win_done_i) begin
+                tail <= {1'b0, win_done_track_i} + 9'd1;
+            end
+            if (grant_lk_issue) begin
+                head <= head + 9'd1;
+            end
+            if ((reader == READ_RESCUE) & ~eligible) begin
+                scan <= scan_next;
+            end
+            if (grant_out) begin
+                out <= out + 9'd1;
+            end
+            if ((reader != READ_NONE) & reader_done) begin
+                turn <= reader_next;
+            end
+        end
+    end
+
+    // Hold an LK result until the table port is granted. A rescue result
+    // needs only its flag, because the rescue unit keeps its done outputs
+    // until its next issue, which waits for this result.
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            lk_hold_valid <= 1'b0;
+            rs_hold_valid <= 1'b0;
+        end else begin
+            lk_hold_valid <= lk_done_valid_i | (lk_hold_valid & ~grant_lk_done);
+            rs_hold_valid <= rs_done_valid_i | (rs_hold_valid & ~grant_rs_done);
+        end
+    end
+
+    fte_clock_gate u_lk_hold_gate (
+        .clk_i         (clk_i),
+        .enable_i      (lk_done_valid_i),
+        .test_enable_i (test_enable_i),
+        .gclk_o        (lk_hold_clk)
+    );
+
+    always @(posedge lk_hold_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            lk_hold_lost <= 1'b0;
+            lk_hold_track <= 8'd0;
+            lk_hold_x <= 16'd0;
+            lk_hold_y <= 16'd0;
+        end else begin
+            lk_hold_lost <= lk_done_lost_i;
+            lk_hold_track <= lk_done_track_i;
+            lk_hold_x <= lk_done_x_i;
+            lk_hold_y <= lk_done_y_i;
+        end
+    end
+
+    // drive the table port
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            port_en <= 1'b0;
+            port_we <= 1'b0;
+            port_addr <= 8'd0;
+            read_issued <= READ_NONE;
+            read_sampled <= READ_NONE;
+            read_captured <= READ_NONE;
+        end else begin
+            port_en <= table_write | grant_read;
+            port_we <= table_write;
+            port_addr <= port_addr_next;
+            read_issued <= grant_read ? reader : READ_NONE;
+            read_sampled <= read_issued;
+            read_captured <= read_sampled;
+        end
+    end
+
+    fte_clock_gate u_wdata_gate (
+        .clk_i         (clk_i),
+        .enable_i      (table_write),
+        .test_enable_i (test_enable_i),
+        .gclk_o        (wdata_clk)
+    );
+
+    always @(posedge wdata_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            port_wdata <= 64'd0;
+        end else begin
+            port_wdata <= port_wdata_next;
+        end
+    end
+
+    assign ttab_en_o = port_en;
+    assign ttab_we_o = port_we;
+    assign ttab_addr_o = port_addr;
+    assign ttab_wdata_o = port_wdata;
+
+    // read data arrives two edges after the port register
+    assign lk_return = read_captured == READ_LK;
+    assign out_return = read_captured == READ_OUT;
+
+    // issue to the LK unit
+    assign lk_accept = lk_valid & lk_issue_ready_i;
+
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            lk_busy <= 1'b0;
+            lk_valid <= 1'b0;
+        end else begin
+            if (grant_lk_issue) begin
+                lk_busy <= 1'b1;
+            end else if (lk_accept) begin
+                lk_busy <= 1'b0;
+            end
+            if (lk_return) begin
+                lk_valid <= 1'b1;
+            end else if (lk_accept) begin
+                lk_valid <= 1'b0;
+            end
+        end
+    end
+
+    fte_clock_gate u_lk_gate (
+        .clk_i         (clk_i),
+        .enable_i      (grant_lk_issue | lk_return),
+        .test_enable_i (test_enable_i),
+        .gclk_o        (lk_clk)
+    );
+
+    always @(posedge lk_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            lk_track <= 8'd0;
+            lk_x <= 12'd0;
+            lk_y <= 12'd0;
+        end else begin
+            if (grant_lk_issue) begin
+                lk_track <= head[7:0];
+            end
+            lk_x <= ttab_rdata_i[47:36];
+            lk_y <= ttab_rdata_i[63:52];
+        end
+    end
+
+    assign lk_issue_valid_o = lk_valid;
+    assign lk_issue_track_o = lk_track;
+    assign lk_issue_x_o = lk_x;
+    assign lk_issue_y_o = lk_y;
+
+    // Issue to the rescue unit straight from the read data. The rescue
+    // side is busy from the issue read until its result is in the table,
+    // so the rescue unit is idle and takes the issue in that cycle.
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            rs_busy <= 1'b0;
+        end else if (grant_rs_issue) begin
+            rs_busy <= 1'b1;
+        end else if (grant_rs_done) begin
+            rs_busy <= 1'b0;
+        end
+    end
+
+    assign rs_issue_valid_o = read_captured == READ_RESCUE;
+    assign rs_issue_track_o = scan;
+    assign rs_issue_x_o = ttab_rdata_i[47:36];
+    assign rs_issue_y_o = ttab_rdata_i[63:52];
+
+    // pass results and the trailer to the output
+    assign result_accept = result_valid & res_ready_i;
+
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            out_busy <= 1'b0;
+            result_valid <= 1'b0;
+            result_last <= 1'b0;
+        end else begin
+            if (grant_out | trailer_load) begin
+                out_busy <= 1'b1;
+            end else if (result_accept) begin
+                out_busy <= 1'b0;
+            end
+            if (out_return | trailer_load) begin
+                result_valid <= 1'b1;
+                result_last <= trailer_load;
+            end else if (result_accept) begin
+                result_valid <= 1'b0;
+            end
+        end
+    end
+
+    fte_clock_gate u_result_gate (
+        .clk_i         (clk_i),
+        .enable_i      (out_return | trailer_load),
+        .test_enable_i (test_enable_i),
+        .gclk_o        (result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            result <= 64'd0;
+        end else if (trailer_load) begin
+            result <= trailer;
+        end else begin
+            result <= ttab_rdata_i;
+        end
+    end
+
+    assign res_valid_o = result_valid;
+    assign res_data_o = result;
+    assign res_last_o = result_last;
+
+    // check ownership and order
+    always @(posedge clk_i) begin
+        if (rst_n_i) begin
+            if (grant_lk_issue) begin
+                assert (owner[2*head[7:0] +: 2] == NONE);
+            end
+            if (grant_rs_issue) begin
+                assert ((owner[2*scan +: 2] == RESCUE) || ((owner[2*scan +: 2] == NONE) && end_seen && ({1'b0, scan} >= tail)));
+            end
+            if (lk_done_valid_i) begin
+                assert (owner[2*lk_done_track_i +: 2] == LK);
+                assert (!lk_hold_valid || grant_lk_done);
+            end
+            if (rs_done_valid_i) begin
+                assert (owner[2*rs_done_track_i +: 2] == RESCUE);
+                assert (rs_busy && !rs_hold_valid && (rs_done_track_i == scan));
+            end
+            if (grant_lk_done) begin
+                assert (owner[2*lk_hold_track +: 2] == LK);
+            end
+            if (grant_rs_done) begin
+                assert (owner[2*rs_done_track_i +: 2] == RESCUE);
+            end
+            if (rs_issue_valid_o) begin
+                assert (rs_issue_ready_i);
+            end
+            if (win_done_i) begin
+                assert (frame_open && ({1'b0, win_done_track_i} == tail) && (tail < tracks));
+            end
+            if (result_accept && result_last) begin
+                assert (out == tracks);
+            end
+            if (result_accept && !result_last) begin
+                assert ((result[9:2] == out[7:0] - 8'd1) && (result[1:0] != 2'd3));
+            end
+        end
+    end
 
 endmodule
