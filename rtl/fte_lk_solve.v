@@ -1,4 +1,459 @@
-// stub
+// LK solver
 
-module fte_lk_solve;
+module fte_lk_solve (
+    input  wire               clk_i,
+    input  wire               rst_n_i,
+    input  wire               test_enable_i,
+    input  wire [2:0]         cfg_max_iter_i,
+    input  wire [3:0]         cfg_eps_i,
+    input  wire [7:0]         cfg_sad_i,
+    input  wire               init_i,
+    input  wire               init_context_i,
+    input  wire [11:0]        init_x_i,
+    input  wire [11:0]        init_y_i,
+    input  wire               start_i,
+    input  wire               start_context_i,
+    input  wire               start_setup_i,
+    input  wire signed [26:0] sum_x_i,
+    input  wire signed [26:0] sum_y_i,
+    input  wire [21:0]        sum_magnitude_i,
+    output wire [3:0]         level_o,
+    output wire [1:0]         last_o,
+    output wire [23:0]        delta_x_o,
+    output wire [23:0]        delta_y_o,
+    output wire [23:0]        position_x_o,
+    output wire [23:0]        position_y_o,
+    output reg                event_o,
+    output reg                event_context_o,
+    output reg  [2:0]         event_kind_o,
+    output reg  [15:0]        result_x_o,
+    output reg  [15:0]        result_y_o
+);
+
+    localparam [2:0] EVENT_SETUP_OK = 3'd0;
+    localparam [2:0] EVENT_SETUP_LOST = 3'd1;
+    localparam [2:0] EVENT_CONTINUE = 3'd2;
+    localparam [2:0] EVENT_LEVEL = 3'd3;
+    localparam [2:0] EVENT_TRACKED = 3'd4;
+    localparam [2:0] EVENT_SAD_LOST = 3'd5;
+
+    // number of significant bits
+    function [4:0] bit_length;
+        input [22:0] value;
+        integer i;
+        begin
+            bit_length = 5'd0;
+            for (i = 0; i < 23; i = i + 1) begin
+                if (value[i]) begin
+                    bit_length = i + 1;
+                end
+            end
+        end
+    endfunction
+
+    // one restoring division step; the numerator has its one bit at s + 15
+    function [23:0] divide_step;
+        input [22:0] remainder;
+        input [21:0] divisor;
+        input [4:0]  position;
+        input [5:0]  bit_index;
+        reg   [23:0] trial;
+        begin
+            trial = {remainder, (bit_index == {1'b0, position} + 6'd15)};
+            if (trial >= {2'b00, divisor}) begin
+                divide_step = {trial[22:0] - {1'b0, divisor}, 1'b1};
+            end else begin
+                divide_step = {trial[22:0], 1'b0};
+            end
+        end
+    endfunction
+
+    // clamp to +-32
+    function signed [6:0] clamp32;
+        input signed [55:0] value;
+        begin
+            if (value > 56'sd32) begin
+                clamp32 = 7'sd32;
+            end else if (value < -56'sd32) begin
+                clamp32 = -7'sd32;
+            end else begin
+                clamp32 = value[6:0];
+            end
+        end
+    endfunction
+
+    // per-track state, two contexts side by side
+    reg  [3:0]  level_q;
+    reg  [5:0]  count_q;
+    reg  [23:0] delta_x_q;
+    reg  [23:0] delta_y_q;
+    reg  [23:0] position_x_q;
+    reg  [23:0] position_y_q;
+
+    // per-level set-up values
+    reg  [7:0]  shift_k_q;
+    reg  [21:0] coef_a_q;
+    reg  [23:0] coef_b_q;
+    reg  [21:0] coef_c_q;
+    reg  [33:0] recip_q;
+    reg  [11:0] shift_h_q;
+
+    // step control
+    reg         active_q;
+    reg  [2:0]  step_q;
+    reg         context_q;
+    reg         setup_q;
+
+    // shared datapath
+    reg  signed [41:0] acc_x_q;
+    reg  signed [41:0] acc_y_q;
+    reg  signed [26:0] grad_x_q;
+    reg  signed [26:0] grad_y_q;
+    reg  [17:0] residual_q;
+    reg  signed [39:0] high_x_q;
+    reg  signed [39:0] high_y_q;
+    reg  [25:0] low_x_q;
+    reg  [25:0] low_y_q;
+    reg  signed [6:0] update_x_q;
+    reg  signed [6:0] update_y_q;
+
+    // divider
+    reg         divide_q;
+    reg  [3:0]  divide_step_q;
+    reg         divide_context_q;
+    reg  [21:0] divisor_q;
+    reg  [4:0]  divide_s_q;
+    reg  [3:0]  divide_k_q;
+    reg  [22:0] remainder_q;
+    reg  [15:0] quotient_q;
+
+    // The start cycle is step 0, with the sums still in the accumulators.
+    wire        running = start_i | active_q;
+    wire [2:0]  step = active_q ? step_q : 3'd0;
+    wire        in_setup = active_q ? setup_q : start_setup_i;
+    wire        ctx = active_q ? context_q : start_context_i;
+    wire        setup_done = running & in_setup & (step == 3'd2);
+    wire        update_now = running & ~in_setup & (step == 3'd6);
+    wire [2:0]  max_iter = (cfg_max_iter_i == 3'd0 || cfg_max_iter_i > 3'd5) ? 3'd5 : cfg_max_iter_i;
+
+    // selected context
+    wire [10:0] coef_a = ctx ? coef_a_q[21:11] : coef_a_q[10:0];
+    wire signed [11:0] coef_b = ctx ? coef_b_q[23:12] : coef_b_q[11:0];
+    wire [10:0] coef_c = ctx ? coef_c_q[21:11] : coef_c_q[10:0];
+    wire [16:0] recip = ctx ? recip_q[33:17] : recip_q[16:0];
+    wire [5:0]  shift_h = ctx ? shift_h_q[11:6] : shift_h_q[5:0];
+    wire [3:0]  shift_k_ctx = ctx ? shift_k_q[7:4] : shift_k_q[3:0];
+    wire [1:0]  level = ctx ? level_q[3:2] : level_q[1:0];
+    wire [2:0]  count = ctx ? count_q[5:3] : count_q[2:0];
+    wire signed [11:0] delta_x = ctx ? delta_x_q[23:12] : delta_x_q[11:0];
+    wire signed [11:0] delta_y = ctx ? delta_y_q[23:12] : delta_y_q[11:0];
+    wire [11:0] position_x = ctx ? position_x_q[23:12] : position_x_q[11:0];
+    wire [11:0] position_y = ctx ? position_y_q[23:12] : position_y_q[11:0];
+
+    // start and step
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            active_q <= 1'b0;
+            step_q <= 3'd0;
+            context_q <= 1'b0;
+            setup_q <= 1'b0;
+        end else if (start_i) begin
+            active_q <= 1'b1;
+            step_q <= 3'd1;
+            context_q <= start_context_i;
+            setup_q <= start_setup_i;
+        end else if (active_q) begin
+            step_q <= step_q + 3'd1;
+            if (setup_done || update_now) begin
+                active_q <= 1'b0;
+            end
+        end
+    end
+
+    // operands of the two multipliers
+    reg  signed [27:0] operand_ax;
+    reg  signed [13:0] operand_bx;
+    reg  signed [27:0] operand_ay;
+    reg  signed [13:0] operand_by;
+
+    always @* begin
+        operand_ax = {11'd0, recip};
+        operand_ay = {11'd0, recip};
+        operand_bx = {1'b0, acc_x_q[12:0]};
+        operand_by = {1'b0, acc_y_q[12:0]};
+        if (step == 3'd0) begin
+            operand_ax = {sum_x_i[26], sum_x_i};
+            operand_bx = {3'b000, coef_c};
+            operand_ay = {sum_y_i[26], sum_y_i};
+            operand_by = {3'b000, coef_a};
+        end else if (step == 3'd1 && in_setup) begin
+            operand_ax = {17'd0, coef_a};
+            operand_bx = {3'b000, coef_c};
+            operand_ay = {{16{coef_b[11]}}, coef_b};
+            operand_by = {{2{coef_b[11]}}, coef_b};
+        end else if (step == 3'd1) begin
+            operand_ax = {grad_y_q[26], grad_y_q};
+            operand_bx = {{2{coef_b[11]}}, coef_b};
+            operand_ay = {grad_x_q[26], grad_x_q};
+            operand_by = {{2{coef_b[11]}}, coef_b};
+        end else if (step == 3'd3) begin
+            operand_bx = {1'b0, acc_x_q[25:13]};
+            operand_by = {1'b0, acc_y_q[25:13]};
+        end else if (step == 3'd4) begin
+            operand_bx = {acc_x_q[38], acc_x_q[38:26]};
+            operand_by = {acc_y_q[38], acc_y_q[38:26]};
+        end
+    end
+
+    wire signed [41:0] product_x = operand_ax * operand_bx;
+    wire signed [41:0] product_y = operand_ay * operand_by;
+
+    // n r in three slices of n, with 2^(h-1) added to the lowest
+    wire signed [47:0] round_term = 48'sd1 <<< (shift_h - 6'd1);
+    wire signed [47:0] first_x = {{6{product_x[41]}}, product_x} + round_term;
+    wire signed [47:0] first_y = {{6{product_y[41]}}, product_y} + round_term;
+    wire signed [41:0] next_x = {{2{high_x_q[39]}}, high_x_q} + product_x;
+    wire signed [41:0] next_y = {{2{high_y_q[39]}}, high_y_q} + product_y;
+
+    // shift by h
+    wire signed [55:0] full_x = {high_x_q[29:0], low_x_q};
+    wire signed [55:0] full_y = {high_y_q[29:0], low_y_q};
+    wire signed [55:0] shifted_x = full_x >>> shift_h;
+    wire signed [55:0] shifted_y = full_y >>> shift_h;
+
+    // set-up scale
+    wire [21:0] hessian_xx = sum_x_i[21:0];
+    wire signed [22:0] hessian_xy = sum_y_i[22:0];
+    wire [21:0] hessian_yy = sum_magnitude_i;
+    wire [21:0] hessian_max = (hessian_xx > hessian_yy) ? hessian_xx : hessian_yy;
+    wire [4:0]  hessian_bits = bit_length({1'b0, hessian_max});
+    wire [4:0]  shift_k_wide = (hessian_bits > 5'd11) ? hessian_bits - 5'd11 : 5'd0;
+    wire [3:0]  shift_k = shift_k_wide[3:0];
+    wire [21:0] scaled_a = hessian_xx >> shift_k;
+    wire [21:0] scaled_c = hessian_yy >> shift_k;
+    wire signed [22:0] scaled_b = hessian_xy >>> shift_k;
+
+    // determinant
+    wire signed [24:0] determinant = acc_x_q[24:0] - acc_y_q[24:0];
+    wire [4:0]  determinant_bits = bit_length(determinant[22:0]);
+    wire        determinant_bad = determinant[24] | (determinant == 25'sd0);
+
+    // shared datapath registers
+    wire        datapath_clk;
+
+    fte_clock_gate u_datapath_gate (
+        .clk_i         (clk_i),
+        .enable_i      (running),
+        .test_enable_i (test_enable_i),
+        .gclk_o        (datapath_clk)
+    );
+
+    always @(posedge datapath_clk) begin
+        if (step == 3'd0) begin
+            acc_x_q <= product_x;
+            acc_y_q <= product_y;
+            grad_x_q <= sum_x_i;
+            grad_y_q <= sum_y_i;
+            residual_q <= sum_magnitude_i[17:0];
+        end else if (step == 3'd1) begin
+            acc_x_q <= in_setup ? product_x : acc_x_q - product_x;
+            acc_y_q <= in_setup ? product_y : acc_y_q - product_y;
+        end
+
+        if (step == 3'd2) begin
+            low_x_q[12:0] <= first_x[12:0];
+            low_y_q[12:0] <= first_y[12:0];
+            high_x_q <= first_x[47:13];
+            high_y_q <= first_y[47:13];
+        end else if (step == 3'd3) begin
+            low_x_q[25:13] <= next_x[12:0];
+            low_y_q[25:13] <= next_y[12:0];
+            high_x_q <= next_x[41:13];
+            high_y_q <= next_y[41:13];
+        end else if (step == 3'd4) begin
+            high_x_q <= next_x[39:0];
+            high_y_q <= next_y[39:0];
+        end
+
+        if (step == 3'd5) begin
+            update_x_q <= clamp32(shifted_x);
+            update_y_q <= clamp32(shifted_y);
+        end
+    end
+
+    // iteration update
+    wire signed [11:0] new_dx = delta_x - {{5{update_x_q[6]}}, update_x_q};
+    wire signed [11:0] new_dy = delta_y - {{5{update_y_q[6]}}, update_y_q};
+    wire [6:0]  abs_ux = update_x_q[6] ? -update_x_q : update_x_q;
+    wire [6:0]  abs_uy = update_y_q[6] ? -update_y_q : update_y_q;
+    wire        converged = (abs_ux <= {3'b000, cfg_eps_i}) && (abs_uy <= {3'b000, cfg_eps_i});
+    wire [2:0]  new_count = count + 3'd1;
+    wire        level_end = converged || (new_count >= max_iter);
+    wire        carry_x = (level == 2'd2) ? position_x[1] : position_x[0];
+    wire        carry_y = (level == 2'd2) ? position_y[1] : position_y[0];
+    wire signed [11:0] next_level_dx = (new_dx <<< 1) - {7'd0, carry_x, 4'd0};
+    wire signed [11:0] next_level_dy = (new_dy <<< 1) - {7'd0, carry_y, 4'd0};
+
+    // divider, two quotient bits a cycle from bit 17 down
+    wire        divide_start = setup_done & ~determinant_bad;
+    wire [5:0]  divide_index = 6'd17 - {1'b0, divide_step_q, 1'b0};
+    wire [23:0] divide_first = divide_step(remainder_q, divisor_q, divide_s_q, divide_index);
+    wire [23:0] divide_second = divide_step(divide_first[23:1], divisor_q, divide_s_q, divide_index - 6'd1);
+    wire        divide_last = divide_q & (divide_step_q == 4'd8);
+    wire [16:0] quotient = {quotient_q[14:0], divide_first[0], divide_second[0]};
+
+    // Track state has a clock-gated bank per context, written for a new
+    // track and at each update; set-up values are written once a level.
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_context
+            wire state_clk;
+            wire coef_clk;
+            wire recip_clk;
+            wire init_here = init_i & (init_context_i == c);
+            wire state_write = init_here | (update_now & (ctx == c));
+            wire coef_write = running & in_setup & (step == 3'd0) & (ctx == c);
+            wire recip_write = divide_last & (divide_context_q == c);
+
+            fte_clock_gate u_state_gate (
+                .clk_i         (clk_i),
+                .enable_i      (state_write),
+                .test_enable_i (test_enable_i),
+                .gclk_o        (state_clk)
+            );
+
+            fte_clock_gate u_coef_gate (
+                .clk_i         (clk_i),
+                .enable_i      (coef_write),
+                .test_enable_i (test_enable_i),
+                .gclk_o        (coef_clk)
+            );
+
+            fte_clock_gate u_recip_gate (
+                .clk_i         (clk_i),
+                .enable_i      (recip_write),
+                .test_enable_i (test_enable_i),
+                .gclk_o        (recip_clk)
+            );
+
+            // track state
+            always @(posedge state_clk) begin
+                if (init_here) begin
+                    level_q[2*c +: 2] <= 2'd2;
+                    count_q[3*c +: 3] <= 3'd0;
+                    delta_x_q[12*c +: 12] <= 12'd0;
+                    delta_y_q[12*c +: 12] <= 12'd0;
+                    position_x_q[12*c +: 12] <= init_x_i;
+                    position_y_q[12*c +: 12] <= init_y_i;
+                end else if (level_end && level != 2'd0) begin
+                    level_q[2*c +: 2] <= level - 2'd1;
+                    count_q[3*c +: 3] <= 3'd0;
+                    delta_x_q[12*c +: 12] <= next_level_dx;
+                    delta_y_q[12*c +: 12] <= next_level_dy;
+                end else begin
+                    count_q[3*c +: 3] <= new_count;
+                    delta_x_q[12*c +: 12] <= new_dx;
+                    delta_y_q[12*c +: 12] <= new_dy;
+                end
+            end
+
+            // scaled Hessian
+            always @(posedge coef_clk) begin
+                shift_k_q[4*c +: 4] <= shift_k;
+                coef_a_q[11*c +: 11] <= scaled_a[10:0];
+                coef_b_q[12*c +: 12] <= scaled_b[11:0];
+                coef_c_q[11*c +: 11] <= scaled_c[10:0];
+            end
+
+            // reciprocal and final shift
+            always @(posedge recip_clk) begin
+                recip_q[17*c +: 17] <= quotient;
+                shift_h_q[6*c +: 6] <= {1'b0, divide_s_q} + 6'd14 + {2'b00, divide_k_q};
+            end
+        end
+    endgenerate
+
+    // divider control
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            divide_q <= 1'b0;
+            divide_step_q <= 4'd0;
+            divide_context_q <= 1'b0;
+        end else if (divide_start) begin
+            divide_q <= 1'b1;
+            divide_step_q <= 4'd0;
+            divide_context_q <= ctx;
+        end else if (divide_q) begin
+            divide_step_q <= divide_step_q + 4'd1;
+            if (divide_last) begin
+                divide_q <= 1'b0;
+            end
+        end
+    end
+
+    wire divide_clk;
+
+    fte_clock_gate u_divide_gate (
+        .clk_i         (clk_i),
+        .enable_i      (divide_start | divide_q),
+        .test_enable_i (test_enable_i),
+        .gclk_o        (divide_clk)
+    );
+
+    // The remainder starts at 2^(s-3), the numerator's part above bit 17.
+    always @(posedge divide_clk) begin
+        if (divide_start) begin
+            divisor_q <= determinant[21:0];
+            divide_s_q <= determinant_bits;
+            divide_k_q <= shift_k_ctx;
+            remainder_q <= (determinant_bits >= 5'd3) ? (23'd1 << (determinant_bits - 5'd3)) : 23'd0;
+            quotient_q <= 16'd0;
+        end else begin
+            remainder_q <= divide_second[23:1];
+            quotient_q <= {quotient_q[13:0], divide_first[0], divide_second[0]};
+        end
+    end
+
+    // events and results
+    wire [15:0] tracked_x = {position_x, 4'd0} + {{4{new_dx[11]}}, new_dx};
+    wire [15:0] tracked_y = {position_y, 4'd0} + {{4{new_dy[11]}}, new_dy};
+    wire        sad_lost = residual_q > {2'b00, cfg_sad_i, 8'h00};
+
+    always @(posedge clk_i or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            event_o <= 1'b0;
+            event_context_o <= 1'b0;
+            event_kind_o <= EVENT_SETUP_OK;
+            result_x_o <= 16'd0;
+            result_y_o <= 16'd0;
+        end else begin
+            event_o <= setup_done | update_now;
+            event_context_o <= ctx;
+            result_x_o <= {position_x, 4'd0};
+            result_y_o <= {position_y, 4'd0};
+            if (in_setup) begin
+                event_kind_o <= determinant_bad ? EVENT_SETUP_LOST : EVENT_SETUP_OK;
+            end else if (!level_end) begin
+                event_kind_o <= EVENT_CONTINUE;
+            end else if (level != 2'd0) begin
+                event_kind_o <= EVENT_LEVEL;
+            end else if (sad_lost) begin
+                event_kind_o <= EVENT_SAD_LOST;
+            end else begin
+                event_kind_o <= EVENT_TRACKED;
+                result_x_o <= tracked_x;
+                result_y_o <= tracked_y;
+            end
+        end
+    end
+
+    // per-context views
+    assign level_o = level_q;
+    assign last_o[0] = (count_q[2:0] + 3'd1) >= max_iter;
+    assign last_o[1] = (count_q[5:3] + 3'd1) >= max_iter;
+    assign delta_x_o = delta_x_q;
+    assign delta_y_o = delta_y_q;
+    assign position_x_o = position_x_q;
+    assign position_y_o = position_y_q;
+
 endmodule
