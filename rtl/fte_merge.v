@@ -77,6 +77,8 @@ module fte_merge (
     reg  [7:0]   scan;
     reg  [8:0]   out;
     reg  [1:0]   turn;
+    reg  [1:0]   reader;
+    reg  [7:0]   read_track;
     reg          lk_hold_valid;
     reg          lk_hold_lost;
     reg  [7:0]   lk_hold_track;
@@ -101,16 +103,9 @@ module fte_merge (
     reg          result_last;
     reg  [63:0]  result;
 
-    wire         lk_wants;
-    wire         scan_wants;
-    wire         out_wants;
-    reg  [1:0]   reader;
-    reg  [1:0]   reader_next;
-    reg  [7:0]   read_track;
     wire [1:0]   read_owner;
     reg          eligible;
     wire         port_free;
-    wire         reader_done;
     wire         trailer_load;
     wire         grant_lk_done;
     wire         grant_rs_done;
@@ -118,13 +113,16 @@ module fte_merge (
     wire         grant_lk_issue;
     wire         grant_rs_issue;
     wire         grant_out;
+    wire         commit;
+    wire         issue;
     wire         table_write;
-    wire         owner_write;
-    reg  [7:0]   owner_track;
-    reg  [1:0]   owner_value;
+    wire [7:0]   commit_track;
+    wire [1:0]   commit_value;
     wire [1:0]   owner_next;
-    reg  [7:0]   port_addr_next;
-    reg  [63:0]  port_wdata_next;
+    wire [15:0]  row_low;
+    wire [15:0]  row_high;
+    wire [7:0]   port_addr_next;
+    wire [63:0]  port_wdata_next;
     wire [63:0]  lk_word;
     wire [63:0]  rs_word;
     wire [63:0]  trailer;
@@ -132,91 +130,51 @@ module fte_merge (
     wire         out_return;
     wire         lk_accept;
     wire         result_accept;
+    wire         scan_step;
+    wire [7:0]   scan_wrap;
+    wire         frame_open_next;
+    wire [8:0]   head_next;
+    wire [8:0]   tail_next;
     wire [7:0]   scan_next;
+    wire [8:0]   out_next;
+    wire         lk_busy_next;
+    wire         rs_busy_next;
+    wire         out_busy_next;
+    reg  [1:0]   turn_next;
+    wire         lk_wants;
+    wire         scan_wants;
+    wire         out_wants;
+    reg  [1:0]   reader_next;
+    reg  [7:0]   read_track_next;
     wire         frame_clk;
     wire         lk_hold_clk;
     wire         wdata_clk;
     wire         lk_clk;
     wire         result_clk;
     genvar       g;
-    integer      e;
 
     // Three walkers share one read of the ownership state: the LK queue
-    // head, the rescue scan and the output pointer. The turn rotates
-    // among those with work, so each gets at least one check in three
-    // cycles.
+    // head, the rescue scan and the output pointer. The reader and its
+    // track are chosen a cycle ahead, so the read starts from flip-flops.
+    // The first choice rotates every cycle, so each walker with work gets
+    // a check at least once in three cycles. A walker that became busy at
+    // the edge drops its check.
     assign lk_wants = frame_open & (head != tail) & ~lk_busy;
     assign scan_wants = frame_open & ~rs_busy & ({1'b0, scan} < tracks);
     assign out_wants = frame_open & ~out_busy & (out < tracks);
-
-    always @(*) begin
-        case (turn)
-            READ_LK: begin
-                if (lk_wants) begin
-                    reader = READ_LK;
-                end else if (scan_wants) begin
-                    reader = READ_RESCUE;
-                end else if (out_wants) begin
-                    reader = READ_OUT;
-                end else begin
-                    reader = READ_NONE;
-                end
-            end
-            READ_RESCUE: begin
-                if (scan_wants) begin
-                    reader = READ_RESCUE;
-                end else if (out_wants) begin
-                    reader = READ_OUT;
-                end else if (lk_wants) begin
-                    reader = READ_LK;
-                end else begin
-                    reader = READ_NONE;
-                end
-            end
-            default: begin
-                if (out_wants) begin
-                    reader = READ_OUT;
-                end else if (lk_wants) begin
-                    reader = READ_LK;
-                end else if (scan_wants) begin
-                    reader = READ_RESCUE;
-                end else begin
-                    reader = READ_NONE;
-                end
-            end
-        endcase
-    end
-
-    always @(*) begin
-        case (reader)
-            READ_LK: begin
-                read_track = head[7:0];
-                reader_next = READ_RESCUE;
-            end
-            READ_RESCUE: begin
-                read_track = scan;
-                reader_next = READ_OUT;
-            end
-            default: begin
-                read_track = out[7:0];
-                reader_next = READ_LK;
-            end
-        endcase
-    end
-
     assign read_owner = owner[2*read_track +: 2];
 
     // check the reader's track
     always @(*) begin
         case (reader)
             READ_LK: begin
-                eligible = read_owner == NONE;
+                eligible = lk_wants & (read_owner == NONE);
             end
             READ_RESCUE: begin
-                eligible = (read_owner == RESCUE) | ((read_owner == NONE) & end_seen & ({1'b0, scan} >= tail));
+                eligible = scan_wants & ((read_owner == RESCUE) | ((read_owner == NONE) & end_seen & ({1'b0, scan} >= tail)));
             end
             READ_OUT: begin
-                eligible = read_owner == DONE;
+                eligible = out_wants & (read_owner == DONE);
             end
             default: begin
                 eligible = 1'b0;
@@ -235,9 +193,9 @@ module fte_merge (
     assign grant_lk_issue = grant_read & (reader == READ_LK);
     assign grant_rs_issue = grant_read & (reader == READ_RESCUE);
     assign grant_out = grant_read & (reader == READ_OUT);
-    assign reader_done = port_free | ~eligible;
+    assign commit = grant_lk_done | grant_rs_done;
+    assign issue = grant_lk_issue | grant_rs_issue;
     assign table_write = tt_we_i | (grant_lk_done & ~lk_hold_lost) | grant_rs_done;
-    assign owner_write = grant_lk_done | grant_rs_done | grant_lk_issue | grant_rs_issue;
     assign trailer_load = frame_open & ~out_busy & (out == tracks) & end_seen;
 
     // result words
@@ -246,54 +204,108 @@ module fte_merge (
     assign trailer = {31'd0, errors, tracks, frame_id};
 
     // select the granted access
+    assign commit_track = lk_hold_valid ? lk_hold_track : rs_done_track_i;
+    assign commit_value = (lk_hold_valid & lk_hold_lost) ? RESCUE : DONE;
+    assign port_addr_next = tt_we_i ? tt_addr_i : ((lk_hold_valid | rs_hold_valid) ? commit_track : read_track);
+    assign port_wdata_next = tt_we_i ? tt_wdata_i : (lk_hold_valid ? lk_word : rs_word);
+
+    // next state of the walkers
+    assign scan_step = (reader == READ_RESCUE) & scan_wants & ~eligible;
+    assign scan_wrap = ({1'b0, scan} + 9'd1 == tracks) ? 8'd0 : scan + 8'd1;
+    assign frame_open_next = frame_start_i | (frame_open & ~(result_accept & result_last));
+    assign head_next = frame_start_i ? 9'd0 : head + {8'd0, grant_lk_issue};
+    assign tail_next = frame_start_i ? 9'd0 : (win_done_i ? {1'b0, win_done_track_i} + 9'd1 : tail);
+    assign scan_next = frame_start_i ? 8'd0 : (scan_step ? scan_wrap : scan);
+    assign out_next = frame_start_i ? 9'd0 : out + {8'd0, grant_out};
+    assign lk_busy_next = grant_lk_issue | (lk_busy & ~lk_accept);
+    assign rs_busy_next = grant_rs_issue | (rs_busy & ~grant_rs_done);
+    assign out_busy_next = grant_out | trailer_load | (out_busy & ~result_accept);
+
+    // choose the next reader
     always @(*) begin
-        owner_track = read_track;
-        owner_value = reader == READ_LK ? LK : RESCUE;
-        port_addr_next = read_track;
-        port_wdata_next = tt_wdata_i;
-        if (tt_we_i) begin
-            port_addr_next = tt_addr_i;
-        end else if (lk_hold_valid) begin
-            owner_track = lk_hold_track;
-            owner_value = lk_hold_lost ? RESCUE : DONE;
-            port_addr_next = lk_hold_track;
-            port_wdata_next = lk_word;
-        end else if (rs_hold_valid) begin
-            owner_track = rs_done_track_i;
-            owner_value = DONE;
-            port_addr_next = rs_done_track_i;
-            port_wdata_next = rs_word;
-        end
+        case (turn)
+            READ_LK: begin
+                turn_next = READ_RESCUE;
+                if (lk_wants) begin
+                    reader_next = READ_LK;
+                end else if (scan_wants) begin
+                    reader_next = READ_RESCUE;
+                end else if (out_wants) begin
+                    reader_next = READ_OUT;
+                end else begin
+                    reader_next = READ_NONE;
+                end
+            end
+            READ_RESCUE: begin
+                turn_next = READ_OUT;
+                if (scan_wants) begin
+                    reader_next = READ_RESCUE;
+                end else if (out_wants) begin
+                    reader_next = READ_OUT;
+                end else if (lk_wants) begin
+                    reader_next = READ_LK;
+                end else begin
+                    reader_next = READ_NONE;
+                end
+            end
+            default: begin
+                turn_next = READ_LK;
+                if (out_wants) begin
+                    reader_next = READ_OUT;
+                end else if (lk_wants) begin
+                    reader_next = READ_LK;
+                end else if (scan_wants) begin
+                    reader_next = READ_RESCUE;
+                end else begin
+                    reader_next = READ_NONE;
+                end
+            end
+        endcase
     end
 
-    // update ownership, a quarter of the tracks in each clock group
-    assign owner_next = frame_start_i ? NONE : owner_value;
+    always @(*) begin
+        case (reader_next)
+            READ_LK: begin
+                read_track_next = head[7:0];
+            end
+            READ_RESCUE: begin
+                read_track_next = scan_next;
+            end
+            default: begin
+                read_track_next = out[7:0];
+            end
+        endcase
+    end
+
+    // Update ownership. Each row of two bits has its own clock gate, which
+    // is cheaper than a hold path in every bit. Rows 64g to 64g+63 take
+    // group g's clock, and the row enables are decoded from two one-hot
+    // halves of the track number.
+    assign owner_next = frame_start_i ? NONE : (commit ? commit_value : (reader == READ_LK ? LK : RESCUE));
+    assign row_low = {16{frame_start_i}} | ({16{commit}} & (16'd1 << commit_track[3:0])) | ({16{issue}} & (16'd1 << read_track[3:0]));
+    assign row_high = {16{frame_start_i}} | (commit ? (16'd1 << commit_track[7:4]) : (16'd1 << read_track[7:4]));
 
     generate
-        for (g = 0; g < 4; g = g + 1) begin : group
-            wire         bank_clk;
-            reg  [127:0] bank;
+        for (g = 0; g < 256; g = g + 1) begin : row
+            wire       row_clk;
+            reg  [1:0] state;
 
-            fte_clock_gate u_bank_gate (
-                .clk_i         (state_clk_i[g]),
-                .enable_i      (frame_start_i | (owner_write & (owner_track[7:6] == g))),
+            fte_clock_gate u_row_gate (
+                .clk_i         (state_clk_i[g/64]),
+                .enable_i      (row_low[g%16] & row_high[g/16]),
                 .test_enable_i (test_enable_i),
-                .gclk_o        (bank_clk)
+                .gclk_o        (row_clk)
             );
 
-            always @(posedge bank_clk or negedge rst_n_i) begin
+            always @(posedge row_clk or negedge rst_n_i) begin
                 if (!rst_n_i) begin
-                    bank <= 128'd0;
+                    state <= NONE;
                 end else begin
-                    for (e = 0; e < 64; e = e + 1) begin
-                        if (frame_start_i | (owner_write & (owner_track[5:0] == e[5:0]))) begin
-                            bank[2*e +: 2] <= owner_next;
-                        end
-                    end
+                    state <= owner_next;
                 end
             end
 
-            assign owner[128*g+127:128*g] = bank;
+            assign owner[2*g+1:2*g] = state;
         end
     endgenerate
 
@@ -303,16 +315,11 @@ module fte_merge (
             frame_open <= 1'b0;
             end_seen <= 1'b0;
         end else begin
+            frame_open <= frame_open_next;
             if (frame_start_i) begin
-                frame_open <= 1'b1;
                 end_seen <= 1'b0;
-            end else begin
-                if (result_accept & result_last) begin
-                    frame_open <= 1'b0;
-                end
-                if (frame_end_i) begin
-                    end_seen <= 1'b1;
-                end
+            end else if (frame_end_i) begin
+                end_seen <= 1'b1;
             end
         end
     end
@@ -347,8 +354,6 @@ module fte_merge (
     // Walk the window queue, the rescue scan and the output. The scan
     // stays on a track that it issued until the result is in, so that
     // track is the rescue issue's track.
-    assign scan_next = ({1'b0, scan} + 9'd1 == tracks) ? 8'd0 : scan + 8'd1;
-
     always @(posedge clk_i or negedge rst_n_i) begin
         if (!rst_n_i) begin
             head <= 9'd0;
@@ -356,27 +361,16 @@ module fte_merge (
             scan <= 8'd0;
             out <= 9'd0;
             turn <= READ_LK;
-        end else if (frame_start_i) begin
-            head <= 9'd0;
-            tail <= 9'd0;
-            scan <= 8'd0;
-            out <= 9'd0;
+            reader <= READ_NONE;
+            read_track <= 8'd0;
         end else begin
-            if (win_done_i) begin
-                tail <= {1'b0, win_done_track_i} + 9'd1;
-            end
-            if (grant_lk_issue) begin
-                head <= head + 9'd1;
-            end
-            if ((reader == READ_RESCUE) & ~eligible) begin
-                scan <= scan_next;
-            end
-            if (grant_out) begin
-                out <= out + 9'd1;
-            end
-            if ((reader != READ_NONE) & reader_done) begin
-                turn <= reader_next;
-            end
+            head <= head_next;
+            tail <= tail_next;
+            scan <= scan_next;
+            out <= out_next;
+            turn <= turn_next;
+            reader <= frame_start_i ? READ_NONE : reader_next;
+            read_track <= read_track_next;
         end
     end
 
@@ -465,11 +459,7 @@ module fte_merge (
             lk_busy <= 1'b0;
             lk_valid <= 1'b0;
         end else begin
-            if (grant_lk_issue) begin
-                lk_busy <= 1'b1;
-            end else if (lk_accept) begin
-                lk_busy <= 1'b0;
-            end
+            lk_busy <= lk_busy_next;
             if (lk_return) begin
                 lk_valid <= 1'b1;
             end else if (lk_accept) begin
@@ -492,7 +482,7 @@ module fte_merge (
             lk_y <= 12'd0;
         end else begin
             if (grant_lk_issue) begin
-                lk_track <= head[7:0];
+                lk_track <= read_track;
             end
             lk_x <= ttab_rdata_i[47:36];
             lk_y <= ttab_rdata_i[63:52];
@@ -510,10 +500,8 @@ module fte_merge (
     always @(posedge clk_i or negedge rst_n_i) begin
         if (!rst_n_i) begin
             rs_busy <= 1'b0;
-        end else if (grant_rs_issue) begin
-            rs_busy <= 1'b1;
-        end else if (grant_rs_done) begin
-            rs_busy <= 1'b0;
+        end else begin
+            rs_busy <= rs_busy_next;
         end
     end
 
@@ -531,11 +519,7 @@ module fte_merge (
             result_valid <= 1'b0;
             result_last <= 1'b0;
         end else begin
-            if (grant_out | trailer_load) begin
-                out_busy <= 1'b1;
-            end else if (result_accept) begin
-                out_busy <= 1'b0;
-            end
+            out_busy <= out_busy_next;
             if (out_return | trailer_load) begin
                 result_valid <= 1'b1;
                 result_last <= trailer_load;
