@@ -211,8 +211,8 @@ Bits      Field              Result beat
 ========  =================  ==========================================================
 [1:0]     status             0 tracked by LK, 1 rescued, 2 lost
 [9:2]     track id
-[18:10]   keypoint index     best keypoint after rescue, else 0
-[27:19]   distance           best distance after rescue (511 with no candidate), else 0
+[18:10]   keypoint index     best candidate after a rescue, found or not (0 with none)
+[27:19]   distance           best distance after a rescue (511 with none)
 [31:28]   zero
 [47:32]   x                  12.4 fixed point: LK position, 16 kx, or 16 px when lost
 [63:48]   y                  likewise
