@@ -198,7 +198,8 @@ best becomes the second best and the candidate becomes the best; otherwise, if i
 best, it becomes the second best. An earlier keypoint therefore wins a tie for best.
 
 The track is rescued when best <= ``max_dist`` and 16 best < ``ratio`` x second. It is then placed at the best
-keypoint. Otherwise it stays lost at its predicted position.
+keypoint, at 16 kx and 16 ky. Otherwise it stays lost at its predicted position. Either way the result carries the
+best candidate's index and distance. A track tracked by the LK unit has 0 in both fields.
 
 Result stream
 -------------
