@@ -187,15 +187,13 @@ module fte_loader (
     wire [3:0]  queue_valid_next;
     wire        done_clk;
     reg  [3:0]  queue_valid_q;
-    reg         entry0_last_q;
-    reg  [73:0] entry0_q;
+    reg  [74:0] entry0_q;
     reg  [74:0] entry1_q;
     reg  [74:0] entry2_q;
     reg  [74:0] entry3_q;
     reg         win_done_q;
     reg  [7:0]  done_track_q;
 
-    // ------------------------------------------------------------------
     // Input buffer. Two entries let s_axis_tready come straight from a
     // flop and still take a beat every cycle.
 
@@ -225,13 +223,18 @@ module fte_loader (
         .gclk_o        (head_clk)
     );
 
-    always @(posedge head_clk) begin
-        if (tail_valid_q) begin
-            head_data_q <= tail_data_q;
-            head_last_q <= tail_last_q;
+    always @(posedge head_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            head_data_q <= 64'd0;
+            head_last_q <= 1'b0;
         end else begin
-            head_data_q <= s_axis_tdata_i;
-            head_last_q <= s_axis_tlast_i;
+            if (tail_valid_q) begin
+                head_data_q <= tail_data_q;
+                head_last_q <= tail_last_q;
+            end else begin
+                head_data_q <= s_axis_tdata_i;
+                head_last_q <= s_axis_tlast_i;
+            end
         end
     end
 
@@ -242,15 +245,19 @@ module fte_loader (
         .gclk_o        (tail_clk)
     );
 
-    always @(posedge tail_clk) begin
-        tail_data_q <= s_axis_tdata_i;
-        tail_last_q <= s_axis_tlast_i;
+    always @(posedge tail_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            tail_data_q <= 64'd0;
+            tail_last_q <= 1'b0;
+        end else begin
+            tail_data_q <= s_axis_tdata_i;
+            tail_last_q <= s_axis_tlast_i;
+        end
     end
 
     assign s_axis_tready_o = ready_q;
 
-    // ------------------------------------------------------------------
-    // Header decode
+    // decode the header
 
     assign packet_type  = head_data_q[63:60];
     assign header_field = head_data_q[15:0];
@@ -275,9 +282,6 @@ module fte_loader (
     assign keypoints_clamped = (head_data_q[47:32] > 16'd512);
     assign start_tracks      = tracks_clamped ? 9'd256 : head_data_q[24:16];
     assign start_keypoints   = keypoints_clamped ? 10'd512 : head_data_q[41:32];
-
-    // ------------------------------------------------------------------
-    // Parser
 
     // Stop outside a frame while BIST wants the memories. No packet
     // outside a frame writes a memory, so the stop may fall inside one.
@@ -363,8 +367,7 @@ module fte_loader (
         end
     end
 
-    // ------------------------------------------------------------------
-    // Frame state and error count
+    // open and close frames, count errors
 
     always @(posedge clk_i or negedge rst_n_i) begin
         if (!rst_n_i) begin
@@ -394,7 +397,7 @@ module fte_loader (
             end
             if (take_start) begin
                 expected_q <= 9'd0;
-            end else if (pop & entry0_last_q) begin
+            end else if (pop & entry0_q[74]) begin
                 expected_q <= expected_q + 9'd1;
             end
         end
@@ -426,7 +429,6 @@ module fte_loader (
     assign frame_end_o       = frame_end_q;
     assign frame_errors_o    = errors_q;
 
-    // ------------------------------------------------------------------
     // Configuration. A CONFIG packet writes the shadow set, and the shadow
     // set becomes active when a FRAME_START is taken.
 
@@ -487,8 +489,7 @@ module fte_loader (
     assign cfg_max_dist_o = max_dist_q;
     assign cfg_ratio_o    = ratio_q;
 
-    // ------------------------------------------------------------------
-    // Keypoint and track writes, one a cycle, registered
+    // register keypoint and track writes
 
     assign keypoint_write = (header_take & header_keep & is_keypoint) |
                             (payload_take & keep_q & (mode_q == MODE_KEYPOINT));
@@ -528,16 +529,21 @@ module fte_loader (
     // The keypoint position word holds x in [11:0] and y in [27:16]. The
     // track table word is the result beat of a lost track at 16 times the
     // predicted position.
-    always @(posedge write_clk) begin
-        if (header_take) begin
-            index_q <= header_field[8:0];
-        end
-        if (header_take & is_keypoint) begin
-            write_data_q <= {36'd0, head_data_q[43:32], 4'd0, head_data_q[27:16]};
-        end else if (header_take) begin
-            write_data_q <= {head_data_q[43:32], 4'd0, head_data_q[27:16], 4'd0, 22'd0, header_field[7:0], 2'd2};
+    always @(posedge write_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            index_q      <= 9'd0;
+            write_data_q <= 64'd0;
         end else begin
-            write_data_q <= head_data_q;
+            if (header_take) begin
+                index_q <= header_field[8:0];
+            end
+            if (header_take & is_keypoint) begin
+                write_data_q <= {36'd0, head_data_q[43:32], 4'd0, head_data_q[27:16]};
+            end else if (header_take) begin
+                write_data_q <= {head_data_q[43:32], 4'd0, head_data_q[27:16], 4'd0, 22'd0, header_field[7:0], 2'd2};
+            end else begin
+                write_data_q <= head_data_q;
+            end
         end
     end
 
@@ -551,7 +557,6 @@ module fte_loader (
     assign tt_addr_o  = index_q[7:0];
     assign tt_wdata_o = write_data_q;
 
-    // ------------------------------------------------------------------
     // Window record position. Each beat holds two tiles of one tile row;
     // rows alternate between the two memory pairs.
 
@@ -623,7 +628,6 @@ module fte_loader (
         end
     end
 
-    // ------------------------------------------------------------------
     // Window write queue. Entries shift towards entry 0, so the write
     // port is driven straight from flops: {last, pair, address, data}.
 
@@ -681,43 +685,48 @@ module fte_loader (
         .gclk_o        (entry_clk[3])
     );
 
-    // The head entry's last flag is reset, as it decides win_done.
     always @(posedge entry_clk[0] or negedge rst_n_i) begin
         if (!rst_n_i) begin
-            entry0_last_q <= 1'b0;
-        end else if (entry_shift[0]) begin
-            entry0_last_q <= entry1_q[74];
+            entry0_q <= 75'd0;
         end else begin
-            entry0_last_q <= push_entry[74];
+            if (entry_shift[0]) begin
+                entry0_q <= entry1_q;
+            end else begin
+                entry0_q <= push_entry;
+            end
         end
     end
 
-    always @(posedge entry_clk[0]) begin
-        if (entry_shift[0]) begin
-            entry0_q[73:0] <= entry1_q[73:0];
+    always @(posedge entry_clk[1] or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            entry1_q <= 75'd0;
         end else begin
-            entry0_q[73:0] <= push_entry[73:0];
+            if (entry_shift[1]) begin
+                entry1_q <= entry2_q;
+            end else begin
+                entry1_q <= push_entry;
+            end
         end
     end
 
-    always @(posedge entry_clk[1]) begin
-        if (entry_shift[1]) begin
-            entry1_q <= entry2_q;
+    always @(posedge entry_clk[2] or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            entry2_q <= 75'd0;
         end else begin
-            entry1_q <= push_entry;
+            if (entry_shift[2]) begin
+                entry2_q <= entry3_q;
+            end else begin
+                entry2_q <= push_entry;
+            end
         end
     end
 
-    always @(posedge entry_clk[2]) begin
-        if (entry_shift[2]) begin
-            entry2_q <= entry3_q;
+    always @(posedge entry_clk[3] or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            entry3_q <= 75'd0;
         end else begin
-            entry2_q <= push_entry;
+            entry3_q <= push_entry;
         end
-    end
-
-    always @(posedge entry_clk[3]) begin
-        entry3_q <= push_entry;
     end
 
     assign win_wr_valid_o = queue_valid_q[0];
@@ -731,13 +740,13 @@ module fte_loader (
         if (!rst_n_i) begin
             win_done_q <= 1'b0;
         end else begin
-            win_done_q <= pop & entry0_last_q;
+            win_done_q <= pop & entry0_q[74];
         end
     end
 
     fte_clock_gate u_done_gate (
         .clk_i         (clk_i),
-        .enable_i      (pop & entry0_last_q),
+        .enable_i      (pop & entry0_q[74]),
         .test_enable_i (test_enable_i),
         .gclk_o        (done_clk)
     );

@@ -60,21 +60,15 @@ module fte_out (
         .gclk_o        (out_clk)
     );
 
-    always @(posedge out_clk) begin
-        if (skid_valid_q) begin
-            out_data_q <= skid_data_q;
-        end else begin
-            out_data_q <= res_data_i;
-        end
-    end
-
-    // reset tlast so that it is known before the first beat
     always @(posedge out_clk or negedge rst_n_i) begin
         if (!rst_n_i) begin
+            out_data_q <= 64'd0;
             out_last_q <= 1'b0;
         end else if (skid_valid_q) begin
+            out_data_q <= skid_data_q;
             out_last_q <= skid_last_q;
         end else begin
+            out_data_q <= res_data_i;
             out_last_q <= res_last_i;
         end
     end
@@ -87,9 +81,14 @@ module fte_out (
         .gclk_o        (skid_clk)
     );
 
-    always @(posedge skid_clk) begin
-        skid_data_q <= res_data_i;
-        skid_last_q <= res_last_i;
+    always @(posedge skid_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            skid_data_q <= 64'd0;
+            skid_last_q <= 1'b0;
+        end else begin
+            skid_data_q <= res_data_i;
+            skid_last_q <= res_last_i;
+        end
     end
 
     assign m_axis_tdata_o  = out_data_q;
