@@ -128,7 +128,7 @@ module fte_bist (
     end
 
     // step through the elements
-    assign pair_element = (element_q != UP_W0) & (element_q != DN_R0);
+    assign pair_element = (element_q >= UP_R0W1) & (element_q <= DN_R1W0);
     assign down         = (element_q == DN_R0W1) | (element_q == DN_R1W0) | (element_q == DN_R0);
     assign at_last      = down ? (addr_q == 9'd0) : (addr_q == 9'd511);
     assign last_op      = (group_q == 2'd3) & (element_q == DN_R0) & at_last;
