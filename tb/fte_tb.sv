@@ -19,6 +19,7 @@ module fte_tb;
   real limit_ns = 2.0e6;
   bit configured = 1'b0;
   int errors = 0;
+  int error_limit = 20;
 
   // clocks
   logic core_clk = 1'b0;
@@ -120,8 +121,11 @@ module fte_tb;
   // verdict
   function automatic void fail(string message);
     errors++;
-    $display("[%0.1f ns] ERROR %s", $realtime, message);
-    if (errors >= 20) begin
+    if (errors <= 20)
+      $display("[%0.1f ns] ERROR %s", $realtime, message);
+    else if (errors == 21)
+      $display("[%0.1f ns] ERROR further errors are counted but not shown", $realtime);
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", errors);
       $finish;
     end
@@ -540,7 +544,7 @@ module fte_tb;
     wait_results(out_count, what);
     wait_accepted(in_count);
     wait_cycles(100);
-    $display("[%0.1f ns] %s: %0d results correct", $realtime, what, out_count);
+    $display("[%0.1f ns] %s: %0d results checked", $realtime, what, out_count);
   endtask
 
   // Reset the core in the middle of traffic and play the case again from its
@@ -588,6 +592,8 @@ module fte_tb;
     int window_last;
     real track_cycles;
 
+    // Finish the run whatever the errors, so that its figures are printed
+    error_limit = 1 << 30;
     load_case("workload");
     limit_ns = 1.0e7;
     power_up(5, 2);
@@ -660,7 +666,7 @@ module fte_tb;
       if (core_cycles - last_progress > stall_limit) fail_now("bus resets during a frame: no progress in the core");
     end
     wait_results(out_count, "bus resets during a frame");
-    $display("[%0.1f ns] bus resets during a frame: core results correct, %0d bus beats checked", $realtime, bus_beats);
+    $display("[%0.1f ns] bus resets during a frame: core results checked, %0d bus beats checked", $realtime, bus_beats);
 
     // core reset while a result is held by m_axis_tready low
     core_reset_replay(3, 0.2, "fresh start");
@@ -841,7 +847,7 @@ module fte_tb;
     $display("[%0.1f ns] BIST done %0d cycles after frame 0's trailer, bist_fail %0d", $realtime, bist_cycles, bist_fail);
     wait_results(out_count, "frames after BIST");
     if (bist_done !== 1'b1) fail("bist_done fell before a new request or reset");
-    $display("[%0.1f ns] frames after BIST correct", $realtime);
+    $display("[%0.1f ns] frames after BIST checked", $realtime);
 
     // bist_start held high through a core reset
     between_edges(0.2);
@@ -915,7 +921,7 @@ module fte_tb;
     ready_pct = 100;
     wait_accepted(in_count);
     wait_cycles(100);
-    $display("[%0.1f ns] backpressure: %0d results correct", $realtime, out_count);
+    $display("[%0.1f ns] backpressure: %0d results checked", $realtime, out_count);
   endtask
 
   // random bus traffic
@@ -926,6 +932,9 @@ module fte_tb;
     power_up(5, 2);
     ready_pct = 100;
     bus_random = 1'b1;
+
+    // Run test_clk too; in functional mode it reaches only the clock muxes.
+    test_run = 1'b1;
     for (int n = 0; n < 40; n++) begin
       @(posedge bus_clk);
       #1.0;
@@ -1010,6 +1019,7 @@ module fte_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", error_limit));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     configured = 1'b1;
