@@ -587,10 +587,11 @@ module fte_tb;
     longint span = 0;
     longint tracks = 0;
     longint frame_cycles;
-    int windows;
-    int window_first;
-    int window_last;
-    real track_cycles;
+    bit header;
+    int first;
+    int last;
+    int windows [FRAMES];
+    int window_at [FRAMES][256];
 
     // Finish the run whatever the errors, so that its figures are printed
     error_limit = 1 << 30;
@@ -601,19 +602,44 @@ module fte_tb;
     ready_pct = 100;
     play_case(0, "workload");
 
-    // Cycles a track: the spacing of result beats from a frame's first
-    // result to its last, summed over the frames and divided by the number
-    // of intervals. The input stays valid and the output ready, so this is
-    // the throughput of the tracking paths and leaves out the latency of
-    // the first track.
-    for (int f = 0; f < trailer_count; f++)
-      if (trailer_at[f] - result_first[f] >= 2) begin
-        span += result_cycle[trailer_at[f] - 1] - result_cycle[result_first[f]];
-        tracks += trailer_at[f] - result_first[f] - 1;
+    // Cycles a track. The loader takes the WINDOW header of track t + 8
+    // in the cycle that the LK unit frees slot t mod 8, so the spacing of
+    // those headers is the rate at which tracks finish. It is summed over
+    // every run of four or more consecutive tracks that the LK unit tracks,
+    // which in the workload ran five iterations on every level, and divided
+    // by the number of tracks finished in those runs. The input stays valid
+    // and the output ready, so this is throughput and leaves out latency.
+    header = 1'b1;
+    for (int i = 0, f = -1; i < in_count; i++) begin
+      if (f + 1 < frame_count && i == frame_first[f + 1]) begin
+        f++;
+        windows[f] = 0;
       end
-    if (tracks == 0) fail_now("workload: no frame with two or more results");
-    track_cycles = real'(span) / real'(tracks);
-    $display("FIGURE track_cycles %0.1f", track_cycles);
+      if (f >= 0 && header && packet_type(i) == 5 && windows[f] < 256) begin
+        window_at[f][windows[f]] = i;
+        windows[f]++;
+      end
+      header = in_beat[i][64];
+    end
+    for (int f = 0; f < frame_count && f < trailer_count; f++) begin
+      first = 0;
+      while (first < windows[f] - 8) begin
+        last = first;
+        while (out_beat[result_first[f] + first][1:0] == 2'd0 && last + 1 < windows[f] - 8
+               && out_beat[result_first[f] + last + 1][1:0] == 2'd0)
+          last++;
+        if (last - first >= 3) begin
+          span += accept_cycle[window_at[f][last + 8]] - accept_cycle[window_at[f][first + 8]];
+          tracks += last - first;
+        end
+        first = last + 1;
+      end
+    end
+    if (tracks == 0) begin
+      fail("workload: no run of four tracks tracked by LK to measure");
+      tracks = 1;
+    end
+    $display("FIGURE track_cycles %0.1f", real'(span) / real'(tracks));
 
     // The bench cannot read PIXEL_LANES; this mirrors fte_top's default.
     $display("FIGURE pixel_lanes 4");
@@ -622,19 +648,16 @@ module fte_tb;
     frame_cycles = result_cycle[trailer_at[0]] - accept_cycle[frame_first[0]];
     $display("FIGURE frame_cycles %0d", frame_cycles);
 
-    // spacing of frame 0's WINDOW headers once the eight slots are full
-    window_first = -1;
-    window_last = -1;
-    windows = 0;
-    for (int i = first_window(frame_first[0]); i >= 0; i = first_window(i + 1)) begin
-      if (frame_count > 1 && i >= frame_first[1]) break;
-      if (windows == 8) window_first = i;
-      window_last = i;
-      windows++;
-    end
-    if (windows > 9)
-      $display("frame 0: a WINDOW header taken every %0.1f cycles once the slots are full",
-               real'(accept_cycle[window_last] - accept_cycle[window_first]) / real'(windows - 9));
+    // mean result spacing over all tracks, lost ones included
+    span = 0;
+    tracks = 0;
+    for (int f = 0; f < trailer_count; f++)
+      if (trailer_at[f] - result_first[f] >= 2) begin
+        span += result_cycle[trailer_at[f] - 1] - result_cycle[result_first[f]];
+        tracks += trailer_at[f] - result_first[f] - 1;
+      end
+    if (tracks > 0)
+      $display("results every %0.1f cycles over all %0d frames", real'(span) / real'(tracks), trailer_count);
     $display("bus: %0d beats checked", bus_beats);
   endtask
 
