@@ -695,40 +695,30 @@ module fte_lk #(
 
     // Reads return two cycles after they are presented; these stages
     // follow each read to its destination.
-    reg  [2:0]  row_valid_q [0:1];
-    reg  [1:0]  row_q_q [0:1][0:2];
-    reg  [1:0]  row_target_q [0:1][0:2];
-    reg  [2:0]  row_parity_q [0:1];
+    reg  [5:0]  row_valid_q;
+    reg  [11:0] row_q_q;
+    reg  [11:0] row_target_q;
+    reg  [5:0]  row_parity_q;
     reg  [2:0]  load_valid_q;
     reg  [2:0]  load_context_d_q;
-    reg  [1:0]  load_memory_q [0:2];
+    reg  [5:0]  load_memory_q;
 
     always @(posedge clk_i or negedge rst_n_i) begin
         if (!rst_n_i) begin
-            row_valid_q[0] <= 3'd0;
-            row_valid_q[1] <= 3'd0;
+            row_valid_q <= 6'd0;
             load_valid_q <= 3'd0;
         end else begin
-            row_valid_q[0] <= {row_valid_q[0][1:0], row_read[0]};
-            row_valid_q[1] <= {row_valid_q[1][1:0], row_read[1]};
+            row_valid_q <= {row_valid_q[4:3], row_read[1], row_valid_q[1:0], row_read[0]};
             load_valid_q <= {load_valid_q[1:0], load_read};
         end
     end
 
     always @(posedge clk_i) begin
-        for (p = 0; p < 2; p = p + 1) begin
-            row_q_q[p][0] <= row_q[p];
-            row_q_q[p][1] <= row_q_q[p][0];
-            row_q_q[p][2] <= row_q_q[p][1];
-            row_target_q[p][0] <= row_position[p];
-            row_target_q[p][1] <= row_target_q[p][0];
-            row_target_q[p][2] <= row_target_q[p][1];
-            row_parity_q[p] <= {row_parity_q[p][1:0], row_parity[p]};
-        end
+        row_q_q <= {row_q_q[9:6], row_q[1], row_q_q[3:0], row_q[0]};
+        row_target_q <= {row_target_q[9:6], row_position[1], row_target_q[3:0], row_position[0]};
+        row_parity_q <= {row_parity_q[4:3], row_parity[1], row_parity_q[1:0], row_parity[0]};
         load_context_d_q <= {load_context_d_q[1:0], load_context_q};
-        load_memory_q[0] <= load_memory;
-        load_memory_q[1] <= load_memory_q[0];
-        load_memory_q[2] <= load_memory_q[1];
+        load_memory_q <= {load_memory_q[3:0], load_memory};
     end
 
     // row position bookkeeping
@@ -755,7 +745,7 @@ module fte_lk #(
     // ------------------------------------------------------------------
     // tile-row buffer: four rows of five tiles
 
-    reg  [31:0] ring_q [0:19];
+    reg  [639:0] ring_q;
 
     genvar r;
     genvar q;
@@ -763,9 +753,9 @@ module fte_lk #(
         for (r = 0; r < 4; r = r + 1) begin : g_ring_row
             for (q = 0; q < 3; q = q + 1) begin : g_ring_group
                 wire ring_clk;
-                wire pair_valid = row_valid_q[r%2][2];
-                wire hit = pair_valid & (row_target_q[r%2][2] == r) & (row_q_q[r%2][2] == q);
-                wire swap = row_parity_q[r%2][2];
+                wire pair_valid = row_valid_q[3*(r%2)+2];
+                wire hit = pair_valid & (row_target_q[6*(r%2)+4 +: 2] == r) & (row_q_q[6*(r%2)+4 +: 2] == q);
+                wire swap = row_parity_q[3*(r%2)+2];
                 wire [31:0] even_word = swap ? win_rdata_i[64*(r%2)+32 +: 32] : win_rdata_i[64*(r%2) +: 32];
                 wire [31:0] odd_word = swap ? win_rdata_i[64*(r%2) +: 32] : win_rdata_i[64*(r%2)+32 +: 32];
 
@@ -777,12 +767,12 @@ module fte_lk #(
                 );
 
                 always @(posedge ring_clk) begin
-                    ring_q[5*r + 2*q] <= even_word;
+                    ring_q[32*(5*r+2*q) +: 32] <= even_word;
                 end
 
                 if (q < 2) begin : g_odd
                     always @(posedge ring_clk) begin
-                        ring_q[5*r + 2*q + 1] <= odd_word;
+                        ring_q[32*(5*r+2*q+1) +: 32] <= odd_word;
                     end
                 end
             end
@@ -793,7 +783,7 @@ module fte_lk #(
 
     generate
         for (r = 0; r < 4; r = r + 1) begin : g_ring_view
-            assign ring_row[r] = {ring_q[5*r+4], ring_q[5*r+3], ring_q[5*r+2], ring_q[5*r+1], ring_q[5*r]};
+            assign ring_row[r] = ring_q[160*r +: 160];
         end
     endgenerate
 
@@ -801,11 +791,11 @@ module fte_lk #(
     // templates, one rotating register per context
 
     wire [31:0] template_tap [0:1][0:15];
-    wire [31:0] load_word = win_rdata_i[32*load_memory_q[2] +: 32];
+    wire [31:0] load_word = win_rdata_i[32*load_memory_q[5:4] +: 32];
 
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_template
-            reg  [31:0] stage_q [0:15];
+            reg  [511:0] stage_q;
             wire template_clk;
             wire arrive = load_valid_q[2] & (load_context_d_q[2] == g);
             wire rotate = (owner_q == g) & lanes_on & advance(cycle_q);
@@ -818,17 +808,12 @@ module fte_lk #(
             );
 
             // shift towards stage 0, a loaded word entering at stage 15
-            integer k;
-
             always @(posedge template_clk) begin
-                for (k = 0; k < 15; k = k + 1) begin
-                    stage_q[k] <= stage_q[k+1];
-                end
-                stage_q[15] <= arrive ? load_word : stage_q[0];
+                stage_q <= {arrive ? load_word : stage_q[31:0], stage_q[511:32]};
             end
 
             for (r = 0; r < 16; r = r + 1) begin : g_tap
-                assign template_tap[g][r] = stage_q[r];
+                assign template_tap[g][r] = stage_q[32*r +: 32];
             end
         end
     endgenerate
@@ -984,18 +969,18 @@ module fte_lk #(
 
     // ------------------------------------------------------------------
     // port schedule check: at most 10 reads of a memory in a slot
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_read_check
+            reg  [4:0] count_q;
+            wire [4:0] count = ((cycle_q == 6'd0) ? 5'd0 : count_q) + {4'd0, port_enable_q[g] & ~port_write_q[g]};
 
-    reg  [4:0]  read_count_q [0:3];
-    reg  [4:0]  read_count;
-
-    always @(posedge clk_i) begin
-        for (m = 0; m < 4; m = m + 1) begin
-            read_count = ((cycle_q == 6'd0) ? 5'd0 : read_count_q[m]) + {4'd0, port_enable_q[m] & ~port_write_q[m]};
-            read_count_q[m] <= read_count;
-            if (rst_n_i) begin
-                assert (read_count <= 5'd10);
+            always @(posedge clk_i) begin
+                count_q <= count;
+                if (rst_n_i) begin
+                    assert (count <= 5'd10);
+                end
             end
         end
-    end
+    endgenerate
 
 endmodule
