@@ -262,13 +262,18 @@ module fte_tb;
   longint accept_cycle [BEATS];
   longint last_progress = 0;
   longint frozen_after = -1;
+  int frozen_beats = 0;
 
   always @(posedge core_clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
       accept_cycle[send_next] = core_cycles;
       last_progress = core_cycles;
-      if (frozen_after >= 0 && core_cycles > frozen_after && !bist_done)
-        fail($sformatf("input beat %0d accepted after the trailer while BIST was pending", send_next));
+      // The two-beat input buffer may still take two beats once the stream stops
+      if (frozen_after >= 0 && core_cycles > frozen_after && !bist_done) begin
+        frozen_beats++;
+        if (frozen_beats > 2)
+          fail($sformatf("input beat %0d is the third taken after the trailer while BIST was pending", send_next));
+      end
       send_next++;
     end
 
@@ -344,7 +349,10 @@ module fte_tb;
       if (int'(beat[24:16]) != next_track)
         fail($sformatf("trailer gives %0d tracks after %0d results", beat[24:16], next_track));
       next_track = 0;
-      if (bist_requested && frozen_after < 0) frozen_after = core_cycles;
+      if (bist_requested && frozen_after < 0) begin
+        frozen_after = core_cycles;
+        frozen_beats = 0;
+      end
     end
   endtask
 
@@ -602,9 +610,9 @@ module fte_tb;
     ready_pct = 100;
     play_case(0, "workload");
 
-    // Cycles a track. The loader takes the WINDOW header of track t + 8
-    // in the cycle that the LK unit frees slot t mod 8, so the spacing of
-    // those headers is the rate at which tracks finish. It is summed over
+    // Cycles a track. The WINDOW packet of track t + 8 waits until the LK
+    // unit frees slot t mod 8, so the spacing of those packets' headers is
+    // the rate at which tracks finish. It is summed over
     // every run of four or more consecutive tracks that the LK unit tracks,
     // which in the workload ran five iterations on every level, and divided
     // by the number of tracks finished in those runs. The input stays valid
