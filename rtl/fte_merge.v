@@ -5,6 +5,7 @@ module fte_merge (
     input  wire [3:0]    state_clk_i,
     input  wire          rst_n_i,
     input  wire          test_enable_i,
+    input  wire          scan_mode_i,
     input  wire          frame_start_i,
     input  wire [15:0]   frame_id_i,
     input  wire [8:0]    frame_tracks_i,
@@ -552,7 +553,7 @@ module fte_merge (
 
     // check ownership and order
     always @(posedge clk_i) begin
-        if (rst_n_i) begin
+        if (rst_n_i && !scan_mode_i) begin
             if (grant_lk_issue) begin
                 assert (owner[2*head[7:0] +: 2] == NONE);
             end

@@ -5,6 +5,7 @@ module fte_rescue (
     input  wire [3:0]    slice_clk_i,
     input  wire          rst_n_i,
     input  wire          test_enable_i,
+    input  wire          scan_mode_i,
     input  wire [7:0]    cfg_radius_i,
     input  wire [8:0]    cfg_max_dist_i,
     input  wire [3:0]    cfg_ratio_i,
@@ -311,7 +312,7 @@ module fte_rescue (
 
     // check that loader writes never meet rescue reads
     always @(posedge clk_i) begin
-        if (rst_n_i) begin
+        if (rst_n_i && !scan_mode_i) begin
             assert (!(keypoint_read | locate_read) || (kp_we_i == 5'd0));
             assert (!descriptor_read || (td_we_i == 4'd0));
         end

@@ -511,6 +511,17 @@ module fte_tb;
   task automatic power_up(int core_length, int bus_length);
     #1.0;
     scan_en = 1'b0;
+
+    // Pass the pin once straight through the synchronizer's scan bypass.
+    // The simulator applies an asynchronous reset only on its falling edge,
+    // so this gives every register that edge, whatever its start value and
+    // even behind a closed clock gate.
+    scan_mode = 1'b1;
+    core_rst_n = 1'b1;
+    #1.0;
+    core_rst_n = 1'b0;
+    #1.0;
+    scan_mode = 1'b0;
     core_rst_n = 1'b0;
     judge_core = 1'b1;
     bus_reset(0, bus_length, 1'b0);
