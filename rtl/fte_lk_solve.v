@@ -289,10 +289,8 @@ module fte_lk_solve (
     wire        converged = (abs_ux <= {3'b000, cfg_eps_i}) && (abs_uy <= {3'b000, cfg_eps_i});
     wire [2:0]  new_count = count + 3'd1;
     wire        level_end = converged || (new_count >= max_iter);
-    wire        carry_x = (level == 2'd2) ? position_x[1] : position_x[0];
-    wire        carry_y = (level == 2'd2) ? position_y[1] : position_y[0];
-    wire signed [11:0] next_level_dx = (new_dx <<< 1) - {7'd0, carry_x, 4'd0};
-    wire signed [11:0] next_level_dy = (new_dy <<< 1) - {7'd0, carry_y, 4'd0};
+    wire signed [11:0] next_level_dx = new_dx <<< 1;
+    wire signed [11:0] next_level_dy = new_dy <<< 1;
 
     // divider, two quotient bits a cycle from bit 17 down
     wire        divide_start = setup_done & ~determinant_bad;
