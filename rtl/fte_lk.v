@@ -728,9 +728,22 @@ module fte_lk #(
             row_position_q <= 10'd0;
             next_position_q <= 4'd0;
         end else begin
-            if (own_rows && own_q == 2'd0) begin
-                toggle_q[own_pair] <= ~toggle_q[own_pair];
-                row_position_q[2*own_row +: 2] <= own_position;
+            // Each field has its own constant select: Yosys's reader drops an
+            // indexed part-select write in this process.
+            if (own_rows && own_q == 2'd0 && !own_pair) begin
+                toggle_q[0] <= ~toggle_q[0];
+            end
+            if (own_rows && own_q == 2'd0 && own_pair) begin
+                toggle_q[1] <= ~toggle_q[1];
+            end
+            if (own_rows && own_q == 2'd0 && own_row == 3'd2) begin
+                row_position_q[5:4] <= own_position;
+            end
+            if (own_rows && own_q == 2'd0 && own_row == 3'd3) begin
+                row_position_q[7:6] <= own_position;
+            end
+            if (own_rows && own_q == 2'd0 && own_row == 3'd4) begin
+                row_position_q[9:8] <= own_position;
             end
             if (next_rows && next_q == 2'd0) begin
                 toggle_q <= ~toggle_q;
@@ -934,7 +947,8 @@ module fte_lk #(
     // ------------------------------------------------------------------
     // solver
 
-    wire        start = (cycle_q == 6'd4) & (prev_mode_q != MODE_IDLE);
+    // The solver takes its start a cycle before the sums are final.
+    wire        start = (cycle_q == 6'd3) & (prev_mode_q != MODE_IDLE);
     wire        init = slot_end & plan_new_q[owner_next];
 
     fte_lk_solve u_solve (

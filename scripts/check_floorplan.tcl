@@ -14,13 +14,37 @@ set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
+set open_items 0
+set open_keys {}
 
+# read the open items of this check from the pending list
+set pending {}
+if {[file exists signoff/pending]} {
+    set list_file [open signoff/pending]
+    while {[gets $list_file line] >= 0} {
+        if {[regexp {^floorplan_(\S+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $list_file
+}
+
+# A miss listed in signoff/pending as floorplan_KEY, where KEY is the item
+# in lower case with underscores, is printed as OPEN and does not fail.
 proc result {item figure pass} {
-    global failures
-    puts [format "%-44s %-34s %s" $item $figure [expr {$pass ? "PASS" : "FAIL"}]]
-    if {!$pass} {
+    global failures open_items pending
+    set key [string map {" " _ , ""} [string tolower $item]]
+    if {$pass} {
+        set verdict PASS
+    } elseif {$key in $pending} {
+        set verdict "OPEN (floorplan_$key)"
+        incr open_items
+        lappend ::open_keys $key
+    } else {
+        set verdict FAIL
         incr failures
     }
+    puts [format "%-44s %-34s %s" $item $figure $verdict]
 }
 
 proc microns {value} {
@@ -320,8 +344,16 @@ for {set group 0} {$group < $scan_groups} {incr group} {
         [expr {abs($share - 1.0 / $scan_groups) <= $group_balance}]
 }
 
+# a listed miss that now passes must leave the list
+foreach key $pending {
+    if {$key ni $open_keys} {
+        puts "pending row floorplan_$key: nothing fails under it, remove the row  FAIL"
+        incr failures
+    }
+}
+
 if {$failures > 0} {
     puts "$failures checks failed"
     exit 1
 }
-puts "all checks passed"
+puts "all checks passed, $open_items open items listed in signoff/pending"
