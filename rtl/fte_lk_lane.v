@@ -18,28 +18,56 @@ module fte_lk_lane (
     output wire [15:0]        magnitude_o
 );
 
-    // Radix-4 Booth product of a 9-bit and a 13-bit signed operand.
+    // Radix-4 Booth product of a 9-bit and a 13-bit signed operand. The
+    // partial products are complemented rather than negated, with the
+    // carry-in bits in a row of their own, and summed in a carry-save tree.
     function signed [21:0] booth_9x13;
         input signed [8:0]  a;
         input signed [12:0] b;
-        reg [10:0]          code;
-        reg signed [21:0]   row;
-        reg signed [21:0]   sum;
+        reg   [10:0]        code;
+        reg   [2:0]         digit;
+        reg   [21:0]        single;
+        reg   [21:0]        double;
+        reg   [21:0]        pick;
+        reg   [109:0]       part;
+        reg   [21:0]        fix;
+        reg   [21:0]        s1;
+        reg   [21:0]        c1;
+        reg   [21:0]        s2;
+        reg   [21:0]        c2;
+        reg   [21:0]        s3;
+        reg   [21:0]        c3;
+        reg   [21:0]        s4;
+        reg   [21:0]        c4;
         integer             k;
         begin
             code = {a[8], a, 1'b0};
-            sum = 22'sd0;
+            single = {{9{b[12]}}, b};
+            double = {single[20:0], 1'b0};
+            fix = 22'd0;
+
+            // select and complement the partial products
             for (k = 0; k < 5; k = k + 1) begin
-                case (code[2*k +: 3])
-                    3'b001, 3'b010: row = b;
-                    3'b011:         row = b <<< 1;
-                    3'b100:         row = -(b <<< 1);
-                    3'b101, 3'b110: row = -b;
-                    default:        row = 22'sd0;
+                digit = code[2*k +: 3];
+                case (digit)
+                    3'b001, 3'b010, 3'b101, 3'b110: pick = single;
+                    3'b011, 3'b100: pick = double;
+                    default: pick = 22'd0;
                 endcase
-                sum = sum + (row <<< (2 * k));
+                part[22*k +: 22] = (pick ^ {22{digit[2]}}) << (2 * k);
+                fix[2*k] = digit[2];
             end
-            booth_9x13 = sum;
+
+            // compress six rows to two
+            s1 = part[0 +: 22] ^ part[22 +: 22] ^ part[44 +: 22];
+            c1 = ((part[0 +: 22] & part[22 +: 22]) | (part[0 +: 22] & part[44 +: 22]) | (part[22 +: 22] & part[44 +: 22])) << 1;
+            s2 = part[66 +: 22] ^ part[88 +: 22] ^ fix;
+            c2 = ((part[66 +: 22] & part[88 +: 22]) | (part[66 +: 22] & fix) | (part[88 +: 22] & fix)) << 1;
+            s3 = s1 ^ c1 ^ s2;
+            c3 = ((s1 & c1) | (s1 & s2) | (c1 & s2)) << 1;
+            s4 = s3 ^ c3 ^ c2;
+            c4 = ((s3 & c3) | (s3 & c2) | (c3 & c2)) << 1;
+            booth_9x13 = s4 + c4;
         end
     endfunction
 
@@ -63,7 +91,7 @@ module fte_lk_lane (
     reg  [3:0]  frac_y_1_q;
     reg         setup_1_q;
 
-    reg  signed [12:0] error_q;
+    reg  signed [12:0] operand_q;
     reg  signed [8:0]  grad_x_2_q;
     reg  signed [8:0]  grad_y_2_q;
     reg         setup_2_q;
@@ -125,22 +153,22 @@ module fte_lk_lane (
     wire signed [17:0] column_step = $signed({1'b0, frac_y_1_q}) * column_diff;
     wire signed [17:0] image_sum = $signed({2'b00, top_q, 4'b0000}) + column_step + 18'sd8 - $signed({2'b00, template_1_q, 8'h00});
 
+    // Set-up passes use the same multipliers for the Hessian: gx*gx and
+    // gy*gx, with gy*gy from the magnitude path. The multiplier operand
+    // is chosen here to keep the select off the product path.
     always @(posedge gclk) begin
-        error_q <= image_sum[16:4];
+        operand_q <= setup_1_q ? {{4{grad_x_1_q[8]}}, grad_x_1_q} : image_sum[16:4];
         grad_x_2_q <= grad_x_1_q;
         grad_y_2_q <= grad_y_1_q;
         setup_2_q <= setup_1_q;
     end
 
-    // Set-up passes use the same multipliers for the Hessian: gx*gx and
-    // gy*gx, with gy*gy from the magnitude path.
-    wire signed [12:0] operand = setup_2_q ? {{4{grad_x_2_q[8]}}, grad_x_2_q} : error_q;
     wire [7:0]  grad_y_abs = grad_y_2_q[8] ? -grad_y_2_q[7:0] : grad_y_2_q[7:0];
-    wire [12:0] error_abs = error_q[12] ? -error_q : error_q;
+    wire [12:0] error_abs = operand_q[12] ? -operand_q : operand_q;
 
     always @(posedge gclk) begin
-        prod_x_q <= booth_9x13(grad_x_2_q, operand);
-        prod_y_q <= booth_9x13(grad_y_2_q, operand);
+        prod_x_q <= booth_9x13(grad_x_2_q, operand_q);
+        prod_y_q <= booth_9x13(grad_y_2_q, operand_q);
         magnitude_q <= setup_2_q ? grad_y_abs * grad_y_abs : {3'b000, error_abs};
     end
 

@@ -37,17 +37,27 @@ module fte_lk_solve (
     localparam [2:0] EVENT_TRACKED = 3'd4;
     localparam [2:0] EVENT_SAD_LOST = 3'd5;
 
-    // number of significant bits
+    // number of significant bits, as a binary search for the top one
     function [4:0] bit_length;
         input [22:0] value;
-        integer i;
+        reg   [31:0] word;
+        reg   [15:0] half;
+        reg   [7:0]  quarter;
+        reg   [3:0]  eighth;
+        reg   [1:0]  pair;
+        reg   [4:0]  top;
         begin
-            bit_length = 5'd0;
-            for (i = 0; i < 23; i = i + 1) begin
-                if (value[i]) begin
-                    bit_length = i + 1;
-                end
-            end
+            word = {9'd0, value};
+            top[4] = |word[31:16];
+            half = top[4] ? word[31:16] : word[15:0];
+            top[3] = |half[15:8];
+            quarter = top[3] ? half[15:8] : half[7:0];
+            top[2] = |quarter[7:4];
+            eighth = top[2] ? quarter[7:4] : quarter[3:0];
+            top[1] = |eighth[3:2];
+            pair = top[1] ? eighth[3:2] : eighth[1:0];
+            top[0] = pair[1];
+            bit_length = (value == 23'd0) ? 5'd0 : top + 5'd1;
         end
     endfunction
 
@@ -68,16 +78,83 @@ module fte_lk_solve (
         end
     endfunction
 
-    // clamp to +-32
-    function signed [6:0] clamp32;
-        input signed [55:0] value;
+    // Radix-4 Booth product of a 28-bit and a 14-bit signed operand added
+    // to a 48-bit value, as a carry-save tree with one carry-propagate
+    // adder at the end.
+    function [47:0] booth_mac;
+        input signed [27:0] a;
+        input signed [13:0] b;
+        input [47:0]        addend;
+        reg   [14:0]        code;
+        reg   [2:0]         digit;
+        reg   [47:0]        single;
+        reg   [47:0]        double;
+        reg   [47:0]        pick;
+        reg   [335:0]       part;
+        reg   [47:0]        fix;
+        reg   [47:0]        s1;
+        reg   [47:0]        c1;
+        reg   [47:0]        s2;
+        reg   [47:0]        c2;
+        reg   [47:0]        s3;
+        reg   [47:0]        c3;
+        reg   [47:0]        s4;
+        reg   [47:0]        c4;
+        reg   [47:0]        s5;
+        reg   [47:0]        c5;
+        reg   [47:0]        s6;
+        reg   [47:0]        c6;
+        reg   [47:0]        s7;
+        reg   [47:0]        c7;
+        integer             k;
         begin
-            if (value > 56'sd32) begin
+            code = {b, 1'b0};
+            single = {{20{a[27]}}, a};
+            double = {single[46:0], 1'b0};
+            fix = 48'd0;
+
+            // select and complement the partial products
+            for (k = 0; k < 7; k = k + 1) begin
+                digit = code[2*k +: 3];
+                case (digit)
+                    3'b001, 3'b010, 3'b101, 3'b110: pick = single;
+                    3'b011, 3'b100: pick = double;
+                    default: pick = 48'd0;
+                endcase
+                part[48*k +: 48] = (pick ^ {48{digit[2]}}) << (2 * k);
+                fix[2*k] = digit[2];
+            end
+
+            // compress nine rows to two
+            s1 = part[0 +: 48] ^ part[48 +: 48] ^ part[96 +: 48];
+            c1 = ((part[0 +: 48] & part[48 +: 48]) | (part[0 +: 48] & part[96 +: 48]) | (part[48 +: 48] & part[96 +: 48])) << 1;
+            s2 = part[144 +: 48] ^ part[192 +: 48] ^ part[240 +: 48];
+            c2 = ((part[144 +: 48] & part[192 +: 48]) | (part[144 +: 48] & part[240 +: 48]) | (part[192 +: 48] & part[240 +: 48])) << 1;
+            s3 = part[288 +: 48] ^ fix ^ addend;
+            c3 = ((part[288 +: 48] & fix) | (part[288 +: 48] & addend) | (fix & addend)) << 1;
+            s4 = s1 ^ c1 ^ s2;
+            c4 = ((s1 & c1) | (s1 & s2) | (c1 & s2)) << 1;
+            s5 = c2 ^ s3 ^ c3;
+            c5 = ((c2 & s3) | (c2 & c3) | (s3 & c3)) << 1;
+            s6 = s4 ^ c4 ^ s5;
+            c6 = ((s4 & c4) | (s4 & s5) | (c4 & s5)) << 1;
+            s7 = s6 ^ c6 ^ c5;
+            c7 = ((s6 & c6) | (s6 & c5) | (c6 & c5)) << 1;
+            booth_mac = s7 + c7;
+        end
+    endfunction
+
+    // clamp to +-32 from the sign, the bits above bit 5 all zero or all
+    // one, and bits 5 to 0
+    function signed [6:0] clamp32;
+        input [8:0] bound;
+        begin
+            if (!bound[8] && (!bound[7] || (bound[5] && (|bound[4:0])))) begin
                 clamp32 = 7'sd32;
-            end else if (value < -56'sd32) begin
+            end else if (bound[8] && !(bound[6] && bound[5])) begin
                 clamp32 = -7'sd32;
             end else begin
-                clamp32 = value[6:0];
+                clamp32 = {bound[8], bound[5:0]};
             end
         end
     endfunction
@@ -98,24 +175,26 @@ module fte_lk_solve (
     reg  [33:0] recip_q;
     reg  [11:0] shift_h_q;
 
-    // step control
-    reg         active_q;
-    reg  [2:0]  step_q;
+    // step control, one flag a step
+    reg  [6:0]  step_q;
     reg         context_q;
     reg         setup_q;
 
     // shared datapath
+    reg  signed [27:0] operand_ax_q;
+    reg  signed [13:0] operand_bx_q;
+    reg  signed [27:0] operand_ay_q;
+    reg  signed [13:0] operand_by_q;
+    reg  [5:0]  shift_h_sel_q;
     reg  signed [41:0] acc_x_q;
     reg  signed [41:0] acc_y_q;
-    reg  signed [26:0] grad_x_q;
-    reg  signed [26:0] grad_y_q;
     reg  [17:0] residual_q;
     reg  signed [39:0] high_x_q;
     reg  signed [39:0] high_y_q;
     reg  [25:0] low_x_q;
     reg  [25:0] low_y_q;
-    reg  signed [6:0] update_x_q;
-    reg  signed [6:0] update_y_q;
+    reg  [8:0]  bound_x_q;
+    reg  [8:0]  bound_y_q;
 
     // divider
     reg         divide_q;
@@ -127,21 +206,19 @@ module fte_lk_solve (
     reg  [22:0] remainder_q;
     reg  [15:0] quotient_q;
 
-    // The start cycle is step 0, with the sums still in the accumulators.
-    wire        running = start_i | active_q;
-    wire [2:0]  step = active_q ? step_q : 3'd0;
-    wire        in_setup = active_q ? setup_q : start_setup_i;
-    wire        ctx = active_q ? context_q : start_context_i;
-    wire        setup_done = running & in_setup & (step == 3'd2);
-    wire        update_now = running & ~in_setup & (step == 3'd6);
+    // start_i comes one cycle ahead of step 0, so the context and the
+    // first operands are registered before the sums are final.
+    wire        running = |step_q;
+    wire        in_setup = setup_q;
+    wire        ctx = context_q;
+    wire        setup_done = in_setup & step_q[2];
+    wire        update_now = ~in_setup & step_q[6];
     wire [2:0]  max_iter = (cfg_max_iter_i == 3'd0 || cfg_max_iter_i > 3'd5) ? 3'd5 : cfg_max_iter_i;
 
     // selected context
     wire [10:0] coef_a = ctx ? coef_a_q[21:11] : coef_a_q[10:0];
     wire signed [11:0] coef_b = ctx ? coef_b_q[23:12] : coef_b_q[11:0];
-    wire [10:0] coef_c = ctx ? coef_c_q[21:11] : coef_c_q[10:0];
     wire [16:0] recip = ctx ? recip_q[33:17] : recip_q[16:0];
-    wire [5:0]  shift_h = ctx ? shift_h_q[11:6] : shift_h_q[5:0];
     wire [3:0]  shift_k_ctx = ctx ? shift_k_q[7:4] : shift_k_q[3:0];
     wire [1:0]  level = ctx ? level_q[3:2] : level_q[1:0];
     wire [2:0]  count = ctx ? count_q[5:3] : count_q[2:0];
@@ -149,89 +226,60 @@ module fte_lk_solve (
     wire signed [11:0] delta_y = ctx ? delta_y_q[23:12] : delta_y_q[11:0];
     wire [11:0] position_x = ctx ? position_x_q[23:12] : position_x_q[11:0];
     wire [11:0] position_y = ctx ? position_y_q[23:12] : position_y_q[11:0];
+    wire [10:0] start_coef_a = start_context_i ? coef_a_q[21:11] : coef_a_q[10:0];
+    wire [10:0] start_coef_c = start_context_i ? coef_c_q[21:11] : coef_c_q[10:0];
+    wire [5:0]  start_shift_h = start_context_i ? shift_h_q[11:6] : shift_h_q[5:0];
 
     // start and step
     always @(posedge clk_i or negedge rst_n_i) begin
         if (!rst_n_i) begin
-            active_q <= 1'b0;
-            step_q <= 3'd0;
+            step_q <= 7'd0;
             context_q <= 1'b0;
             setup_q <= 1'b0;
-        end else if (start_i) begin
-            active_q <= 1'b1;
-            step_q <= 3'd1;
-            context_q <= start_context_i;
-            setup_q <= start_setup_i;
-        end else if (active_q) begin
-            step_q <= step_q + 3'd1;
-            if (setup_done || update_now) begin
-                active_q <= 1'b0;
+        end else begin
+            step_q <= {step_q[5:3], step_q[2] & ~setup_q, step_q[1:0], start_i};
+            if (start_i) begin
+                context_q <= start_context_i;
+                setup_q <= start_setup_i;
             end
         end
     end
 
-    // operands of the two multipliers
-    reg  signed [27:0] operand_ax;
-    reg  signed [13:0] operand_bx;
-    reg  signed [27:0] operand_ay;
-    reg  signed [13:0] operand_by;
-
-    always @* begin
-        operand_ax = {11'd0, recip};
-        operand_ay = {11'd0, recip};
-        operand_bx = {1'b0, acc_x_q[12:0]};
-        operand_by = {1'b0, acc_y_q[12:0]};
-        if (step == 3'd0) begin
-            operand_ax = {sum_x_i[26], sum_x_i};
-            operand_bx = {3'b000, coef_c};
-            operand_ay = {sum_y_i[26], sum_y_i};
-            operand_by = {3'b000, coef_a};
-        end else if (step == 3'd1 && in_setup) begin
-            operand_ax = {17'd0, coef_a};
-            operand_bx = {3'b000, coef_c};
-            operand_ay = {{16{coef_b[11]}}, coef_b};
-            operand_by = {{2{coef_b[11]}}, coef_b};
-        end else if (step == 3'd1) begin
-            operand_ax = {grad_y_q[26], grad_y_q};
-            operand_bx = {{2{coef_b[11]}}, coef_b};
-            operand_ay = {grad_x_q[26], grad_x_q};
-            operand_by = {{2{coef_b[11]}}, coef_b};
-        end else if (step == 3'd3) begin
-            operand_bx = {1'b0, acc_x_q[25:13]};
-            operand_by = {1'b0, acc_y_q[25:13]};
-        end else if (step == 3'd4) begin
-            operand_bx = {acc_x_q[38], acc_x_q[38:26]};
-            operand_by = {acc_y_q[38], acc_y_q[38:26]};
-        end
-    end
-
-    wire signed [41:0] product_x = operand_ax * operand_bx;
-    wire signed [41:0] product_y = operand_ay * operand_by;
-
-    // n r in three slices of n, with 2^(h-1) added to the lowest
-    wire signed [47:0] round_term = 48'sd1 <<< (shift_h - 6'd1);
-    wire signed [47:0] first_x = {{6{product_x[41]}}, product_x} + round_term;
-    wire signed [47:0] first_y = {{6{product_y[41]}}, product_y} + round_term;
-    wire signed [41:0] next_x = {{2{high_x_q[39]}}, high_x_q} + product_x;
-    wire signed [41:0] next_y = {{2{high_y_q[39]}}, high_y_q} + product_y;
-
-    // shift by h
-    wire signed [55:0] full_x = {high_x_q[29:0], low_x_q};
-    wire signed [55:0] full_y = {high_y_q[29:0], low_y_q};
-    wire signed [55:0] shifted_x = full_x >>> shift_h;
-    wire signed [55:0] shifted_y = full_y >>> shift_h;
-
-    // set-up scale
+    // set-up scale; max(Hxx, Hyy) and Hxx | Hyy have the same length
     wire [21:0] hessian_xx = sum_x_i[21:0];
     wire signed [22:0] hessian_xy = sum_y_i[22:0];
     wire [21:0] hessian_yy = sum_magnitude_i;
-    wire [21:0] hessian_max = (hessian_xx > hessian_yy) ? hessian_xx : hessian_yy;
-    wire [4:0]  hessian_bits = bit_length({1'b0, hessian_max});
+    wire [4:0]  hessian_bits = bit_length({1'b0, hessian_xx | hessian_yy});
     wire [4:0]  shift_k_wide = (hessian_bits > 5'd11) ? hessian_bits - 5'd11 : 5'd0;
     wire [3:0]  shift_k = shift_k_wide[3:0];
     wire [21:0] scaled_a = hessian_xx >> shift_k;
     wire [21:0] scaled_c = hessian_yy >> shift_k;
     wire signed [22:0] scaled_b = hessian_xy >>> shift_k;
+
+    // Step 1 subtracts b by and b bx, so it multiplies by -b.
+    wire signed [13:0] minus_coef_b = -{{2{coef_b[11]}}, coef_b};
+
+    // multiply-accumulate: step 0 takes the sums straight from the
+    // accumulators, later steps the operand registers
+    wire signed [27:0] multiplicand_x = step_q[0] ? {sum_x_i[26], sum_x_i} : operand_ax_q;
+    wire signed [27:0] multiplicand_y = step_q[0] ? {sum_y_i[26], sum_y_i} : operand_ay_q;
+    wire        subtract = step_q[1] & ~in_setup;
+
+    // n r in three slices of n, with 2^(h-1) added to the lowest. The
+    // rounding term waits in the slice registers, which are free in step 1.
+    wire [47:0] round_term = 48'd1 << (shift_h_sel_q - 6'd1);
+    wire [47:0] addend_x = subtract ? {{6{acc_x_q[41]}}, acc_x_q} : step_q[2] ? {high_x_q[34:0], low_x_q[12:0]} : (step_q[3] | step_q[4]) ? {{8{high_x_q[39]}}, high_x_q} : 48'd0;
+    wire [47:0] addend_y = subtract ? {{6{acc_y_q[41]}}, acc_y_q} : step_q[2] ? {high_y_q[34:0], low_y_q[12:0]} : (step_q[3] | step_q[4]) ? {{8{high_y_q[39]}}, high_y_q} : 48'd0;
+    wire [47:0] mac_x = booth_mac(multiplicand_x, operand_bx_q, addend_x);
+    wire [47:0] mac_y = booth_mac(multiplicand_y, operand_by_q, addend_y);
+
+    // shift by h, then keep what the clamp needs
+    wire signed [55:0] full_x = {high_x_q[29:0], low_x_q};
+    wire signed [55:0] full_y = {high_y_q[29:0], low_y_q};
+    wire signed [55:0] shifted_x = full_x >>> shift_h_sel_q;
+    wire signed [55:0] shifted_y = full_y >>> shift_h_sel_q;
+    wire signed [6:0] update_x = clamp32(bound_x_q);
+    wire signed [6:0] update_y = clamp32(bound_y_q);
 
     // determinant
     wire signed [24:0] determinant = acc_x_q[24:0] - acc_y_q[24:0];
@@ -243,49 +291,81 @@ module fte_lk_solve (
 
     fte_clock_gate u_datapath_gate (
         .clk_i         (clk_i),
-        .enable_i      (running),
+        .enable_i      (start_i | running),
         .test_enable_i (test_enable_i),
         .gclk_o        (datapath_clk)
     );
 
+    // operands of the next step
     always @(posedge datapath_clk) begin
-        if (step == 3'd0) begin
-            acc_x_q <= product_x;
-            acc_y_q <= product_y;
-            grad_x_q <= sum_x_i;
-            grad_y_q <= sum_y_i;
+        if (start_i) begin
+            operand_bx_q <= {3'b000, start_coef_c};
+            operand_by_q <= {3'b000, start_coef_a};
+            shift_h_sel_q <= start_shift_h;
+        end else if (step_q[0] && in_setup) begin
+            operand_ax_q <= {17'd0, scaled_a[10:0]};
+            operand_bx_q <= {3'b000, scaled_c[10:0]};
+            operand_ay_q <= {{16{scaled_b[11]}}, scaled_b[11:0]};
+            operand_by_q <= {{2{scaled_b[11]}}, scaled_b[11:0]};
+        end else if (step_q[0]) begin
+            operand_ax_q <= {sum_y_i[26], sum_y_i};
+            operand_bx_q <= minus_coef_b;
+            operand_ay_q <= {sum_x_i[26], sum_x_i};
+            operand_by_q <= minus_coef_b;
+        end else if (step_q[1]) begin
+            operand_ax_q <= {11'd0, recip};
+            operand_bx_q <= {1'b0, mac_x[12:0]};
+            operand_ay_q <= {11'd0, recip};
+            operand_by_q <= {1'b0, mac_y[12:0]};
+        end else if (step_q[2]) begin
+            operand_bx_q <= {1'b0, acc_x_q[25:13]};
+            operand_by_q <= {1'b0, acc_y_q[25:13]};
+        end else if (step_q[3]) begin
+            operand_bx_q <= {acc_x_q[38], acc_x_q[38:26]};
+            operand_by_q <= {acc_y_q[38], acc_y_q[38:26]};
+        end
+    end
+
+    always @(posedge datapath_clk) begin
+        if (step_q[0]) begin
             residual_q <= sum_magnitude_i[17:0];
-        end else if (step == 3'd1) begin
-            acc_x_q <= in_setup ? product_x : acc_x_q - product_x;
-            acc_y_q <= in_setup ? product_y : acc_y_q - product_y;
+        end
+        if (step_q[0] || step_q[1]) begin
+            acc_x_q <= mac_x[41:0];
+            acc_y_q <= mac_y[41:0];
         end
 
-        if (step == 3'd2) begin
-            low_x_q[12:0] <= first_x[12:0];
-            low_y_q[12:0] <= first_y[12:0];
-            high_x_q <= first_x[47:13];
-            high_y_q <= first_y[47:13];
-        end else if (step == 3'd3) begin
-            low_x_q[25:13] <= next_x[12:0];
-            low_y_q[25:13] <= next_y[12:0];
-            high_x_q <= next_x[41:13];
-            high_y_q <= next_y[41:13];
-        end else if (step == 3'd4) begin
-            high_x_q <= next_x[39:0];
-            high_y_q <= next_y[39:0];
+        if (step_q[1]) begin
+            low_x_q[12:0] <= round_term[12:0];
+            low_y_q[12:0] <= round_term[12:0];
+            high_x_q <= {5'd0, round_term[47:13]};
+            high_y_q <= {5'd0, round_term[47:13]};
+        end else if (step_q[2]) begin
+            low_x_q[12:0] <= mac_x[12:0];
+            low_y_q[12:0] <= mac_y[12:0];
+            high_x_q <= {5'd0, mac_x[47:13]};
+            high_y_q <= {5'd0, mac_y[47:13]};
+        end else if (step_q[3]) begin
+            low_x_q[25:13] <= mac_x[12:0];
+            low_y_q[25:13] <= mac_y[12:0];
+            high_x_q <= {11'd0, mac_x[41:13]};
+            high_y_q <= {11'd0, mac_y[41:13]};
+        end else if (step_q[4]) begin
+            high_x_q <= mac_x[39:0];
+            high_y_q <= mac_y[39:0];
         end
 
-        if (step == 3'd5) begin
-            update_x_q <= clamp32(shifted_x);
-            update_y_q <= clamp32(shifted_y);
+        if (step_q[5]) begin
+            bound_x_q <= {shifted_x[55], ~(|shifted_x[54:6]), &shifted_x[54:6], shifted_x[5:0]};
+            bound_y_q <= {shifted_y[55], ~(|shifted_y[54:6]), &shifted_y[54:6], shifted_y[5:0]};
         end
     end
 
     // iteration update
-    wire signed [11:0] new_dx = delta_x - {{5{update_x_q[6]}}, update_x_q};
-    wire signed [11:0] new_dy = delta_y - {{5{update_y_q[6]}}, update_y_q};
-    wire [6:0]  abs_ux = update_x_q[6] ? -update_x_q : update_x_q;
-    wire [6:0]  abs_uy = update_y_q[6] ? -update_y_q : update_y_q;
+    wire signed [11:0] new_dx = delta_x - {{5{update_x[6]}}, update_x};
+    wire signed [11:0] new_dy = delta_y - {{5{update_y[6]}}, update_y};
+    wire [6:0]  abs_ux = update_x[6] ? -update_x : update_x;
+    wire [6:0]  abs_uy = update_y[6] ? -update_y : update_y;
     wire        converged = (abs_ux <= {3'b000, cfg_eps_i}) && (abs_uy <= {3'b000, cfg_eps_i});
     wire [2:0]  new_count = count + 3'd1;
     wire        level_end = converged || (new_count >= max_iter);
@@ -310,7 +390,7 @@ module fte_lk_solve (
             wire recip_clk;
             wire init_here = init_i & (init_context_i == c);
             wire state_write = init_here | (update_now & (ctx == c));
-            wire coef_write = running & in_setup & (step == 3'd0) & (ctx == c);
+            wire coef_write = in_setup & step_q[0] & (ctx == c);
             wire recip_write = divide_last & (divide_context_q == c);
 
             fte_clock_gate u_state_gate (
