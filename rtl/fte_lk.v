@@ -947,7 +947,8 @@ module fte_lk #(
     // ------------------------------------------------------------------
     // solver
 
-    wire        start = (cycle_q == 6'd4) & (prev_mode_q != MODE_IDLE);
+    // The solver takes its start a cycle before the sums are final.
+    wire        start = (cycle_q == 6'd3) & (prev_mode_q != MODE_IDLE);
     wire        init = slot_end & plan_new_q[owner_next];
 
     fte_lk_solve u_solve (
