@@ -722,6 +722,24 @@ module fte_lk #(
     end
 
     // row position bookkeeping
+    reg  [9:0]  row_position_next;
+
+    always @* begin
+        row_position_next = row_position_q;
+        if (own_rows && own_q == 2'd0 && own_row == 3'd2) begin
+            row_position_next[5:4] = own_position;
+        end
+        if (own_rows && own_q == 2'd0 && own_row == 3'd3) begin
+            row_position_next[7:6] = own_position;
+        end
+        if (own_rows && own_q == 2'd0 && own_row == 3'd4) begin
+            row_position_next[9:8] = own_position;
+        end
+        if (slot_end) begin
+            row_position_next[3:0] = next_position_q;
+        end
+    end
+
     always @(posedge clk_i or negedge rst_n_i) begin
         if (!rst_n_i) begin
             toggle_q <= 2'b00;
@@ -736,21 +754,10 @@ module fte_lk #(
             if (own_rows && own_q == 2'd0 && own_pair) begin
                 toggle_q[1] <= ~toggle_q[1];
             end
-            if (own_rows && own_q == 2'd0 && own_row == 3'd2) begin
-                row_position_q[5:4] <= own_position;
-            end
-            if (own_rows && own_q == 2'd0 && own_row == 3'd3) begin
-                row_position_q[7:6] <= own_position;
-            end
-            if (own_rows && own_q == 2'd0 && own_row == 3'd4) begin
-                row_position_q[9:8] <= own_position;
-            end
+            row_position_q <= row_position_next;
             if (next_rows && next_q == 2'd0) begin
                 toggle_q <= ~toggle_q;
                 next_position_q <= {next_position_1, next_position_0};
-            end
-            if (slot_end) begin
-                row_position_q[3:0] <= next_position_q;
             end
         end
     end
@@ -836,6 +843,8 @@ module fte_lk #(
 
     wire [7:0]  pixel_base = cycle_q * LANES;
     wire [3:0]  head = pixel_base[5:2];
+    wire [7:0]  pixel_base_next = cycle_next * LANES;
+    wire [3:0]  head_next = pixel_base_next[5:2];
     wire        setup_mode = (mode_q == MODE_SETUP);
 
     // per block in use: head, and head + 1 at three lanes
@@ -852,13 +861,40 @@ module fte_lk #(
     generate
         for (g = 0; g < BLOCKS; g = g + 1) begin : g_block
             wire [3:0] index = head + g;
-            wire [1:0] band = index[3:2];
-            wire [2:0] band_next = {1'b0, band} + 3'd1;
-            wire [1:0] upper_position = row_position_q[2*band +: 2];
-            wire [1:0] lower_position = row_position_q[2*band_next +: 2];
+            wire [3:0] index_next = head_next + g;
+            wire [1:0] band = index_next[3:2];
+            wire [2:0] band_below = {1'b0, band} + 3'd1;
+            wire [1:0] upper_position = row_position_next[2*band +: 2];
+            wire [1:0] lower_position = row_position_next[2*band_below +: 2];
+            reg  [3:0] upper_select_q;
+            reg  [3:0] lower_select_q;
+            reg  [159:0] upper_row;
+            reg  [159:0] lower_row;
+            integer    t;
+
+            // Register the ring rows of the next cycle's block one-hot, so
+            // that the wide row mux takes its selects straight from flops.
+            always @(posedge clk_i or negedge rst_n_i) begin
+                if (!rst_n_i) begin
+                    upper_select_q <= 4'd0;
+                    lower_select_q <= 4'd0;
+                end else begin
+                    upper_select_q <= 4'd1 << upper_position;
+                    lower_select_q <= 4'd1 << lower_position;
+                end
+            end
+
+            always @* begin
+                upper_row = 160'd0;
+                lower_row = 160'd0;
+                for (t = 0; t < 4; t = t + 1) begin
+                    upper_row = upper_row | ({160{upper_select_q[t]}} & ring_row[t]);
+                    lower_row = lower_row | ({160{lower_select_q[t]}} & ring_row[t]);
+                end
+            end
 
             assign block_index[g] = index;
-            assign block_window[g] = window_pixels(ring_row[upper_position], ring_row[lower_position], index[1:0], cur_offset_x_q, cur_offset_y_q);
+            assign block_window[g] = window_pixels(upper_row, lower_row, index[1:0], cur_offset_x_q, cur_offset_y_q);
             assign block_own[g] = template_tap[owner_q][OWN+g];
             assign block_left[g] = template_tap[owner_q][OWN+g-1];
             assign block_right[g] = template_tap[owner_q][OWN+g+1];
