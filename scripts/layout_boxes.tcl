@@ -32,8 +32,11 @@ foreach inst [$block getInsts] {
     set kind cell
     if {[$master isBlock]} {
         set kind macro
-    } elseif {[info exists group([$inst getName])]} {
-        set kind group$group([$inst getName])
+    } else {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[info exists group($name)]} {
+            set kind group$group($name)
+        }
     }
     puts $out "$kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
 }

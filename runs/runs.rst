@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. The records beside this table give
+the tool's lines, the diagnosis and the fix. Slack is at the slow corner with 5% derate and the specification's
+uncertainty, from the flow's own report after detailed placement with estimated parasitics (no clock tree yet, so
+hold is with ideal clocks). Global routing, detailed routing and DRC have not been run, so those columns are empty.
+
+==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
+Run         Commit    Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area
+==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
+trial-1     cfc0638   detailed place  -6.305    -2,550     -0.577     not run   not    core 3,099.84 x 1,549.80 um,
+                                                                                run    49% utilization, 43,130 logic
+                                                                                       cells
+trial-2     5f450f8   detailed place  -4.736    -1,412     -0.557     not run   not    core 3,077.28 x 1,538.46 um,
+                                                                                run    49.5% utilization, 38,711
+                                                                                       logic cells
+bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
+                                                                                run    pass (see bench-1)
+==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
+
+Records:
+
+- ``trial-1.rst``: first placement of the full design.
+- ``trial-2.rst``: placement after the solver's carry-save multiply-accumulate.
+- ``bench-1.rst``: the bench and the mutants on the full RTL.
