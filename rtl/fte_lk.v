@@ -289,8 +289,6 @@ module fte_lk #(
     reg  [2:0]  next_column_even_q;
     reg  [2:0]  next_column_odd_q;
     reg  [3:0]  next_row_q;
-    reg  [8:0]  next_base_q;
-    reg  [2:0]  next_words_q;
     reg  [3:0]  next_frac_x_q;
     reg  [3:0]  next_frac_y_q;
 
@@ -298,6 +296,17 @@ module fte_lk #(
     wire        iter_lost = iter_cycle & (other_plan == MODE_IDLE) & other_run & (other_need == NEED_ITER) & ~next_inside_q;
 
     assign issue_ready_o = setup_cycle & available;
+
+    // Row base addresses are formed here, a slot ahead, to keep the
+    // multiply off the read address path.
+    reg  [26:0] next_own_base_q;
+    reg  [17:0] next_pair_base_q;
+    wire [8:0]  next_base = {other_track[2:0], 6'd0} + {3'd0, window_offset(other_level)};
+    wire [2:0]  next_words = window_words(other_level);
+    wire [3:0]  next_tile_row_1 = other_iy[4:1] + 4'd1;
+    wire [3:0]  next_tile_row_2 = other_iy[4:1] + 4'd2;
+    wire [3:0]  next_tile_row_3 = other_iy[4:1] + 4'd3;
+    wire [3:0]  next_tile_row_4 = other_iy[4:1] + 4'd4;
 
     always @(posedge clk_i) begin
         if (cycle_q == PARAM_CYCLE) begin
@@ -308,8 +317,11 @@ module fte_lk #(
             next_column_even_q <= other_ix[4:2];
             next_column_odd_q <= other_ix[4:2] + {2'b00, other_ix[1]};
             next_row_q <= other_iy[4:1];
-            next_base_q <= {other_track[2:0], 6'd0} + {3'd0, window_offset(other_level)};
-            next_words_q <= window_words(other_level);
+            next_own_base_q[8:0] <= next_base + next_tile_row_2[3:1] * next_words;
+            next_own_base_q[17:9] <= next_base + next_tile_row_3[3:1] * next_words;
+            next_own_base_q[26:18] <= next_base + next_tile_row_4[3:1] * next_words;
+            next_pair_base_q[8:0] <= next_base + other_iy[4:2] * next_words;
+            next_pair_base_q[17:9] <= next_base + next_tile_row_1[3:1] * next_words;
             next_frac_x_q <= other_dx[3:0];
             next_frac_y_q <= other_dy[3:0];
         end
@@ -322,21 +334,19 @@ module fte_lk #(
     reg  [2:0]  cur_column_even_q;
     reg  [2:0]  cur_column_odd_q;
     reg  [3:0]  cur_row_q;
-    reg  [8:0]  cur_base_q;
-    reg  [2:0]  cur_words_q;
     reg  [3:0]  cur_frac_x_q;
     reg  [3:0]  cur_frac_y_q;
+    reg  [26:0] cur_own_base_q;
 
     always @(posedge clk_i) begin
         if (slot_end) begin
+            cur_own_base_q <= next_own_base_q;
             cur_offset_x_q <= next_offset_x_q;
             cur_offset_y_q <= next_offset_y_q;
             cur_parity_q <= next_parity_q;
             cur_column_even_q <= next_column_even_q;
             cur_column_odd_q <= next_column_odd_q;
             cur_row_q <= next_row_q;
-            cur_base_q <= next_base_q;
-            cur_words_q <= next_words_q;
             cur_frac_x_q <= next_frac_x_q;
             cur_frac_y_q <= next_frac_y_q;
         end
@@ -560,19 +570,17 @@ module fte_lk #(
     wire [1:0]  next_q = cycle_next[1:0] - NEXT_ROWS[1:0];
 
     wire [3:0]  row_first = slot_end ? next_row_q : cur_row_q;
-    wire [8:0]  row_base_address = slot_end ? next_base_q : cur_base_q;
-    wire [2:0]  row_words = slot_end ? next_words_q : cur_words_q;
     wire        own_parity = slot_end ? next_parity_q : cur_parity_q;
     wire [2:0]  own_column_even = slot_end ? next_column_even_q : cur_column_even_q;
     wire [2:0]  own_column_odd = slot_end ? next_column_odd_q : cur_column_odd_q;
     wire [3:0]  own_tile_row = row_first + {1'b0, own_row};
     wire        own_pair = own_tile_row[0];
-    wire [8:0]  own_row_base = row_base_address + own_tile_row[3:1] * row_words;
+    wire [26:0] own_bases = slot_end ? next_own_base_q : cur_own_base_q;
+    wire [8:0]  own_row_base = (own_row == 3'd4) ? own_bases[26:18] : (own_row == 3'd3) ? own_bases[17:9] : own_bases[8:0];
     wire [1:0]  own_position = (own_q == 2'd0) ? {toggle_q[own_pair], own_pair} : row_position_q[2*own_row +: 2];
 
-    wire [3:0]  next_row_1 = next_row_q + 4'd1;
-    wire [8:0]  next_row_base_0 = next_base_q + next_row_q[3:1] * next_words_q;
-    wire [8:0]  next_row_base_1 = next_base_q + next_row_1[3:1] * next_words_q;
+    wire [8:0]  next_row_base_0 = next_pair_base_q[8:0];
+    wire [8:0]  next_row_base_1 = next_pair_base_q[17:9];
     wire        next_pair_0 = next_row_q[0];
     wire [1:0]  next_position_0 = (next_q == 2'd0) ? {toggle_q[next_pair_0], next_pair_0} : next_position_q[1:0];
     wire [1:0]  next_position_1 = (next_q == 2'd0) ? {toggle_q[~next_pair_0], ~next_pair_0} : next_position_q[3:2];
