@@ -39,7 +39,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=resets", "+test=resets_min +verilator+rand+reset+2 +seed=3",
                  "+test=resets_sweep", "+test=config", "+test=bist", "+test=backpressure +seed=5",
-                 "+test=malformed", "+test=edge", "+test=bus +seed=7", "+test=shift"]
+                 "+test=malformed", "+test=edge", "+test=pyramid", "+test=bus +seed=7", "+test=shift"]
   },
   "spec": "doc/interface.rst",
   "model": "model/fte_model.py",

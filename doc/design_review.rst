@@ -99,8 +99,8 @@ settled in the Gadulka-FTE interface. In the last column, a bench run is a run o
        every motion above 4 pixels is lost or reads another slot's data.
      - Windows are 20x20, 14x14 and 12x12 from the finest level to the coarsest, within 62 words a memory, and
        reach 6 full-resolution pixels either way. A patch that leaves its window loses the track.
-     - Bench runs ``edge`` (patches leaving their window on each level) and ``workload`` (motions of several
-       pixels), both checked bit for bit against the reference model
+     - Bench runs ``pyramid`` (12 tracks with motions of 4.5 to 5.8 pixels, all tracked) and ``edge`` (patches
+       leaving their window on each level), both checked bit for bit against the reference model
    * - R12
      - serious
      - Two configuration packets ahead of a frame hung the stream, because the second waited for a trailer that only

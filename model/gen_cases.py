@@ -1210,6 +1210,54 @@ def case_shift():
 
 
 
+def case_pyramid():
+    progress("pyramid: tracked motions beyond one level's reach")
+    rng = random.Random(0x5EED0007)
+    config = model.Config()
+    residual_limit = 256 * config.sad * 3 // 4
+    area = (64, 64, 639, 479)
+    stream = Stream()
+    features = []
+    motions = []
+
+    # Each motion lies beyond the 4 pixels that a single 16x16 window would
+    # reach, and inside the 6 pixels that the level-0 window of 20x20 reaches.
+    for number in range(12):
+        axis = number % 3
+        sign_x = 1 if number % 2 else -1
+        sign_y = 1 if number % 4 < 2 else -1
+        far = (4.5, 5.8)
+        near = (-1.0, 1.0)
+        if axis == 0:
+            ranges = (tuple(sign_x * value for value in far), near)
+        elif axis == 1:
+            ranges = (near, tuple(sign_y * value for value in far))
+        else:
+            ranges = (tuple(sign_x * value for value in far), tuple(sign_y * value for value in far))
+        ranges = tuple(tuple(sorted(pair)) for pair in ranges)
+        feature = Feature(rng.randint(area[0], area[2]), rng.randint(area[1], area[3]), random_descriptor(rng))
+        feature.kind = "tracked"
+        feature.record, feature.detail = search_tracked(rng, feature.px, feature.py, config, residual_limit,
+                                                        tolerance=2.0, want_full=False, motion_range=ranges)
+        feature.expect = model.STATUS_TRACKED
+        features.append(feature)
+        motions.append(feature.detail["motion"])
+    keypoints = place_keypoints(rng, features, 16, config.radius, area)
+    send_frame(stream, rng, 0x0700, features, keypoints)
+
+    def notes(engine):
+        check_plan(engine, 0, features, "pyramid frame")
+        lines = ["One frame of 12 tracks on the reset settings whose true motions are 4.5 to 5.8 pixels on one",
+                 "or both axes, beyond the reach of one 16x16 window and inside that of the 20x20 level-0",
+                 "window. Every track is tracked by LK to within 2/16 pixel of its motion.", ""]
+        for number, motion in enumerate(motions):
+            lines.append("track %2d  motion %+.2f %+.2f pixels" % (number, motion[0], motion[1]))
+        lines += [""] + track_table(engine.frames[0])
+        return lines
+
+    return write_case("pyramid", stream, notes)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     progress("writing cases to %s" % CASES)
@@ -1219,6 +1267,7 @@ def main():
     case_edge()
     case_workload()
     case_shift()
+    case_pyramid()
     progress("done")
 
 

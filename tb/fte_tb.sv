@@ -1075,6 +1075,7 @@ module fte_tb;
       "config": run_case("config", 0, 100);
       "malformed": run_case("malformed", 5, 90);
       "edge": run_case("edge", 5, 90);
+      "pyramid": run_case("pyramid", 0, 100);
       "bist": run_bist();
       "backpressure": run_backpressure();
       "bus": run_bus();

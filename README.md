@@ -34,7 +34,7 @@ placement exist, and timing, cell count and scan balance still miss their target
 | Shift toggle activity | at most 25% an edge | not run | |
 | DRC, LVS | clean | not run | |
 
-The open items are listed in `signoff/pending` and `tb/pending`. `runs/runs.rst` has the table of runs.
+The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
 
 ## Tools
 
