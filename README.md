@@ -21,13 +21,13 @@ placement exist, and timing, cell count and scan balance still miss their target
 |---|---|---|---|
 | Cycles a tracked feature at four lanes | at most 300 | 261.5 (bench); 288 in the LK unit's own test | 5f450f8, bench-1 |
 | Cycles a 256-track frame | at most 239,583 | 69,690 | 5f450f8, bench-1 |
-| Bench runs | all pass | 11 of 11 | 5f450f8, bench-1 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 9 survivors | 5f450f8, bench-1 |
-| Cells | about 31,000 | 38,711 logic, 6,599 flip-flops, 6,925 ties | 5f450f8, trial-2 |
-| Utilization | 52% | 49.5% placed, 52.8% with the tree and repair allowance | 5f450f8, trial-2 |
-| Setup slack after placement, slow corner | -0.43 ns or better | -4.736 ns | 5f450f8, trial-2 |
-| Scan chains | 16, balanced within 5% | 16, 162 to 844 flops | 5f450f8, trial-2 |
-| Flip-flops a group | a quarter within 0.5% | 1,196, 3,376, 651, 1,374 | 5f450f8, trial-2 |
+| Bench runs | all pass | 12 of 12 | 959c13f, trial-3 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 9 survivors | 959c13f, trial-3 |
+| Cells | about 31,000 | 37,848 logic, 6,651 flip-flops, 6,969 ties | 959c13f, trial-3 |
+| Utilization | 52% | 49.7% placed, 53.0% with the tree and repair allowance | 959c13f, trial-3 |
+| Setup slack after placement, slow corner | -0.43 ns or better | -4.165 ns | 959c13f, trial-3 |
+| Scan chains | 16, balanced within 5% | 16, 162 to 857 flops | 959c13f, trial-3 |
+| Flip-flops a group | a quarter within 0.5% | 1,196, 3,428, 651, 1,374 | 959c13f, trial-3 |
 | Timing in every mode at both corners | met | not run (no clock tree yet) | |
 | Static IR drop, each rail | 1.6% at measured power | not run | |
 | Hold buffers | under 10% of cell area | not run | |
