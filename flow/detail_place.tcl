@@ -14,6 +14,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup at the slow corner. Fanout repair leaves trees of small
+# buffers on the decode and control nets, which only timing repair sizes.
+repair_timing -setup -skip_pin_swap
 global_connect
 
 # legalize
