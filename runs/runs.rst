@@ -18,6 +18,9 @@ trial-2     5f450f8   detailed place  -4.736    -1,412     -0.557     not run   
 trial-3     959c13f   detailed place  -4.165    -1,663     -0.563     not run   not    core 3,069.60 x 1,534.68 um,
                                                                                 run    49.7% utilization, 37,848
                                                                                        logic cells
+trial-4     aeb3990   detailed place  -0.045    -0.090     -0.563     not run   not    core 3,069.60 x 1,534.68 um,
+                                                                                run    50% utilization, setup repair
+                                                                                       at placement
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
@@ -27,4 +30,5 @@ Records:
 - ``trial-1.rst``: first placement of the full design.
 - ``trial-2.rst``: placement after the solver's carry-save multiply-accumulate.
 - ``trial-3.rst``: the continuous-integration run after the LK unit's retiming.
+- ``trial-4.rst``: setup repair added to the placement stage.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.

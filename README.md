@@ -13,7 +13,7 @@ The picture shows run trial-2 after detailed placement: macros in grey, scan fli
 south edges.
 
 The design is not signed off. It is at its trial netlist: the RTL, the bench, the model and the flow through
-placement exist, and timing, cell count and scan balance still miss their targets.
+placement exist, and cell count and scan balance still miss their targets.
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ placement exist, and timing, cell count and scan balance still miss their target
 | Bench runs | all pass | 12 of 12 | 959c13f, trial-3 |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 9 survivors | 959c13f, trial-3 |
 | Cells | about 31,000 | 37,848 logic, 6,651 flip-flops, 6,969 ties | 959c13f, trial-3 |
-| Utilization | 52% | 49.7% placed, 53.0% with the tree and repair allowance | 959c13f, trial-3 |
-| Setup slack after placement, slow corner | -0.43 ns or better | -4.165 ns | 959c13f, trial-3 |
+| Utilization | 52% | 50% placed | aeb3990, trial-4 |
+| Setup slack after placement, slow corner | -0.43 ns or better | -0.045 ns | aeb3990, trial-4 |
 | Scan chains | 16, balanced within 5% | 16, 162 to 857 flops | 959c13f, trial-3 |
 | Flip-flops a group | a quarter within 0.5% | 1,196, 3,428, 651, 1,374 | 959c13f, trial-3 |
 | Timing in every mode at both corners | met | not run (no clock tree yet) | |
