@@ -6,7 +6,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn gplace place ci-place check-floorplan \
-        check-floorplan-bad early clean-flow FORCE
+        check-floorplan-bad early clean-flow check-hold-buffers check-hold-buffers-bad \
+        check-current-density check-current-density-bad FORCE
 
 export RTL
 
@@ -80,3 +81,39 @@ early: $(BUILD)/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# hold buffers under a tenth of the cell area, on the final database
+check-hold-buffers:
+	$(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(BUILD)/logs/check_hold_buffers.log
+
+# Show that the hold-buffer check fails on a database with too many.
+check-hold-buffers-bad:
+	@if CHECK_ODB=$(BUILD)/5_place.odb CHECK_EDITS=tests/cases/hold_buffers_bad/edits.tcl \
+	    $(OPENROAD) scripts/check_hold_buffers.tcl > $(BUILD)/logs/check_hold_buffers_bad.log 2>&1; then \
+	    echo "check_hold_buffers passed a database with too many hold buffers"; exit 1; \
+	else \
+	    grep -E "hold-buffer area" $(BUILD)/logs/check_hold_buffers_bad.log; \
+	    echo "check_hold_buffers failed on the bad database, as it must"; \
+	fi
+
+# Grid current density from the sign-off runs' current files, against
+# 56% of DCCURRENTDENSITY at the measured power (70% at 1.25 times).
+SIGNOFF_OUT := build/signoff
+DENSITY = openroad -python -no_splash -exit scripts/check_current_density.py \
+    --odb $(BUILD)/final.odb --tech-lef $(TECH_LEF)
+check-current-density:
+	$(DENSITY) --run func=$(SIGNOFF_OUT)/fte-func/ir --run shift=$(SIGNOFF_OUT)/fte-shift/ir 2>&1 \
+	    | grep -v ORD-0039 | tee $(BUILD)/logs/check_current_density.log
+
+# Show that the check fails on current files with ten times the current.
+check-current-density-bad:
+	@mkdir -p $(BUILD)/density_bad
+	@for file in $(SIGNOFF_OUT)/fte-func/ir/*.current.csv; do \
+	    awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 10 } { print }' $$file > $(BUILD)/density_bad/$$(basename $$file); \
+	done
+	@if $(DENSITY) --run func=$(BUILD)/density_bad > $(BUILD)/logs/check_current_density_bad.log 2>&1; then \
+	    echo "check_current_density passed ten times the current"; exit 1; \
+	else \
+	    grep -E "worst|FAIL" $(BUILD)/logs/check_current_density_bad.log; \
+	    echo "check_current_density failed on ten times the current, as it must"; \
+	fi

@@ -424,8 +424,8 @@ Rails                         Metal1          0.44 um, on every row
 Straps                        Metal5          1.2 um, east-west, alternating VDD and VSS every 4 rows, so each
                                               net every 30.24 um. Left out across the bus corridor.
 Corridor lines                Metal5          0.62 um, after every four signal tracks
-Regular stripes               TopMetal1       4 um, north-south, alternating every 20 um, so each net every
-                                              40 um (10% of the area for each rail)
+Regular stripes               TopMetal1       2 um, north-south, alternating every 10 um, so each net every
+                                              20 um (10% of the area for each rail)
 Tap stripes                   TopMetal1       20 um, north-south, from each tap across the whole core
 Taps                          TopMetal1       20 x 20 um pins at the die edge, the block's only supply pins
 ============================  ==============  ================================================================
@@ -471,6 +471,13 @@ TopMetal1 tap stripe                           0.86 mA/um, 6%                70%
 TopMetal1 regular stripe                       0.31 mA/um, 2%                70%
 Metal5 strap                                   0.50 mA/um, 25%               70%
 =============================================  ============================  ============================
+
+The rails carry the current of the cells between two via stacks of their net. With stripes of one net 40 um apart, an
+analysis of the placed design at the tool's default activity put 0.33 mA on a rail beside a stack, 76% of Metal1's
+limit. Stripes of half the width at half the pitch keep the TopMetal1 share and the number of stacks that the signal
+layers must pass, and halve the rail length that each stack serves. The same analysis then gave 61% on VDD and 59% on
+VSS, at rails near the north tap stripes, where the rails share the lateral current with the Metal5 straps. The limit
+of 56% applies to the sign-off run's measured power, which the project's current density check reads.
 
 The worst drop is at the east end of the core, by the lower window memories, furthest from the taps. At the measured
 power it is 0.38% against 1.6%, so the block leaves most of its share unused. ``shift`` draws less than a fifth of that

@@ -70,8 +70,8 @@ set strap_layer Metal5
 set strap_width 1.2
 set strap_pitch 30.0
 set stripe_layer TopMetal1
-set stripe_width 4.0
-set stripe_pitch 40.0
+set stripe_width 2.0
+set stripe_pitch 20.0
 set supply_pin_width 20.0
 set supply_pin_depth 20.0
 set supply_pin_offset 30.0
