@@ -203,11 +203,29 @@ Functional gates        sg13g2_slgcp_1      Inside the units, below a group gate
 ``u_core_reset``        2 flip-flops        Core reset synchronizer on group 3, bypassed in scan mode
 ======================  ==================  ========================================================================
 
-Every register takes its clock from exactly one group. Lane g, window memory g, descriptor memories g and rescue slice g
-are in group g. The loader is in group 0, the shared LK logic in group 1, the shared rescue logic and the keypoint
-positions in group 2, and the merger, output, BIST controller and track table in group 3. The merger's ownership rows
-for tracks 64g to 64g + 63 are in group g. The bus stages are in group 3, so each group holds a quarter of all flops to
-within 0.5%, bus flops counted.
+Every register takes its clock from exactly one group, and each group must hold a quarter of all scan flops within 0.5%
+of the total, bus flops counted. Lane g, window memory g, descriptor memories g and rescue slice g are in group g, and
+so are the merger's ownership rows for tracks 64g to 64g + 63. The LK unit's shared registers are too many for one
+group, so they are split as the table shows. The window port registers (address, enables and write data) of memory g
+are in group g with their memory, and pixel b of every template tile (byte b of the word) is in group b, with lane b.
+
+=====  ======================================================================================  ==========
+Group  Registers besides lane g, memories g, rescue slice g and merger rows g                   Scan flops
+=====  ======================================================================================  ==========
+0      Loader, LK template pixel 0, tile-row buffer row 0                                       1,655
+1      LK template pixel 1, tile-row buffer rows 1 to 3, LK scheduling, read control and        1,657
+       accumulators
+2      Keypoint positions, shared rescue logic, LK template pixel 2, LK solver and the          1,666
+       incoming track position that starts it
+3      Track table, merger's shared state, output, BIST controller, core reset synchronizer,    1,673
+       bus stages, LK template pixel 3
+=====  ======================================================================================  ==========
+
+The counts are those of the netlist after synthesis and scan replacement at four lanes, 6,651 scan flops in all, so a
+group must hold 1,630 to 1,696 of them. A functional clock gate always sits below the group gate of the registers
+that it clocks, so a gated bank that is split over groups has one gate in each. The two templates therefore have four
+gates each, and the write data of the window memories has one gate a memory. Registers of one clock in different
+groups form one synchronous domain in ``func`` and ``bist``, because every group gate is open there.
 
 The clock muxes are plain cells. They switch cleanly only with both of their clocks stopped low, which is why the
 Gadulka-FTE interface, section Test modes, requires that sequence for entering and leaving scan mode.

@@ -4,7 +4,7 @@ module fte_lk #(
     parameter integer PIXEL_LANES = 4
 ) (
     input  wire          clk_i,
-    input  wire [PIXEL_LANES-1:0] lane_clk_i,
+    input  wire [3:0]    group_clk_i,
     input  wire          rst_n_i,
     input  wire          test_enable_i,
     input  wire [2:0]    cfg_max_iter_i,
@@ -418,16 +418,12 @@ module fte_lk #(
             prev_mode_q <= MODE_IDLE;
             prev_owner_q <= 1'b1;
             incoming_track_q <= 8'd0;
-            incoming_x_q <= 12'd0;
-            incoming_y_q <= 12'd0;
         end else begin
             cycle_q <= cycle_next;
             owner_q <= owner_next;
 
             if (accept) begin
                 incoming_track_q <= issue_track_i;
-                incoming_x_q <= issue_x_i;
-                incoming_y_q <= issue_y_i;
             end
 
             if (slot_end) begin
@@ -435,6 +431,18 @@ module fte_lk #(
                 prev_mode_q <= mode_q;
                 prev_owner_q <= owner_q;
             end
+        end
+    end
+
+    // The incoming position goes only to the solver, so it is clocked
+    // with the solver in group 2.
+    always @(posedge group_clk_i[2] or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            incoming_x_q <= 12'd0;
+            incoming_y_q <= 12'd0;
+        end else if (accept) begin
+            incoming_x_q <= issue_x_i;
+            incoming_y_q <= issue_y_i;
         end
     end
 
@@ -664,8 +672,9 @@ module fte_lk #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_port
             wire take_write = write & (wr_pair_i == g[1]);
+            wire data_clk;
 
-            always @(posedge clk_i or negedge rst_n_i) begin
+            always @(posedge group_clk_i[g] or negedge rst_n_i) begin
                 if (!rst_n_i) begin
                     port_enable_q[g] <= 1'b0;
                     port_write_q[g] <= 1'b0;
@@ -676,22 +685,16 @@ module fte_lk #(
                     port_address_q[9*g +: 9] <= take_write ? wr_addr_i : read_address[9*g +: 9];
                 end
             end
-        end
-    endgenerate
-
-    generate
-        for (g = 0; g < 2; g = g + 1) begin : g_write_data
-            wire data_clk;
 
             fte_clock_gate u_data_gate (
-                .clk_i         (clk_i),
-                .enable_i      (write & (wr_pair_i == g)),
+                .clk_i         (group_clk_i[g]),
+                .enable_i      (take_write),
                 .test_enable_i (test_enable_i),
                 .gclk_o        (data_clk)
             );
 
             always @(posedge data_clk) begin
-                port_data_q[64*g +: 64] <= wr_data_i;
+                port_data_q[32*g +: 32] <= wr_data_i[32*g[0] +: 32];
             end
         end
     endgenerate
@@ -787,8 +790,10 @@ module fte_lk #(
                 wire [31:0] even_word = swap ? win_rdata_i[64*(r%2)+32 +: 32] : win_rdata_i[64*(r%2) +: 32];
                 wire [31:0] odd_word = swap ? win_rdata_i[64*(r%2) +: 32] : win_rdata_i[64*(r%2)+32 +: 32];
 
+                // Clock row 0 in group 0 and rows 1 to 3 in group 1, to
+                // balance the scan groups.
                 fte_clock_gate u_ring_gate (
-                    .clk_i         (clk_i),
+                    .clk_i         (group_clk_i[(r == 0) ? 0 : 1]),
                     .enable_i      (hit),
                     .test_enable_i (test_enable_i),
                     .gclk_o        (ring_clk)
@@ -818,30 +823,42 @@ module fte_lk #(
     // ------------------------------------------------------------------
     // templates, one rotating register per context
 
+    // Pixel b of every template tile (byte b of the word) is clocked in
+    // group b, with lane b, which balances the scan groups.
     wire [31:0] template_tap [0:1][0:15];
     wire [31:0] load_word = win_rdata_i[32*load_memory_q[5:4] +: 32];
 
+    genvar b;
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_template
-            reg  [511:0] stage_q;
-            wire template_clk;
+            wire [511:0] stage;
             wire arrive = load_valid_q[2] & (load_context_d_q[2] == g);
             wire rotate = (owner_q == g) & lanes_on & advance(cycle_q);
+            wire shift = arrive | rotate;
 
-            fte_clock_gate u_template_gate (
-                .clk_i         (clk_i),
-                .enable_i      (arrive | rotate),
-                .test_enable_i (test_enable_i),
-                .gclk_o        (template_clk)
-            );
+            for (b = 0; b < 4; b = b + 1) begin : g_pixel
+                reg  [127:0] stage_q;
+                wire template_clk;
 
-            // shift towards stage 0, a loaded word entering at stage 15
-            always @(posedge template_clk) begin
-                stage_q <= {arrive ? load_word : stage_q[31:0], stage_q[511:32]};
+                fte_clock_gate u_template_gate (
+                    .clk_i         (group_clk_i[b]),
+                    .enable_i      (shift),
+                    .test_enable_i (test_enable_i),
+                    .gclk_o        (template_clk)
+                );
+
+                // shift towards stage 0, a loaded pixel entering at stage 15
+                always @(posedge template_clk) begin
+                    stage_q <= {arrive ? load_word[8*b +: 8] : stage_q[7:0], stage_q[127:8]};
+                end
+
+                for (r = 0; r < 16; r = r + 1) begin : g_stage
+                    assign stage[32*r+8*b +: 8] = stage_q[8*r +: 8];
+                end
             end
 
             for (r = 0; r < 16; r = r + 1) begin : g_tap
-                assign template_tap[g][r] = stage_q[32*r +: 32];
+                assign template_tap[g][r] = stage[32*r +: 32];
             end
         end
     endgenerate
@@ -929,7 +946,7 @@ module fte_lk #(
             wire [25:0] grad = gradients(block_own[pick], block_left[pick], block_right[pick], block_up[pick], block_down[pick], index[1:0], index[3:2], i, j);
 
             fte_lk_lane u_lane (
-                .clk_i         (lane_clk_i[g]),
+                .clk_i         (group_clk_i[g]),
                 .rst_n_i       (rst_n_i),
                 .test_enable_i (test_enable_i),
                 .valid_i       (lanes_on & (pixel < 8'd64)),
@@ -995,8 +1012,9 @@ module fte_lk #(
     wire        start = (cycle_q == 6'd3) & (prev_mode_q != MODE_IDLE);
     wire        init = slot_end & plan_new_q[owner_next];
 
+    // The solver is clocked in group 2 to balance the scan groups.
     fte_lk_solve u_solve (
-        .clk_i           (clk_i),
+        .clk_i           (group_clk_i[2]),
         .rst_n_i         (rst_n_i),
         .test_enable_i   (test_enable_i),
         .cfg_max_iter_i  (cfg_max_iter_i),

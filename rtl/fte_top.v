@@ -231,7 +231,7 @@ module fte_top #(
         .PIXEL_LANES (PIXEL_LANES)
     ) u_lk (
         .clk_i              (gclk[1]),
-        .lane_clk_i         (gclk[PIXEL_LANES-1:0]),
+        .group_clk_i        (gclk),
         .rst_n_i            (rst_n),
         .test_enable_i      (scan_en),
         .cfg_max_iter_i     (cfg_max_iter),
