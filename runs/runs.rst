@@ -18,6 +18,10 @@ trial-2     5f450f8   detailed place  -4.736    -1,412     -0.557     not run   
 trial-3     959c13f   detailed place  -4.165    -1,663     -0.563     not run   not    core 3,069.60 x 1,534.68 um,
                                                                                 run    49.7% utilization, 37,848
                                                                                        logic cells
+trial-4     ac9f816   detailed place  -0.091    -0.317     -0.542     not run   not    core 3,069.60 x 1,534.68 um,
+                                                                                run    49.7% utilization, 37,863
+                                                                                       logic cells, scan groups
+                                                                                       balanced
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
@@ -27,4 +31,5 @@ Records:
 - ``trial-1.rst``: first placement of the full design.
 - ``trial-2.rst``: placement after the solver's carry-save multiply-accumulate.
 - ``trial-3.rst``: the continuous-integration run after the LK unit's retiming.
+- ``trial-4.rst``: the scan groups balanced by spreading the LK unit's registers over the group clocks.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.

@@ -6,14 +6,14 @@ SG13G2 with a 115 MHz core clock and 14 SRAM macros. It tracks up to 256 feature
 tracks by Hamming distance between 256-bit descriptors. It also carries the ISP's 145-bit DRAM write bus from west
 to east through two pipeline stages. Scan shift is staggered over four clock groups.
 
-![Placed design, run trial-2](runs/placed.png)
+![Placed design, run trial-4](runs/placed.png)
 
-The picture shows run trial-2 after detailed placement: macros in grey, scan flip-flops coloured by clock group
+The picture shows run trial-4 after detailed placement: macros in grey, scan flip-flops coloured by clock group
 (0 red, 1 green, 2 blue, 3 orange), other cells in light blue, the ten TopMetal1 supply taps in black on the north and
 south edges.
 
 The design is not signed off. It is at its trial netlist: the RTL, the bench, the model and the flow through
-placement exist, and timing, cell count and scan balance still miss their targets.
+placement exist, and the cell count still misses its target.
 
 ## Targets and results
 
@@ -21,13 +21,13 @@ placement exist, and timing, cell count and scan balance still miss their target
 |---|---|---|---|
 | Cycles a tracked feature at four lanes | at most 300 | 261.5 (bench); 288 in the LK unit's own test | 5f450f8, bench-1 |
 | Cycles a 256-track frame | at most 239,583 | 69,690 | 5f450f8, bench-1 |
-| Bench runs | all pass | 12 of 12 | 959c13f, trial-3 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 9 survivors | 959c13f, trial-3 |
-| Cells | about 31,000 | 37,848 logic, 6,651 flip-flops, 6,969 ties | 959c13f, trial-3 |
-| Utilization | 52% | 49.7% placed, 53.0% with the tree and repair allowance | 959c13f, trial-3 |
-| Setup slack after placement, slow corner | -0.43 ns or better | -4.165 ns | 959c13f, trial-3 |
-| Scan chains | 16, balanced within 5% | 16, 162 to 857 flops | 959c13f, trial-3 |
-| Flip-flops a group | a quarter within 0.5% | 1,196, 3,428, 651, 1,374 | 959c13f, trial-3 |
+| Bench runs | all pass | 12 of 12 | ac9f816, trial-4 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 9 survivors | ac9f816, trial-4 |
+| Cells | about 31,000 | 37,863 logic, 6,653 flip-flops, 6,969 ties | ac9f816, trial-4 |
+| Utilization | 52% | 49.7% placed, 53.1% with the tree and repair allowance | ac9f816, trial-4 |
+| Setup slack after placement, slow corner | -0.43 ns or better | -0.091 ns | ac9f816, trial-4 |
+| Scan chains | 16, balanced within 5% | 16, 413 to 419 flops | ac9f816, trial-4 |
+| Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,673 | ac9f816, trial-4 |
 | Timing in every mode at both corners | met | not run (no clock tree yet) | |
 | Static IR drop, each rail | 1.6% at measured power | not run | |
 | Hold buffers | under 10% of cell area | not run | |
