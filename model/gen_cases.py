@@ -505,13 +505,19 @@ def plan_feature(rng, feature, kind, plan, config, residual_limit, max_dist, wan
     feature.expect = model.STATUS_RESCUED if plan == "rescue" else model.STATUS_LOST
 
 
-def mixed_frame(rng, count, mix, config, residual_limit, area, want_full=True):
-    """Features for one frame: mix is a list of (kind, rescue plan, number)."""
+def mixed_frame(rng, count, mix, config, residual_limit, area, want_full=True, lead=0):
+    """Features for one frame: mix is a list of (kind, rescue plan, number).
+
+    The first lead features are tracked ones, the rest keep their shuffled order.
+    """
     kinds = []
     for kind, plan, number in mix:
         kinds += [(kind, plan)] * number
     kinds += [("tracked", None)] * (count - len(kinds))
     rng.shuffle(kinds)
+    if lead:
+        tracked = [number for number, (kind, _) in enumerate(kinds) if kind == "tracked"][:lead]
+        kinds = [kinds[number] for number in tracked] + [k for number, k in enumerate(kinds) if number not in tracked]
     features = []
     for kind, plan in kinds:
         feature = Feature(rng.randint(area[0], area[2]), rng.randint(area[1], area[3]), random_descriptor(rng))
@@ -546,6 +552,11 @@ def outcome_notes(features, frame, config):
 LK_CYCLES_A_LEVEL = 16
 LK_CYCLES_AN_ITERATION = 16
 
+# Tracks 0 to 31 of every workload frame are tracked with five iterations
+# on every level. No lost track comes before them, so their results leave
+# as the LK unit finishes them, and the bench measures track_cycles there.
+WORKLOAD_LEAD = 32
+
 
 def case_workload():
     progress("workload: two frames of 256 tracks and 512 keypoints")
@@ -560,7 +571,7 @@ def case_workload():
     stream.config(config)
     frames = []
     for number in range(2):
-        features = mixed_frame(rng, 256, mix, config, residual_limit, area)
+        features = mixed_frame(rng, 256, mix, config, residual_limit, area, lead=WORKLOAD_LEAD)
         keypoints = place_keypoints(rng, features, 512, config.radius, area)
         send_frame(stream, rng, 0x0A00 + number, features, keypoints)
         frames.append(features)
@@ -571,9 +582,15 @@ def case_workload():
                  "Every scene is a band-limited sum of cosines sampled at each pyramid level, the current frame",
                  "moved by a sub-pixel motion and scaled in contrast (an exposure change of 1.15 to 1.4). The",
                  "gain keeps the last update from reaching exactly zero, so with eps 0 the LK unit runs every",
-                 "iteration that max_iter allows.", ""]
+                 "iteration that max_iter allows. Tracks 0 to %d of each frame are tracked ones, so that no" % (WORKLOAD_LEAD - 1),
+                 "result of theirs waits behind a rescue; the bench measures track_cycles on them.", ""]
         for number, features in enumerate(frames):
             check_plan(engine, number, features, "workload frame %d" % number)
+            short = [track for track, outcome in enumerate(engine.frames[number].outcomes[:WORKLOAD_LEAD])
+                     if outcome["lk"] is None or not full_iterations(outcome["lk"], config)]
+            if short:
+                raise RuntimeError("workload frame %d: leading tracks %s run fewer than five iterations a level"
+                                   % (number, short))
             lines += outcome_notes(features, engine.frames[number], config)
         full = 0
         cycles = 0

@@ -8,6 +8,8 @@ module fte_tb;
   localparam int SCRATCH_BEATS = BEATS - 64;
   localparam int SCRATCH_RESULTS = RESULTS - 16;
   localparam logic [67:0] EMPTY = '1;
+  localparam int LEAD_FIRST = 8;
+  localparam int LEAD_LAST = 30;
 
   // run settings
   string test_name = "workload";
@@ -606,11 +608,8 @@ module fte_tb;
     longint span = 0;
     longint tracks = 0;
     longint frame_cycles;
-    bit header;
     int first;
     int last;
-    int windows [FRAMES];
-    int window_at [FRAMES][256];
 
     // Finish the run whatever the errors, so that its figures are printed
     error_limit = 1 << 30;
@@ -621,44 +620,37 @@ module fte_tb;
     ready_pct = 100;
     play_case(0, "workload");
 
-    // Cycles a track. The WINDOW packet of track t + 8 waits until the LK
-    // unit frees slot t mod 8, so the spacing of those packets' headers is
-    // the rate at which tracks finish. It is summed over
-    // every run of four or more consecutive tracks that the LK unit tracks,
-    // which in the workload ran five iterations on every level, and divided
-    // by the number of tracks finished in those runs. The input stays valid
-    // and the output ready, so this is throughput and leaves out latency.
-    header = 1'b1;
-    for (int i = 0, f = -1; i < in_count; i++) begin
-      if (f + 1 < frame_count && i == frame_first[f + 1]) begin
-        f++;
-        windows[f] = 0;
-      end
-      if (f >= 0 && header && packet_type(i) == 5 && windows[f] < 256) begin
-        window_at[f][windows[f]] = i;
-        windows[f]++;
-      end
-      header = in_beat[i][64];
-    end
+    // Cycles a tracked feature, as throughput. Tracks 0 to 31 of each frame
+    // are tracked with five iterations on every level and no lost track
+    // comes before them, so each result leaves as the LK unit finishes its
+    // track. From track 8 on, every window waits for the slot that the
+    // track eight before it frees, as in sustained operation. The two
+    // interleaved contexts finish their tracks in pairs, so the span runs
+    // over an even number of tracks, from track 8 to track 30.
     for (int f = 0; f < frame_count && f < trailer_count; f++) begin
-      first = 0;
-      while (first < windows[f] - 8) begin
-        last = first;
-        while (out_beat[result_first[f] + first][1:0] == 2'd0 && last + 1 < windows[f] - 8
-               && out_beat[result_first[f] + last + 1][1:0] == 2'd0)
-          last++;
-        if (last - first >= 3) begin
-          span += accept_cycle[window_at[f][last + 8]] - accept_cycle[window_at[f][first + 8]];
-          tracks += last - first;
-        end
-        first = last + 1;
+      if (trailer_at[f] - result_first[f] <= LEAD_LAST) begin
+        fail($sformatf("workload frame %0d has too few tracks to measure", f));
+        continue;
       end
+      for (int t = 0; t <= LEAD_LAST; t++)
+        if (out_beat[result_first[f] + t][1:0] != 2'd0)
+          fail($sformatf("workload frame %0d: track %0d is not tracked by LK in the case", f, t));
+      first = result_first[f] + LEAD_FIRST;
+      last = result_first[f] + LEAD_LAST;
+      $display("frame %0d: results of tracks %0d to %0d every %0.1f cycles", f, LEAD_FIRST, LEAD_LAST,
+               real'(result_cycle[last] - result_cycle[first]) / real'(LEAD_LAST - LEAD_FIRST));
+      span += result_cycle[last] - result_cycle[first];
+      tracks += LEAD_LAST - LEAD_FIRST;
     end
     if (tracks == 0) begin
-      fail("workload: no run of four tracks tracked by LK to measure");
+      fail("workload: no frame to measure track_cycles on");
       tracks = 1;
     end
     $display("FIGURE track_cycles %0.1f", real'(span) / real'(tracks));
+
+    // the specification's limit at four lanes
+    if (real'(span) / real'(tracks) > 300.0)
+      fail($sformatf("track_cycles %0.1f is above 300", real'(span) / real'(tracks)));
 
     // The bench cannot read PIXEL_LANES; this mirrors fte_top's default.
     $display("FIGURE pixel_lanes 4");
