@@ -5,8 +5,10 @@ module fte_tb;
   localparam int BEATS = 1 << 17;
   localparam int RESULTS = 1 << 13;
   localparam int FRAMES = 256;
-  localparam int SCRATCH_BEATS = BEATS - 64;
-  localparam int SCRATCH_RESULTS = RESULTS - 16;
+  localparam int SCRATCH_BEATS = BEATS - 256;
+  localparam int SCRATCH_RESULTS = RESULTS - 64;
+  localparam int TRACK_FRAME_AT = SCRATCH_BEATS + 128;
+  localparam int TRACK_FRAME_RESULT = SCRATCH_RESULTS + 32;
   localparam logic [67:0] EMPTY = '1;
   localparam int LEAD_FIRST = 8;
   localparam int LEAD_LAST = 30;
@@ -242,6 +244,35 @@ module fte_tb;
       header = in_beat[i][64];
     end
     return -1;
+  endfunction
+
+  // Index of the header of a packet of a type and id at or after a beat
+  function automatic int packet_at(int from, int kind, int id);
+    bit header = 1'b1;
+    for (int i = 0; i < in_count; i++) begin
+      if (i >= from && header && packet_type(i) == kind && int'(in_beat[i][15:0]) == id) return i;
+      header = in_beat[i][64];
+    end
+    return -1;
+  endfunction
+
+  // Build a one-track frame in the scratch area: FRAME_START with one track
+  // and no keypoints, then the first frame's TRACK and WINDOW packets of
+  // track 0, then FRAME_END. Track 0 must be tracked by LK in the case, so
+  // its result depends on nothing else. Returns -1 if the case has no such
+  // track.
+  function automatic int track_frame(logic [15:0] id);
+    int at = TRACK_FRAME_AT;
+    int track = packet_at(frame_first[0], 4, 0);
+    int window = packet_at(frame_first[0], 5, 0);
+    if (track < 0 || window < 0 || out_beat[result_first[0]][1:0] != 2'd0) return -1;
+    in_beat[at] = {3'b0, 1'b1, 4'h2, 12'h0, 16'd0, 16'd1, id};
+    for (int i = 0; i < 5; i++) in_beat[at + 1 + i] = in_beat[track + i];
+    for (int i = 0; i < 121; i++) in_beat[at + 6 + i] = in_beat[window + i];
+    in_beat[at + 127] = {3'b0, 1'b1, 4'h6, 60'h0};
+    out_beat[TRACK_FRAME_RESULT] = out_beat[result_first[0]];
+    out_beat[TRACK_FRAME_RESULT + 1] = {3'b0, 1'b1, 31'h0, 8'd0, 9'd1, id};
+    return at;
   endfunction
 
   // Build a check frame in the scratch area: FRAME_START with no tracks and
@@ -620,6 +651,21 @@ module fte_tb;
     ready_pct = 100;
     play_case(0, "workload");
 
+    // The LK unit holds no track while a frame's first window is loaded, so
+    // it reads no window memory and every beat is taken as it is offered.
+    for (int f = 0; f < frame_count; f++) begin
+      first = first_window(frame_first[f]);
+      if (first < 0 || first + 120 >= in_count) begin
+        fail($sformatf("workload frame %0d has no whole WINDOW packet", f));
+        continue;
+      end
+      $display("frame %0d: first window's 121 beats taken in %0d cycles", f,
+               accept_cycle[first + 120] - accept_cycle[first] + 1);
+      if (accept_cycle[first + 120] - accept_cycle[first] != 120)
+        fail($sformatf("frame %0d: the first window took %0d cycles for 121 beats with the LK unit idle", f,
+                       accept_cycle[first + 120] - accept_cycle[first] + 1));
+    end
+
     // Cycles a tracked feature, as throughput. Tracks 0 to 31 of each frame
     // are tracked with five iterations on every level and no lost track
     // comes before them, so each result leaves as the LK unit finishes its
@@ -764,6 +810,8 @@ module fte_tb;
   task automatic run_resets_sweep();
     int window;
     int slot = 0;
+    int at;
+    longint taken;
     load_case("small");
     limit_ns = 4.0e6;
     power_up(4, 2);
@@ -832,6 +880,33 @@ module fte_tb;
       slot++;
     end
 
+    // Core reset in every second cycle from the end of the first window to
+    // past the first track's template load, then a one-track frame offered
+    // in the first cycle after release. The LK unit holds no track after
+    // the reset, so its window must be taken at one beat a cycle.
+    at = track_frame(16'h0c00);
+    if (at < 0) fail_now("track 0 of the small case's first frame is not tracked by LK");
+    for (int k = 0; k < 48; k += 2) begin
+      between_edges(0.5);
+      expect_results(0, out_count);
+      stream_start(0, in_count, 0);
+      wait_accepted(window + 121);
+      while (core_cycles < accept_cycle[window + 120] + k) @(posedge core_clk);
+      #(0.3 * core_period);
+      core_rst_n = 1'b0;
+      stream_stop();
+      expect_results(0, 0);
+      #(3 * core_period);
+      core_rst_n = 1'b1;
+      expect_results(TRACK_FRAME_RESULT, TRACK_FRAME_RESULT + 2);
+      stream_start(at, at + 128, 0);
+      wait_results(TRACK_FRAME_RESULT + 2, $sformatf("one-track frame after a core reset %0d cycles after a window", k));
+      taken = accept_cycle[at + 126] - accept_cycle[at + 6] + 1;
+      if (taken != 121)
+        fail($sformatf("core reset %0d cycles after a window: the next window took %0d cycles for 121 beats", k, taken));
+    end
+    $display("[%0.1f ns] core reset swept over the first track's start, one-track frame after each", $realtime);
+
     // a whole case after the sweep
     core_reset_replay(3, 0.5, "after the sweep");
     wait_results(out_count, "small case after the reset sweep");
@@ -847,6 +922,10 @@ module fte_tb;
     ready_pct = ready;
     play_case(gap, name);
   endtask
+
+  // March C- makes ten accesses a word, one a cycle on each single port,
+  // over 512 words in each of four groups in turn.
+  localparam int BIST_MIN_CYCLES = 4 * 10 * 512;
 
   // memory BIST requested mid-frame, and held through a reset
   task automatic run_bist();
@@ -879,6 +958,8 @@ module fte_tb;
     end
     bist_cycles = bist_done_cycle - result_cycle[trailer_at[0]];
     $display("[%0.1f ns] BIST done %0d cycles after frame 0's trailer, bist_fail %0d", $realtime, bist_cycles, bist_fail);
+    if (bist_cycles < BIST_MIN_CYCLES)
+      fail($sformatf("BIST finished in %0d cycles, fewer than March C- needs (%0d)", bist_cycles, BIST_MIN_CYCLES));
     wait_results(out_count, "frames after BIST");
     if (bist_done !== 1'b1) fail("bist_done fell before a new request or reset");
     $display("[%0.1f ns] frames after BIST checked", $realtime);
@@ -920,15 +1001,18 @@ module fte_tb;
     // a fresh request on an idle engine
     between_edges(0.6);
     bist_allowed = 1'b1;
+    since = core_cycles;
     bist_start = 1'b1;
     #(4 * core_period);
     bist_start = 1'b0;
-    since = core_cycles;
     while (!bist_done_seen) begin
       @(posedge core_clk);
       if (core_cycles - since > 2 * bist_cycles + 1000) fail_now("bist_done did not rise on an idle engine");
     end
-    $display("[%0.1f ns] BIST on an idle engine took %0d cycles", $realtime, bist_done_cycle - since);
+    $display("[%0.1f ns] BIST on an idle engine took %0d cycles from the request", $realtime, bist_done_cycle - since);
+    if (bist_done_cycle - since < BIST_MIN_CYCLES)
+      fail($sformatf("BIST on an idle engine finished in %0d cycles, fewer than March C- needs (%0d)",
+                     bist_done_cycle - since, BIST_MIN_CYCLES));
     between_edges(0.5);
     expect_results(SCRATCH_RESULTS + 8, SCRATCH_RESULTS + 9);
     stream_start(check_frame(8, 16'h0b00), check_frame(8, 16'h0b00) + 3, 0);
@@ -987,6 +1071,8 @@ module fte_tb;
   // staggered shift with random patterns, then back to function
   task automatic run_shift();
     real start;
+    int carried = 0;
+    logic [144:0] capture_beat [40];
     load_case("small");
     limit_ns = 4.0e6;
     power_up(5, 2);
@@ -1032,6 +1118,32 @@ module fte_tb;
     @(posedge test_clk);
     $display("FIGURE shift_end_ns %0d", longint'($realtime));
     $display("[%0.1f ns] shifted 4000 test_clk cycles from %0.1f ns", $realtime, start);
+
+    // In capture the bus stages run on test_clk, so a beat presented
+    // before one edge is on bus_out_* after the next.
+    @(negedge test_clk);
+    scan_en = 1'b0;
+    bus_rst_n = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      if (n >= 2) begin
+        if (bus_out_valid !== capture_beat[n - 2][144]) begin
+          fail($sformatf("capture: bus_out_valid is %b, expected %b", bus_out_valid, capture_beat[n - 2][144]));
+        end else if (bus_out_valid && {bus_out_strb, bus_out_data} !== capture_beat[n - 2][143:0]) begin
+          fail($sformatf("capture: bus beat out %h/%h, expected %h/%h", bus_out_strb, bus_out_data,
+                         capture_beat[n - 2][143:128], capture_beat[n - 2][127:0]));
+        end else if (bus_out_valid) begin
+          carried++;
+        end
+      end
+      bus_in_data = {$urandom, $urandom, $urandom, $urandom};
+      bus_in_strb = 16'($urandom);
+      bus_in_valid = (n % 4) != 2;
+      capture_beat[n] = {bus_in_valid, bus_in_strb, bus_in_data};
+      @(negedge test_clk);
+    end
+    bus_in_valid = 1'b0;
+    $display("[%0.1f ns] capture: %0d bus beats carried on test_clk", $realtime, carried);
+    if (carried < 20) fail("capture: too few bus beats carried");
 
     // leave scan mode with the clocks stopped, then reset
     test_run = 1'b0;
