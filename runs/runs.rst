@@ -20,6 +20,9 @@ trial-3     959c13f   detailed place  -4.165    -1,663     -0.563     not run   
                                                                                        logic cells
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
+bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
+                      coverage,                                                 run    and mutants pass (see bench-2)
+                      mutants
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -28,3 +31,4 @@ Records:
 - ``trial-2.rst``: placement after the solver's carry-save multiply-accumulate.
 - ``trial-3.rst``: the continuous-integration run after the LK unit's retiming.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
+- ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.

@@ -19,10 +19,11 @@ placement exist, and timing, cell count and scan balance still miss their target
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Cycles a tracked feature at four lanes | at most 300 | 261.5 (bench); 288 in the LK unit's own test | 5f450f8, bench-1 |
-| Cycles a 256-track frame | at most 239,583 | 69,690 | 5f450f8, bench-1 |
-| Bench runs | all pass | 12 of 12 | 959c13f, trial-3 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 9 survivors | 959c13f, trial-3 |
+| Cycles a tracked feature at four lanes | at most 300 | 288.0 (bench, result spacing) | c5efee2, bench-2 |
+| Cycles a 256-track frame | at most 239,583 | 69,684 | c5efee2, bench-2 |
+| Bench runs | all pass | 12 of 12 | c5efee2, bench-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20, 5 survivors | c5efee2, bench-2 |
+| Coverage, lines and branches | 90% each | 100%, 99.7% | c5efee2, bench-2 |
 | Cells | about 31,000 | 37,848 logic, 6,651 flip-flops, 6,969 ties | 959c13f, trial-3 |
 | Utilization | 52% | 49.7% placed, 53.0% with the tree and repair allowance | 959c13f, trial-3 |
 | Setup slack after placement, slow corner | -0.43 ns or better | -4.165 ns | 959c13f, trial-3 |
