@@ -27,6 +27,9 @@ trial-5     ac9f816   detailed place  -0.091    -0.317     -0.542     not run   
                                                                                        balanced
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
+bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
+                      coverage,                                                 run    and mutants pass (see bench-2)
+                      mutants
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -37,3 +40,4 @@ Records:
 - ``trial-4.rst``: setup repair added to the placement stage.
 - ``trial-5.rst``: the scan groups balanced by spreading the LK unit's registers over the group clocks.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
+- ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
