@@ -80,3 +80,141 @@ early: $(BUILD)/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Netlist checks. Each takes the database from NETLIST_DB and works in
+# build/netcheck, one folder a variant: good is the database as it is,
+# the others carry one fault from tests/cases, which the check must fail.
+NETLIST_DB ?= $(BUILD)/final.odb
+NETCHECK   := build/netcheck
+SEED       ?= 1
+VERILATOR  := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+
+EDITS_unstaggered    := tests/cases/scan_unstaggered/edits.tcl
+EDITS_macro_enabled  := tests/cases/scan_macro_enabled/edits.tcl
+EDITS_phase_unreset  := tests/cases/phase_unreset/edits.tcl
+EDITS_group_crossing := tests/cases/scan_group_crossing/edits.tcl
+STUCK_stuck_bit      := tests/cases/bist_stuck_bit/stuck.txt
+
+.PHONY: netlist-checks netlist-checks-bad scan-description scan-description-bad netlist-shift \
+        netlist-shift-bad netlist-bist netlist-bist-bad netlist-activity netlist-activity-bad \
+        netlist-xcheck netlist-xcheck-bad
+
+# Rewritten only when the database's path or time changes.
+$(NETCHECK)/database.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(NETLIST_DB) $$(stat -c %Y $(NETLIST_DB) 2>/dev/null || echo missing)" > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+.SECONDEXPANSION:
+.SECONDARY:
+
+$(NETCHECK)/%/fte_top.v $(NETCHECK)/%/probes.svh: $(NETCHECK)/database.txt scripts/netlist_write.tcl $$(EDITS_$$*)
+	@mkdir -p $(@D)
+	NETLIST_DB=$(NETLIST_DB) NETLIST_DIR=$(@D) $(if $(EDITS_$*),DB_EDITS=$(EDITS_$*)) \
+	    $(OPENROAD) scripts/netlist_write.tcl 2>&1 | tee $(@D)/netlist_write.log
+
+$(NETCHECK)/%/scan_chains.txt: $(NETCHECK)/database.txt scripts/scan_description.tcl $$(EDITS_$$*)
+	@mkdir -p $(@D)
+	NETLIST_DB=$(NETLIST_DB) SCAN_DESCRIPTION=$@ $(if $(EDITS_$*),DB_EDITS=$(EDITS_$*)) \
+	    $(OPENROAD) scripts/scan_description.tcl 2>&1 | tee $(@D)/scan_description.log
+
+$(NETCHECK)/%/srams.v: $(NETCHECK)/%/fte_top.v scripts/sram_models.sh $$(STUCK_$$*)
+	bash scripts/sram_models.sh $< $@ $(STUCK_$*)
+
+# cell models from the kit's Liberty; the clock gate is in tb/netlist_cells.v
+$(NETCHECK)/cells.v: $(SLOW_LIB)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(SLOW_LIB); write_verilog -noattr $@"
+
+$(NETCHECK)/%/obj/sim: $(NETCHECK)/%/fte_top.v $(NETCHECK)/%/probes.svh $(NETCHECK)/%/srams.v \
+        $(NETCHECK)/cells.v tb/netlist_tb.sv tb/netlist_cells.v
+	@echo "building the netlist bench in $(@D)"
+	$(VERILATOR) --Mdir $(@D) -I$(NETCHECK)/$* --top-module fte_netlist_tb -o sim tb/netlist_tb.sv \
+	    $(NETCHECK)/$*/fte_top.v tb/netlist_cells.v $(NETCHECK)/cells.v $(NETCHECK)/$*/srams.v \
+	    > $(NETCHECK)/$*/verilator.log 2>&1 || { tail -20 $(NETCHECK)/$*/verilator.log; exit 1; }
+
+# scan description, copied to doc/ when the chains are whole
+scan-description:
+	@mkdir -p $(NETCHECK)/good
+	NETLIST_DB=$(NETLIST_DB) SCAN_DESCRIPTION=$(NETCHECK)/good/scan_chains.txt \
+	    $(OPENROAD) scripts/scan_description.tcl 2>&1 | tee $(NETCHECK)/good/scan_description.log
+	cp $(NETCHECK)/good/scan_chains.txt doc/scan_chains.txt
+
+scan-description-bad:
+	@mkdir -p $(NETCHECK)/group_crossing
+	@if NETLIST_DB=$(NETLIST_DB) SCAN_DESCRIPTION=$(NETCHECK)/group_crossing/scan_chains.txt \
+	    DB_EDITS=$(EDITS_group_crossing) $(OPENROAD) scripts/scan_description.tcl \
+	    > $(NETCHECK)/group_crossing/scan_description.log 2>&1; then \
+	    echo "FAIL scan-description-bad: a flop on the wrong group's clock passed"; exit 1; \
+	fi
+	@grep -A3 "^tracing" $(NETCHECK)/group_crossing/scan_description.log
+	@echo "PASS scan-description-bad: the description failed on a chain that crosses groups"
+
+# scan shift through every chain
+netlist-shift: $(NETCHECK)/good/obj/sim $(NETCHECK)/good/scan_chains.txt
+	bash scripts/netlist_sim.sh $< shift $(NETCHECK)/good/scan_chains.txt $(NETCHECK)/good/shift.log
+
+netlist-shift-bad: $(NETCHECK)/unstaggered/obj/sim $(NETCHECK)/good/scan_chains.txt \
+        $(NETCHECK)/macro_enabled/obj/sim
+	@for variant in unstaggered macro_enabled; do \
+	    if bash scripts/netlist_sim.sh $(NETCHECK)/$$variant/obj/sim shift $(NETCHECK)/good/scan_chains.txt \
+	        $(NETCHECK)/$$variant/shift.log > /dev/null; then \
+	        echo "FAIL netlist-shift-bad: the shift simulation passed the $$variant netlist"; exit 1; \
+	    fi; \
+	    echo "$$variant: $$(tail -1 $(NETCHECK)/$$variant/shift.log)"; \
+	done
+	@grep -q "mismatches" $(NETCHECK)/unstaggered/shift.log
+	@grep -q "A_MEN high" $(NETCHECK)/macro_enabled/shift.log
+	@echo "PASS netlist-shift-bad: the shift simulation failed on unstaggered groups and on an enabled macro"
+
+# memory BIST and the fail register
+netlist-bist: $(NETCHECK)/good/obj/sim $(NETCHECK)/good/scan_chains.txt
+	bash scripts/netlist_sim.sh $< bist $(NETCHECK)/good/scan_chains.txt $(NETCHECK)/good/bist.log
+
+netlist-bist-bad: $(NETCHECK)/stuck_bit/obj/sim $(NETCHECK)/good/scan_chains.txt
+	@if bash scripts/netlist_sim.sh $< bist $(NETCHECK)/good/scan_chains.txt $(NETCHECK)/stuck_bit/bist.log \
+	    > /dev/null; then \
+	    echo "FAIL netlist-bist-bad: BIST passed a macro with a stuck cell"; exit 1; \
+	fi
+	@tail -1 $(NETCHECK)/stuck_bit/bist.log
+	@grep -q "bist_fail 1" $(NETCHECK)/stuck_bit/bist.log
+	@echo "PASS netlist-bist-bad: BIST raised bist_fail on a macro with a stuck cell"
+
+# shift activity
+netlist-activity: $(NETCHECK)/good/obj/sim $(NETCHECK)/good/scan_chains.txt
+	bash scripts/netlist_sim.sh $< activity $(NETCHECK)/good/scan_chains.txt $(NETCHECK)/good/activity.log
+
+netlist-activity-bad: $(NETCHECK)/unstaggered/obj/sim $(NETCHECK)/good/scan_chains.txt
+	@if bash scripts/netlist_sim.sh $< activity $(NETCHECK)/good/scan_chains.txt \
+	    $(NETCHECK)/unstaggered/activity.log > /dev/null; then \
+	    echo "FAIL netlist-activity-bad: the activity check passed unstaggered groups"; exit 1; \
+	fi
+	@tail -1 $(NETCHECK)/unstaggered/activity.log
+	@echo "PASS netlist-activity-bad: the activity check failed on unstaggered groups"
+
+# four-state check in Icarus
+netlist-xcheck: $(NETCHECK)/good/fte_top.v $(NETCHECK)/good/srams.v
+	bash scripts/netlist_xcheck.sh $(NETCHECK)/good
+
+netlist-xcheck-bad: $(NETCHECK)/phase_unreset/fte_top.v $(NETCHECK)/phase_unreset/srams.v
+	@if bash scripts/netlist_xcheck.sh $(NETCHECK)/phase_unreset > /dev/null; then \
+	    echo "FAIL netlist-xcheck-bad: the four-state check passed a phase counter without its clear"; exit 1; \
+	fi
+	@tail -1 $(NETCHECK)/phase_unreset/xcheck.log
+	@echo "PASS netlist-xcheck-bad: the four-state check failed on a phase counter without its clear"
+
+# Run every check, or every bad case, and count the verdicts.
+NETLIST_CHECKS := scan-description netlist-shift netlist-bist netlist-activity netlist-xcheck
+
+netlist-checks netlist-checks-bad:
+	@passed=0; failed=0; \
+	for check in $(if $(filter %-bad,$@),$(addsuffix -bad,$(NETLIST_CHECKS)),$(NETLIST_CHECKS)); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check NETLIST_DB=$(NETLIST_DB); then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$check failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	if [ $$failed -eq 0 ]; then echo "PASS $@: $$passed of $$passed"; else echo "FAIL $@: $$failed of $$((passed + failed)) failed"; exit 1; fi
