@@ -38,8 +38,8 @@ settled in the Gadulka-FTE interface. In the last column, a bench run is a run o
        the flops, and a 0101 flush toggles every clocked flop.
      - Each group holds a quarter of all flops to within 0.5%, bus flops counted in group 3. The 25% limit is
        measured on random shift patterns and a 0011 flush.
-     - Shift toggle script on the final netlist, and the floorplan check (``make check-floorplan``) for flops per
-       group and chain balance
+     - Shift activity check on the final netlist over both workloads (``make netlist-activity``), and the floorplan
+       check (``make check-floorplan``) for flops per group and chain balance
    * - R4
      - serious
      - The macro's own BIST port overrides ``A_MEN``. A random scan load could enable it and write the macro in
@@ -49,7 +49,8 @@ settled in the Gadulka-FTE interface. In the last column, a bench run is a run o
        ``A_MEN`` low in scan mode, and ``bist_start`` is a request that the engine serves when it is free. A level
        held through a reset starts nothing.
      - Bench runs ``bist`` (request in mid-frame, then frames checked, and ``bist_start`` held through a core
-       reset) and ``shift``, and the scan shift simulation on the final netlist
+       reset) and ``shift``, and the scan shift simulation on the final netlist (``make netlist-shift``), which checks
+       every macro's ``A_MEN`` in shift and capture
    * - R5
      - serious
      - The bus has no ready, and with a two-flop synchronizer on ``bus_rst_n`` the beat presented in the first cycle
@@ -69,8 +70,9 @@ settled in the Gadulka-FTE interface. In the last column, a bench run is a run o
        schedule lost bits, and the scan ports ran on one edge in four with no phase visible.
      - The counter is cleared asynchronously while ``scan_en`` is low, group g shifts on the (g+1)th edge after
        ``scan_en`` rises, and the phase leaves on ``scan_phase``.
-     - Bench run ``shift`` from a random start, the shift simulation through all 16 chains on the final netlist,
-       and the four-state simulation (no X on ``scan_phase`` or a group enable)
+     - Bench run ``shift`` from a random start, the shift simulation through all 16 chains on the final netlist
+       (``make netlist-shift``), and the four-state simulation (``make netlist-xcheck``, no X on ``scan_phase`` or a
+       group enable)
    * - R8
      - moderate
      - A configuration packet in mid-frame either stalled the stream behind its own frame or split one frame

@@ -116,7 +116,8 @@ Liberty                Timing models at the slow (1.08 V, 125 C) and fast (1.32 
 Netlist                Verilog of the final netlist, scan chains and lockup latches included
 SPEF                   Extracted parasitics at both corners
 SDC                    One file for each mode: ``func``, ``bist``, ``shift`` and ``capture``
-Scan description       Each chain's group, phase, length and flop order
+Scan description       Each chain's ports, group, phase, length and flop order, the fail register's place and
+                       the unscanned flops, generated from the database by ``make scan-description``
 BIST description       The Gadulka-FTE interface, section Memory BIST
 =====================  ===================================================================================
 

@@ -20,6 +20,10 @@ trial-3     959c13f   detailed place  -4.165    -1,663     -0.563     not run   
                                                                                        logic cells
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
+netlist-1   ad0794e   netlist checks  not run   not run    not run    not run   not    placed database of aeb3990:
+                                                                                run    scan shift and four-state
+                                                                                       pass, BIST fail register
+                                                                                       missing, activity 27.12%
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -28,3 +32,4 @@ Records:
 - ``trial-2.rst``: placement after the solver's carry-save multiply-accumulate.
 - ``trial-3.rst``: the continuous-integration run after the LK unit's retiming.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
+- ``netlist-1.rst``: the netlist checks on the placed database.

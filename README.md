@@ -31,7 +31,10 @@ placement exist, and timing, cell count and scan balance still miss their target
 | Timing in every mode at both corners | met | not run (no clock tree yet) | |
 | Static IR drop, each rail | 1.6% at measured power | not run | |
 | Hold buffers | under 10% of cell area | not run | |
-| Shift toggle activity | at most 25% an edge | not run | |
+| Scan shift through all 16 chains, netlist | passes | 41,550 bits, 0 mismatches, phase right, no macro enabled (placed netlist) | ad0794e, netlist-1 |
+| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low; fail register not in the netlist (placed netlist) | ad0794e, netlist-1 |
+| Shift toggle activity | at most 25% an edge | 27.12% random patterns, 25.83% 0011 flush (placed netlist) | ad0794e, netlist-1 |
+| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (placed netlist, Icarus) | ad0794e, netlist-1 |
 | DRC, LVS | clean | not run | |
 
 The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
@@ -53,10 +56,19 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, placement with scan stitched, in `build/flow` |
 | `make ci-place` | the flow through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, groups, routing layers and the bus corridor |
+| `make netlist-checks` | the netlist checks on `NETLIST_DB` (default `build/flow/final.odb`): scan description, scan shift simulation, memory BIST, shift activity and the four-state run |
+| `make netlist-checks-bad` | each netlist check on its bad case in `tests/cases`, passing only where the check fails |
+| `make scan-description` | traces the chains in `NETLIST_DB` and writes `doc/scan_chains.txt` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/fte.toml --only bench --out build/bench` | the bench on the RTL |
 
 `build/` is best made a link to a folder under `/var/cache`. A stage reruns when the content of its inputs changes.
+
+Each netlist check has its own target (`netlist-shift`, `netlist-bist`, `netlist-activity`, `netlist-xcheck`,
+`scan-description`) and a bad case (the same name with `-bad`). They write the netlist with OpenROAD, simulate it in
+Verilator with cell models from the kit's Liberty, and run the four-state check in Icarus with the kit's own cell models.
+Every register starts from a random value of `SEED` (default 1). The netlist figures above come from the placed
+database, since the routed one does not exist yet.
 
 ## Documents
 
@@ -65,5 +77,6 @@ run on the placed database, and the floorplan and scan check, and it closes with
 - `doc/plan.rst`: units, memories, clocks, scan, floorplan and power grid, with their budgets.
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/scan_chains.txt`: the scan description, generated from the database by `make scan-description`.
 
 RTL freeze has not been declared.
