@@ -134,13 +134,13 @@ $(NETCHECK)/%/obj/sim: $(NETCHECK)/%/fte_top.v $(NETCHECK)/%/probes.svh $(NETCHE
 	    > $(NETCHECK)/$*/verilator.log 2>&1 || { tail -20 $(NETCHECK)/$*/verilator.log; exit 1; }
 
 # scan description, copied to doc/ when the chains are whole
-scan-description:
+scan-description: $(NETCHECK)/database.txt
 	@mkdir -p $(NETCHECK)/good
 	NETLIST_DB=$(NETLIST_DB) SCAN_DESCRIPTION=$(NETCHECK)/good/scan_chains.txt \
 	    $(OPENROAD) scripts/scan_description.tcl 2>&1 | tee $(NETCHECK)/good/scan_description.log
 	cp $(NETCHECK)/good/scan_chains.txt doc/scan_chains.txt
 
-scan-description-bad:
+scan-description-bad: $(NETCHECK)/database.txt
 	@mkdir -p $(NETCHECK)/group_crossing
 	@if NETLIST_DB=$(NETLIST_DB) SCAN_DESCRIPTION=$(NETCHECK)/group_crossing/scan_chains.txt \
 	    DB_EDITS=$(EDITS_group_crossing) $(OPENROAD) scripts/scan_description.tcl \
