@@ -30,6 +30,10 @@ bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
                       coverage,                                                 run    and mutants pass (see bench-2)
                       mutants
+netlist-1   ad0794e   netlist checks  not run   not run    not run    not run   not    placed database of aeb3990:
+                                                                                run    scan shift and four-state
+                                                                                       pass, BIST fail register
+                                                                                       missing, activity 27.12%
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -41,3 +45,4 @@ Records:
 - ``trial-5.rst``: the scan groups balanced by spreading the LK unit's registers over the group clocks.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
+- ``netlist-1.rst``: the netlist checks on the placed database.
