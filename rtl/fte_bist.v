@@ -74,6 +74,9 @@ module fte_bist (
     reg  [13:0] check2_q;
     reg         expect1_q;
     reg         expect2_q;
+    // Kept through synthesis: only the scan chains read it, and they are
+    // stitched after placement.
+    (* keep *)
     reg  [13:0] fail_q;
     reg         fail_any_q;
 
