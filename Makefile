@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn gplace place ci-place check-floorplan \
         check-floorplan-bad early clean-flow check-hold-buffers check-hold-buffers-bad \
-        check-current-density check-current-density-bad FORCE
+        check-current-density check-current-density-bad handoff signoff FORCE
 
 export RTL
 
@@ -254,3 +254,19 @@ netlist-checks netlist-checks-bad:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	if [ $$failed -eq 0 ]; then echo "PASS $@: $$passed of $$passed"; else echo "FAIL $@: $$failed of $$((passed + failed)) failed"; exit 1; fi
+
+# hand-off views, each corner in a session of its own
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+export RCX_RULES
+HANDOFF := build/handoff
+handoff: $(BUILD)/final.odb
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	    HANDOFF=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl 2>&1 \
+	        | tee $(BUILD)/logs/handoff_$$corner.log || exit 1; \
+	done
+
+# Everything from a clean checkout to GDS, the sign-off command in both
+# power variants and the project's own checks. It takes hours.
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_all.sh
