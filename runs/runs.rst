@@ -34,6 +34,8 @@ netlist-1   ad0794e   netlist checks  not run   not run    not run    not run   
                                                                                 run    scan shift and four-state
                                                                                        pass, BIST fail register
                                                                                        missing, activity 27.12%
+netlist-2   fddc910   detailed place, -0.023    -0.033     -0.555     not run   not    5 of 5 netlist checks pass
+                      netlist checks                                            run    on the placed database
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -46,3 +48,4 @@ Records:
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
 - ``netlist-1.rst``: the netlist checks on the placed database.
+- ``netlist-2.rst``: the netlist checks after the group balance and with the BIST fail register kept.

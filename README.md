@@ -26,16 +26,16 @@ placement exist, and the cell count still misses its target.
 | Coverage, lines and branches | 90% each | 100%, 99.7% | c5efee2, bench-2 |
 | Cells | about 31,000 | 37,863 logic, 6,653 flip-flops, 6,969 ties | ac9f816, trial-5 |
 | Utilization | 52% | 49.7% placed, 53.1% with the tree and repair allowance | ac9f816, trial-5 |
-| Setup slack after placement, slow corner | -0.43 ns or better | -0.091 ns | ac9f816, trial-5 |
-| Scan chains | 16, balanced within 5% | 16, 413 to 419 flops | ac9f816, trial-5 |
-| Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,673 | ac9f816, trial-5 |
+| Setup slack after placement, slow corner | -0.43 ns or better | -0.023 ns | fddc910, netlist-2 |
+| Scan chains | 16, balanced within 5% | 16, 413 to 422 flops | fddc910, netlist-2 |
+| Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,687 | fddc910, netlist-2 |
 | Timing in every mode at both corners | met | not run (no clock tree yet) | |
 | Static IR drop, each rail | 1.6% at measured power | not run | |
 | Hold buffers | under 10% of cell area | not run | |
-| Scan shift through all 16 chains, netlist | passes | 41,550 bits, 0 mismatches, phase right, no macro enabled (placed netlist) | ad0794e, netlist-1 |
-| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low; fail register not in the netlist (placed netlist) | ad0794e, netlist-1 |
-| Shift toggle activity | at most 25% an edge | 27.12% random patterns, 25.83% 0011 flush (placed netlist) | ad0794e, netlist-1 |
-| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (placed netlist, Icarus) | ad0794e, netlist-1 |
+| Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (placed netlist) | fddc910, netlist-2 |
+| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (placed netlist) | fddc910, netlist-2 |
+| Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (placed netlist) | fddc910, netlist-2 |
+| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (placed netlist, Icarus) | fddc910, netlist-2 |
 | DRC, LVS | clean | not run | |
 
 The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
