@@ -80,4 +80,8 @@ database, since the routed one does not exist yet.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/scan_chains.txt`: the scan description, generated from the database by `make scan-description`.
 
-RTL freeze has not been declared.
+## RTL freeze
+
+The RTL is frozen at fddc910, the commit that keeps the BIST fail register through synthesis. From there on, an RTL
+change needs a reason from a report, a review or a failing test, and the bench's coverage (90% of lines and branches)
+runs in CI.
