@@ -28,7 +28,7 @@ INPUTS_synth     := $(RTL) flow/synth.tcl flow/abc.script $(SETTINGS)
 INPUTS_floorplan := flow/floorplan.tcl $(SETTINGS)
 INPUTS_scan      := flow/scan_replace.tcl $(SETTINGS)
 INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
-INPUTS_gplace    := flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(SETTINGS)
+INPUTS_gplace    := flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_place     := flow/detail_place.tcl $(FUNC_SDC) $(SETTINGS)
 
 $(BUILD)/inputs/%.md5: FORCE
@@ -51,6 +51,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(BUILD)/inputs/pdn.md5
 
 $(BUILD)/5_1_gplace.odb: $(BUILD)/4_pdn.odb $(BUILD)/inputs/gplace.md5
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/5_1_gplace.log
+	$(OPENROAD) flow/tie_share.tcl 2>&1 | tee $(BUILD)/logs/5_1_ties.log
 
 $(BUILD)/5_place.odb: $(BUILD)/5_1_gplace.odb $(BUILD)/inputs/place.md5
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/5_2_place.log
