@@ -25,6 +25,9 @@ trial-5     ac9f816   detailed place  -0.091    -0.317     -0.542     not run   
                                                                                 run    49.7% utilization, 37,863
                                                                                        logic cells, scan groups
                                                                                        balanced
+synth-1     fb172f1   detailed place  -0.096    -0.669     -0.564     not run   not    core 3,061.92 x 1,530.90 um,
+                                                                                run    49% utilization, 36,008 logic
+                                                                                       cells, 1,078 ties
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
@@ -36,4 +39,5 @@ Records:
 - ``trial-3.rst``: the continuous-integration run after the LK unit's retiming.
 - ``trial-4.rst``: setup repair added to the placement stage.
 - ``trial-5.rst``: the scan groups balanced by spreading the LK unit's registers over the group clocks.
+- ``synth-1.rst``: logic optimization ahead of the delay mapping, and tie cells shared after global placement.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.

@@ -23,9 +23,9 @@ placement exist, and the cell count still misses its target.
 | Cycles a 256-track frame | at most 239,583 | 69,690 | 5f450f8, bench-1 |
 | Bench runs | all pass | 12 of 12 | ac9f816, trial-5 |
 | Mutants | 26 of 30, 14 of 20 in control | pass, 9 survivors | ac9f816, trial-5 |
-| Cells | about 31,000 | 37,863 logic, 6,653 flip-flops, 6,969 ties | ac9f816, trial-5 |
-| Utilization | 52% | 49.7% placed, 53.1% with the tree and repair allowance | ac9f816, trial-5 |
-| Setup slack after placement, slow corner | -0.43 ns or better | -0.091 ns | ac9f816, trial-5 |
+| Cells | about 31,000 | 36,008 logic, 6,653 flip-flops, 1,078 ties | fb172f1, synth-1 |
+| Utilization | 52% | 48.7% placed, 51.9% with the tree and repair allowance | fb172f1, synth-1 |
+| Setup slack after placement, slow corner | -0.43 ns or better | -0.096 ns | fb172f1, synth-1 |
 | Scan chains | 16, balanced within 5% | 16, 413 to 419 flops | ac9f816, trial-5 |
 | Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,673 | ac9f816, trial-5 |
 | Timing in every mode at both corners | met | not run (no clock tree yet) | |
