@@ -24,9 +24,9 @@ placement exist, and the cell count still misses its target.
 | Bench runs | all pass | 12 of 12 | c5efee2, bench-2 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20, 5 survivors | c5efee2, bench-2 |
 | Coverage, lines and branches | 90% each | 100%, 99.7% | c5efee2, bench-2 |
-| Cells | about 31,000 | 37,863 logic, 6,653 flip-flops, 6,969 ties | ac9f816, trial-5 |
-| Utilization | 52% | 49.7% placed, 53.1% with the tree and repair allowance | ac9f816, trial-5 |
-| Setup slack after placement, slow corner | -0.43 ns or better | -0.023 ns | fddc910, netlist-2 |
+| Cells | about 31,000 | 36,008 logic, 6,653 flip-flops, 1,078 ties | fb172f1, synth-1 |
+| Utilization | 52% | 48.7% placed, 51.9% with the tree and repair allowance | fb172f1, synth-1 |
+| Setup slack after placement, slow corner | -0.43 ns or better | -0.096 ns | fb172f1, synth-1 |
 | Scan chains | 16, balanced within 5% | 16, 413 to 422 flops | fddc910, netlist-2 |
 | Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,687 | fddc910, netlist-2 |
 | Timing in every mode at both corners | met | not run (no clock tree yet) | |
