@@ -5,12 +5,13 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn gplace place ci-place check-floorplan \
-        check-floorplan-bad early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn gplace place cts grt route final eco ci-place \
+        check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad early \
+        clean-flow FORCE
 
 export RTL
 
-all: place
+all: final
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -18,6 +19,10 @@ scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 gplace: $(BUILD)/5_1_gplace.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # Each stage also depends on a digest of its inputs' contents, which is
 # rewritten only when a file or the list of files changes. A checkout
@@ -29,6 +34,10 @@ INPUTS_scan      := flow/scan_replace.tcl $(SETTINGS)
 INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
 INPUTS_gplace    := flow/global_place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_place     := flow/detail_place.tcl $(FUNC_SDC) $(SETTINGS)
+INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl $(CONSTRAINTS) $(SETTINGS)
+INPUTS_grt       := flow/global_route.tcl $(FUNC_SDC) $(SETTINGS)
+INPUTS_route     := flow/detail_route.tcl $(SETTINGS)
+INPUTS_final     := flow/final.tcl flow/stream_gds.py $(SETTINGS)
 
 $(BUILD)/inputs/%.md5: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -54,6 +63,33 @@ $(BUILD)/5_1_gplace.odb: $(BUILD)/4_pdn.odb $(BUILD)/inputs/gplace.md5
 $(BUILD)/5_place.odb: $(BUILD)/5_1_gplace.odb $(BUILD)/inputs/place.md5
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/5_2_place.log
 
+# Clock tree, then repair one mode a session: setup and hold in func,
+# hold in shift and capture, and last setup and hold in bist, which
+# times the functional clocks after the test modes' hold buffers.
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(BUILD)/inputs/cts.md5
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_1_cts.log
+	@rm -f $(BUILD)/reports/6_*_summary.txt $(BUILD)/reports/6_cts_summary.txt
+	@previous=6_1_cts; \
+	for step in 6_2_func:func 6_3_shift:shift 6_4_capture:capture 6_cts:bist; do \
+	    REPAIR_FROM=$$previous REPAIR_TO=$${step%%:*} REPAIR_MODE=$${step##*:} \
+	        $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/logs/$${step%%:*}.log || exit 1; \
+	    previous=$${step%%:*}; \
+	done
+
+$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/inputs/grt.md5
+	@rm -f $(BUILD)/reports/7_grt*_summary.txt
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_grt.log
+
+$(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(BUILD)/inputs/route.md5
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
+
+# final database, DEF, netlist and parasitics, then the GDS from the DEF
+$(BUILD)/final.odb: $(BUILD)/8_route.odb $(BUILD)/inputs/final.md5
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/stream_gds.py 2>&1 | tee $(BUILD)/logs/9_gds.log
+
 # checks run in CI
 ci-place: $(BUILD)/5_1_gplace.odb
 	@for sdc in $(FUNC_SDC) $(MODE_SDCS); do \
@@ -73,6 +109,22 @@ check-floorplan-bad: $(BUILD)/5_place.odb
 	else \
 	    grep FAIL $(BUILD)/logs/check_floorplan_bad.log; \
 	    echo "check_floorplan failed on the broken floorplan, as it must"; \
+	fi
+
+check-clock-tree: $(BUILD)/6_cts.odb
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 \
+	        | tee $(BUILD)/logs/check_clock_tree_$$corner.log || exit 1; \
+	done
+
+# Show that the clock tree check fails on a skew limit that no tree meets.
+check-clock-tree-bad: $(BUILD)/6_cts.odb
+	@if CHECK_SKEW_LIMIT=0.010 $(OPENROAD) scripts/clock_tree_report.tcl \
+	    > $(BUILD)/logs/check_clock_tree_bad.log 2>&1; then \
+	    echo "clock tree check passed a 10 ps skew limit"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/logs/check_clock_tree_bad.log; \
+	    echo "clock tree check failed on the 10 ps skew limit, as it must"; \
 	fi
 
 early: $(BUILD)/5_place.odb

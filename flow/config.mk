@@ -27,6 +27,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 # functional constraints exist, a stand-in in the build folder serves.
 FUNC_SDC  := $(firstword $(wildcard constraints/func.sdc) $(BUILD)/func_stand_in.sdc)
 MODE_SDCS := $(wildcard constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 export DESIGN BUILD THREADS TECH_LEF CELL_LEF SLOW_LIB FAST_LIB
 export MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS FUNC_SDC MODE_SDCS

@@ -4,16 +4,35 @@ source flow/settings.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
-# read the technology, cells and macros
-proc read_views {} {
+# read the technology, cells and macros at one corner
+proc read_views {{corner slow}} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }
-    read_liberty $::env(SLOW_LIB)
-    foreach lib $::env(MACRO_SLOW_LIBS) {
+    set prefix [string toupper $corner]
+    read_liberty $::env(${prefix}_LIB)
+    foreach lib $::env(MACRO_${prefix}_LIBS) {
         read_liberty $lib
+    }
+}
+
+# Read both corners into one session, for repair. No clock here is
+# generated, so the corners' latencies stay apart.
+proc read_corner_views {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach corner {slow fast} {
+        set prefix [string toupper $corner]
+        read_liberty -corner $corner $::env(${prefix}_LIB)
+        foreach lib $::env(MACRO_${prefix}_LIBS) {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -122,4 +141,72 @@ proc scan_flop_groups {} {
         }
     }
     return $found
+}
+
+# Write a stage's figures: slack per corner, cell area and the area of
+# the hold buffers, with their share at macro inputs.
+proc report_stage {name mode} {
+    global build
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cell_area 0.0
+    set hold_area 0.0
+    set macro_hold_area 0.0
+    set hold_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} {
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set cell_area [expr {$cell_area + $area}]
+        if {![string match hold* [$inst getName]]} {
+            continue
+        }
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+        if {[drives_macro $inst]} {
+            set macro_hold_area [expr {$macro_hold_area + $area}]
+        }
+    }
+    set lines [list "stage $name, mode $mode"]
+    foreach corner [sta::scenes] {
+        set scene [sta::find_scene $corner]
+        lappend lines [format "%-5s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+    lappend lines [format "cell area %.0f um2, hold buffers %d, %.0f um2 (%.2f%%), at macro inputs %.0f um2 (%.2f%%)" \
+        $cell_area $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] \
+        $macro_hold_area [expr {100 * $macro_hold_area / $cell_area}]]
+    set report [open $build/reports/${name}_summary.txt a]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    close $report
+}
+
+# whether a buffer chain from this instance ends on a macro pin
+proc drives_macro {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set load_inst [$load getInst]
+            if {$load_inst eq $inst} {
+                continue
+            }
+            if {[[$load_inst getMaster] isBlock]} {
+                return 1
+            }
+            if {[string match hold* [$load_inst getName]] && [drives_macro $load_inst]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }

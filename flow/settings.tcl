@@ -99,3 +99,36 @@ set scan_out_buffer sg13g2_buf_4
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_buffer sg13g2_buf_4
+set clock_cluster_size 8
+set clock_cluster_diameter 30
+set clock_buffer_distance 200
+set clock_group_skew_limit 0.70
+set clock_group_spread_limit 0.10
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# repair after the tree
+set repair_dont_use {
+    sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1
+}
+set port_buffer sg13g2_buf_4
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.05
+set hold_margin 0.05
+set hold_buffer_percent 10
+
+# global route
+set diode_cell sg13g2_antennanp
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# detailed route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set bottom_routing_layer Metal1
+set top_routing_layer Metal5
+set route_iterations 64

@@ -1,0 +1,44 @@
+# Clock tree
+
+source flow/load.tcl
+load_checkpoint 5_place
+read_sdc $::env(FUNC_SDC)
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Build one tree from each clock port through its mux, the group gates and
+# the functional gates. Liberty's fanout limit of 8 holds on clock nets
+# too, so leaf clusters take at most 8 sinks, and the tree gets no dummy
+# loads, which the builder hangs on a root beside its 8 branches. The
+# tree's nets get no non-default rule, because repair after the tree stops
+# on them (ODB-0445).
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_buffer $clock_leaf_buffer \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -apply_ndr none \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# legalize the tree buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+global_connect
+detailed_placement
+check_placement -verbose
+
+# tree figures, at the slow corner with placement parasitics
+estimate_parasitics -placement
+tee -file $build/reports/cts_tree.txt -quiet {report_cts}
+tee -file $build/reports/cts_tree.txt -append -quiet {report_clock_skew -digits 3}
+tee -file $build/reports/cts_tree.txt -append -quiet {report_clock_latency -digits 3}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+save_checkpoint 6_1_cts
