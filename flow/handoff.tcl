@@ -23,8 +23,8 @@ if {$corner eq "slow"} {
 # timing view and the bus stages' budget for the bus owner
 write_timing_model -library_name fte_top_$corner $out/fte_top_$corner.lib
 set bus_report $out/fte_top_bus_stages_$corner.txt
-tee -file $bus_report -quiet {report_checks -path_delay min_max -from [get_ports bus_in_*] -digits 3}
-tee -file $bus_report -append -quiet {report_checks -path_delay min_max -to [get_ports bus_out_*] -digits 3}
+report_checks -path_delay min_max -from [get_ports bus_in_*] -digits 3 > $bus_report
+report_checks -path_delay min_max -to [get_ports bus_out_*] -digits 3 >> $bus_report
 
 # corner-free views, once
 if {$corner eq "slow"} {
