@@ -119,7 +119,8 @@ check-clock-tree: $(BUILD)/6_cts.odb
 
 # Show that the clock tree check fails on a skew limit that no tree meets.
 check-clock-tree-bad: $(BUILD)/6_cts.odb
-	@if CHECK_SKEW_LIMIT=0.010 $(OPENROAD) scripts/clock_tree_report.tcl \
+	@if CHECK_SKEW_LIMIT=0.010 CHECK_REPORT=$(BUILD)/reports/clock_tree_bad.txt \
+	    $(OPENROAD) scripts/clock_tree_report.tcl \
 	    > $(BUILD)/logs/check_clock_tree_bad.log 2>&1; then \
 	    echo "clock tree check passed a 10 ps skew limit"; exit 1; \
 	else \

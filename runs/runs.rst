@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided something. The records beside this table give
 the tool's lines, the diagnosis and the fix. Slack is at the slow corner with 5% derate and the specification's
 uncertainty, from the flow's own report after detailed placement with estimated parasitics (no clock tree yet, so
-hold is with ideal clocks). Global routing, detailed routing and DRC have not been run, so those columns are empty.
+hold is with ideal clocks). From route-1 on, slack is after the clock tree at both corners, and hold is the worst of
+the four modes. Detailed routing and DRC have not been run.
 
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 Run         Commit    Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area
@@ -18,6 +19,9 @@ trial-2     5f450f8   detailed place  -4.736    -1,412     -0.557     not run   
 trial-3     959c13f   detailed place  -4.165    -1,663     -0.563     not run   not    core 3,069.60 x 1,534.68 um,
                                                                                 run    49.7% utilization, 37,848
                                                                                        logic cells
+route-1     see text  global route    +0.033    0          +0.050     13,130    not    1,022,407 um2 of cells,
+                                                                      first     run    hold buffers 1.76%
+                                                                      pass
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
@@ -28,3 +32,4 @@ Records:
 - ``trial-2.rst``: placement after the solver's carry-save multiply-accumulate.
 - ``trial-3.rst``: the continuous-integration run after the LK unit's retiming.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
+- ``route-1.rst``: the clock tree, repair in every mode, and the first global route.

@@ -5,7 +5,7 @@ set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_cts
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set skew_limit [expr {[info exists ::env(CHECK_SKEW_LIMIT)] ? $::env(CHECK_SKEW_LIMIT) : $clock_group_skew_limit}]
 set spread_limit [expr {[info exists ::env(CHECK_SPREAD_LIMIT)] ? $::env(CHECK_SPREAD_LIMIT) : $clock_group_spread_limit}]
-set report_file $build/reports/clock_tree_${stage}_${corner}.txt
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build/reports/clock_tree_${stage}_${corner}.txt"}]
 
 puts "reading $stage at the $corner corner"
 read_views $corner

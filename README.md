@@ -28,10 +28,11 @@ placement exist, and timing, cell count and scan balance still miss their target
 | Setup slack after placement, slow corner | -0.43 ns or better | -4.165 ns | 959c13f, trial-3 |
 | Scan chains | 16, balanced within 5% | 16, 162 to 857 flops | 959c13f, trial-3 |
 | Flip-flops a group | a quarter within 0.5% | 1,196, 3,428, 651, 1,374 | 959c13f, trial-3 |
-| Timing in every mode at both corners | met | not run (no clock tree yet) | |
+| Timing in every mode at both corners | met | after the clock tree, placement parasitics: setup +0.033 ns, hold +0.050 ns; not routed | route-1 |
 | Static IR drop, each rail | 1.6% at measured power | not run | |
-| Hold buffers | under 10% of cell area | not run | |
+| Hold buffers | under 10% of cell area | 1.76% after the clock tree, 0.40% at macro inputs | route-1 |
 | Shift toggle activity | at most 25% an edge | not run | |
+| Global route overflow | none | 13,130 after the first pass; detailed routing not run | route-1 |
 | DRC, LVS | clean | not run | |
 
 The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
