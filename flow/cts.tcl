@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # the functional gates. Liberty's fanout limit of 8 holds on clock nets
 # too, so leaf clusters take at most 8 sinks, and the tree gets no dummy
 # loads, which the builder hangs on a root beside its 8 branches. The
-# tree's nets get no non-default rule, because repair after the tree stops
+# tree's nets get no non-default rule, because repair after the tree can stop
 # on them (ODB-0445).
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \

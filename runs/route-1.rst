@@ -3,7 +3,7 @@ route-1: clock tree, repair in every mode, and the first global route
 
 ``make cts``, ``make check-clock-tree``, ``make check-clock-tree-bad`` and ``make grt`` with six threads, on the
 placement of trial-3's flow (placed worst slack -0.045 ns). The clock tree and its repair passed. Global routing
-did not converge, so detailed routing, the final database and the GDS were not run.
+left 136 overflows after 79 iterations, so detailed routing, the final database and the GDS were not run.
 
 Clock tree
 ----------
@@ -79,12 +79,24 @@ adjustments 0.2, 0.2, 0.1, 0.1 on that placement        8,632       Metal2 still
 the alternative router (``-use_cugr``), same placement  8,230 nets  kept out
 gap between the macro columns 150 um                    13,213      kept out
 gap between the macro columns 180 um                    18,100      kept out, ``u_kpos`` closes the gap
-100 iterations, the stage's own run                     see below
+100 iterations, the stage's own run                     136         wirelength +33%, the stage fails
 ======================================================  ==========  ===================================
 
-The first full run reached iteration 28 in 15 minutes without converging and was stopped. Two changes would
-remove the cause: regions that keep each wrapper's logic in the pin channel of its macro, with the channels open at
-both ends, and streets through the macro rows (one between each pair of columns and beside ``u_kpos``). Both are
-floorplan and placement work.
+The stage's own run (``make grt``, 100 iterations at most, 40 minutes) stopped at iteration 79 with 136 overflows
+left, spread over all layers, and failed with GRT-0116 as it must. The router closed the rest with detours: the
+wirelength went from 6,175,598 um after the first pass to 8,248,622 um.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          257835        123200           47.78%             0 /  1 / 38
+    Metal4          631679        178121           28.20%             0 /  1 / 53
+    Total          2773592        918517           33.12%             3 /  3 / 136
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Two changes would remove the cause rather than detour around it: regions that keep each wrapper's logic in the pin
+channel of its macro, with the channels open at both ends, and streets through the macro rows (between each pair of
+columns and beside ``u_kpos``). Both are floorplan and placement work. Timing at global route was not reached, since
+the stage stops at the overflow before its repair.
 
 Not run: detailed routing, the final database and GDS, extraction, and the sign-off timing and layout checks.

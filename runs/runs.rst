@@ -19,9 +19,8 @@ trial-2     5f450f8   detailed place  -4.736    -1,412     -0.557     not run   
 trial-3     959c13f   detailed place  -4.165    -1,663     -0.563     not run   not    core 3,069.60 x 1,534.68 um,
                                                                                 run    49.7% utilization, 37,848
                                                                                        logic cells
-route-1     see text  global route    +0.033    0          +0.050     13,130    not    1,022,407 um2 of cells,
-                                                                      first     run    hold buffers 1.76%
-                                                                      pass
+route-1     80bbaa9   global route    +0.033    0          +0.050     136       not    1,022,407 um2 of cells,
+                                                                                run    hold buffers 1.76%
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================

@@ -32,7 +32,7 @@ placement exist, and timing, cell count and scan balance still miss their target
 | Static IR drop, each rail | 1.6% at measured power | not run | |
 | Hold buffers | under 10% of cell area | 1.76% after the clock tree, 0.40% at macro inputs | route-1 |
 | Shift toggle activity | at most 25% an edge | not run | |
-| Global route overflow | none | 13,130 after the first pass; detailed routing not run | route-1 |
+| Global route overflow | none | 136 after 79 iterations (13,130 after the first pass); detailed routing not run | route-1 |
 | DRC, LVS | clean | not run | |
 
 The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
