@@ -9,9 +9,9 @@ Clock tree
 ----------
 
 The tree is built from each clock port through its mux, the group gates and the functional gates, with leaf
-clusters of at most 8 sinks, 30 um across, and buffers every 200 um. The builder first hung 16 dummy loads on some
-gated roots beside their 8 branches, which broke the fanout limit of 8, so the tree is now built without them.
-It took 25 s. The four core groups meet within 18 ps of each other, and the skew inside a group comes from the
+clusters of at most 8 sinks, 30 um across, and buffers every 200 um, without dummy loads. It took 25 s. The root
+buffers of four gated trees of 64 to 69 flops still drive 16 loads against the fanout limit of 8
+(``clkbuf_0_u_loader.tail_clk`` and three more), which neither the tree builder nor repair after it mends. The four core groups meet within 18 ps of each other, and the skew inside a group comes from the
 builder's coarse balancing of gated subtrees against each other (the merger's 256 two-flop row gates sit about
 0.3 ns after the LK unit's 512-flop template gates):
 
