@@ -11,8 +11,8 @@ estimate_parasitics -placement
 # Build one tree from each clock port through its mux, the group gates and
 # the functional gates. Liberty's fanout limit of 8 holds on clock nets
 # too, so leaf clusters take at most 8 sinks, and the tree gets no dummy
-# loads, which add to a root's fanout. The tree's nets get no non-default rule, because repair after the tree can stop
-# on them (ODB-0445).
+# loads, which add to a root's fanout. The tree's nets get no non-default
+# rule, because repair after the tree can stop on them (ODB-0445).
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
