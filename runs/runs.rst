@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided something. The records beside this table give
 the tool's lines, the diagnosis and the fix. Slack is at the slow corner with 5% derate and the specification's
 uncertainty, from the flow's own report after detailed placement with estimated parasitics (no clock tree yet, so
-hold is with ideal clocks). Global routing, detailed routing and DRC have not been run, so those columns are empty.
+hold is with ideal clocks). From route-1 on, slack is after the clock tree at both corners, and hold is the worst of
+the four modes. Detailed routing and DRC have not been run.
 
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 Run         Commit    Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area
@@ -28,6 +29,8 @@ trial-5     ac9f816   detailed place  -0.091    -0.317     -0.542     not run   
 synth-1     fb172f1   detailed place  -0.096    -0.669     -0.564     not run   not    core 3,061.92 x 1,530.90 um,
                                                                                 run    49% utilization, 36,008 logic
                                                                                        cells, 1,078 ties
+route-1     80bbaa9   global route    +0.033    0          +0.050     136       not    1,022,407 um2 of cells,
+                                                                                run    hold buffers 1.76%
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
@@ -53,3 +56,4 @@ Records:
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
 - ``netlist-1.rst``: the netlist checks on the placed database.
 - ``netlist-2.rst``: the netlist checks after the group balance and with the BIST fail register kept.
+- ``route-1.rst``: the clock tree, repair in every mode, and the first global route.
