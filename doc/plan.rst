@@ -390,8 +390,10 @@ TT                 MX           south band      Pins face the merger
 
 The west column is 2 x (191.34 + 118.78 + 80) + (191.34 + 80) = 1,051.6 um tall, with 80 um pin channels and 40 um of
 margin above and below KP. With a south band of at least 303.8 um for the track table, the core must be 1,355.4 um tall.
-Across, 60 um west margin + 2 x (784.48 + 30 + 416.64) + 100 um middle channel + 120 um east margin gives 2,742.2 um.
-At 2,920 x 1,460 um the middle channel grows to 278 um, the LK channel between the window pairs is 470 um tall, and
+Across, 60 um west margin + 2 x (784.48 + 180 + 416.64) + 100 um middle channel + 120 um east margin gives 3,042.2 um.
+The 180 um gap between the two macros of a row is the street for vertical wires, which cannot cross a macro on Metal2
+or Metal4, and about 400 nets cross each row of descriptor memories. With a 30 um gap the first global route
+overflowed. At the synthesized core of 3,061.92 x 1,530.90 um the middle channel is 120 um, the LK channel between the window pairs is 470 um tall, and
 35% of the remaining height goes to the north band (the loader) and 65% to the south band. Every macro has a 15 um
 halo without rows.
 

@@ -28,7 +28,12 @@ set tree_repair_allowance 0.18
 # macro arrangement
 set macro_halo 15.0
 set pin_channel 80.0
-set pair_gap 30.0
+# The gap between the two macro columns is the main street for vertical
+# wires through the rescue cluster, where Metal2 and Metal4 are blocked
+# over every macro. The wrappers' logic in the rescue centre drives pins
+# that face the pin channels, so about 400 nets cross each macro row, and
+# at 30 um global routing overflowed.
+set pair_gap 180.0
 set west_margin 60.0
 set east_margin 120.0
 set middle_channel 100.0
@@ -125,7 +130,7 @@ set hold_buffer_percent 10
 
 # global route
 set diode_cell sg13g2_antennanp
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
 # detailed route
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

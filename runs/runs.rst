@@ -31,6 +31,8 @@ synth-1     fb172f1   detailed place  -0.096    -0.669     -0.564     not run   
                                                                                        cells, 1,078 ties
 route-1     80bbaa9   global route    +0.033    0          +0.050     136       not    1,022,407 um2 of cells,
                                                                                 run    hold buffers 1.76%
+route-2     (this)    global route    -1.614    -95        -0.708     0         not    983,613 um2 of cells after the
+                                                                                run    tree, hold buffers 2.37%
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
@@ -52,6 +54,7 @@ Records:
 - ``trial-4.rst``: setup repair added to the placement stage.
 - ``trial-5.rst``: the scan groups balanced by spreading the LK unit's registers over the group clocks.
 - ``synth-1.rst``: logic optimization ahead of the delay mapping, and tie cells shared after global placement.
+- ``route-2.rst``: 180 um streets between the macros and smaller layer adjustments, global route without overflow.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
 - ``netlist-1.rst``: the netlist checks on the placed database.

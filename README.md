@@ -6,14 +6,15 @@ SG13G2 with a 115 MHz core clock and 14 SRAM macros. It tracks up to 256 feature
 tracks by Hamming distance between 256-bit descriptors. It also carries the ISP's 145-bit DRAM write bus from west
 to east through two pipeline stages. Scan shift is staggered over four clock groups.
 
-![Placed design, run trial-5](runs/placed.png)
+![Placed design, run route-2](runs/placed.png)
 
-The picture shows run trial-5 after detailed placement: macros in grey, scan flip-flops coloured by clock group
+The picture shows run route-2 after detailed placement, with 180 um streets between the macros of each row: macros in grey, scan flip-flops coloured by clock group
 (0 red, 1 green, 2 blue, 3 orange), other cells in light blue, the ten TopMetal1 supply taps in black on the north and
 south edges.
 
-The design is not signed off. It is at its trial netlist: the RTL, the bench, the model and the flow through
-placement exist, and the cell count still misses its target.
+The design is not signed off. The RTL is frozen, the bench with coverage and mutants passes, and the flow reaches
+global routing without overflow. Setup misses by 1.6 ns at global route, so detailed routing, the GDS and the whole
+sign-off run have not been done yet, and the cell count is over the estimate.
 
 ## Targets and results
 
@@ -29,14 +30,14 @@ placement exist, and the cell count still misses its target.
 | Setup slack after placement, slow corner | -0.43 ns or better | -0.096 ns | fb172f1, synth-1 |
 | Scan chains | 16, balanced within 5% | 16, 413 to 422 flops | fddc910, netlist-2 |
 | Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,687 | fddc910, netlist-2 |
-| Timing in every mode at both corners | met | after the clock tree, placement parasitics: setup +0.033 ns, hold +0.050 ns; not routed | 80bbaa9, route-1 |
+| Timing in every mode at both corners | met | at global route, slow corner, func: setup -1.614 ns after repair; not routed, so not signed off | route-2 |
 | Static IR drop, each rail | 1.6% at measured power | not run | |
-| Hold buffers | under 10% of cell area | 1.76% after the clock tree, 0.40% at macro inputs | 80bbaa9, route-1 |
+| Hold buffers | under 10% of cell area | 2.37% after the clock tree, 0.41% at macro inputs | route-2 |
 | Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (placed netlist) | fddc910, netlist-2 |
 | Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (placed netlist) | fddc910, netlist-2 |
 | Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (placed netlist) | fddc910, netlist-2 |
 | Control outputs after reset, four-state | never unknown | none unknown in 42 samples (placed netlist, Icarus) | fddc910, netlist-2 |
-| Global route overflow | none | 136 after 79 iterations (13,130 after the first pass); detailed routing not run | 80bbaa9, route-1 |
+| Global route overflow | none | 0 after 31 passes, 6.79 m of wire | route-2 |
 | DRC, LVS | clean | not run | |
 
 The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
@@ -50,12 +51,18 @@ IHP SG13G2 kit under `$PDK_ROOT`, Python 3 (standard library only) and GNU make.
 ## Use
 
 The test command is `bash .ci/run`. It runs the sign-off command on the lock, the design description, the bench and
-the mutants, the flow through placement with its constraint, macro and supply checks, the sign-off command's early
+the coverage and the mutants, the flow through placement with its constraint, macro and supply checks, the sign-off command's early
 run on the placed database, and the floorplan and scan check, and it closes with a count of passed and failed steps.
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, scan flop replacement, power grid, placement with scan stitched, in `build/flow` |
+| `make place` | synthesis, floorplan, scan flop replacement, power grid, placement with scan stitched and ties shared, in `build/flow` |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree with repair in all four modes at both corners, global route with antenna diodes and repair, fill and detailed route, then `final.odb`, netlist, SPEF and `final.gds` |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, netlist, SPEF, a Liberty timing model for each corner, the SDC files and the bus stages' timing report |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI) |
+| `make check-clock-tree` | skew and insertion delay of each clock and group at both corners |
+| `make check-hold-buffers` | hold-buffer area across all modes against 10% of cell area, with the share at the macro inputs |
+| `make check-current-density` | grid current density from the sign-off runs' current files against 56% of DCCURRENTDENSITY at the measured power |
 | `make ci-place` | the flow through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, groups, routing layers and the bus corridor |
 | `make netlist-checks` | the netlist checks on `NETLIST_DB` (default `build/flow/final.odb`): scan description, scan shift simulation, memory BIST, shift activity and the four-state run |
