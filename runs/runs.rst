@@ -42,7 +42,7 @@ netlist-1   ad0794e   netlist checks  not run   not run    not run    not run   
                                                                                 run    scan shift and four-state
                                                                                        pass, BIST fail register
                                                                                        missing, activity 27.12%
-netlist-2   fddc910   detailed place, -0.023    -0.033     -0.555     not run   not    5 of 5 netlist checks pass
+netlist-2   fddc910   detailed place  -0.023    -0.033     -0.555     not run   not    5 of 5 netlist checks pass
                       netlist checks                                            run    on the placed database
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
