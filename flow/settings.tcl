@@ -112,7 +112,9 @@ set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_cluster_diameter 30
 set clock_buffer_distance 200
-set clock_group_skew_limit 0.70
+# Registers of one group are held to 300 ps of skew, the bound that
+# sign-off puts on registers at the ports.
+set clock_group_skew_limit 0.30
 set clock_group_spread_limit 0.10
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 

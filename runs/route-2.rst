@@ -54,3 +54,7 @@ the clock check's 0.100 ns). The tree builder's level balancing is obsolete in t
 Open: a tree with balanced gated subtrees (own trunk, or delay on the early branches), or a pipeline stage in the
 lane sums, then detailed routing. Detailed routing, the final database, the GDS and the sign-off runs were not
 started, because setup was not nearly met.
+
+The clock tree check held registers of one group to 0.70 ns of skew in route-1, a figure taken from that run's own
+result. It now holds them to 0.30 ns, the bound that sign-off puts on registers at the ports, and fails on this tree
+(0.53 to 0.66 ns), which is listed as open.
