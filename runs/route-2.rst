@@ -1,5 +1,5 @@
-route-2: global route without overflow
-======================================
+route-2: global route without overflow, then congestion after repair
+====================================================================
 
 ``make cts`` and ``make grt`` with six threads on the merged design (groups balanced, ties shared, the BIST fail
 register kept, TopMetal1 stripes 2 um every 10 um), with two settings changed from route-1: the gap between the two
@@ -20,7 +20,8 @@ adjustments and the 180 um gap left 5,822 overflows, 4,879 of them vertical, in 
       600    0    1    1    0   30  587  613  705  321  459  256   18    2
       400    0    0    0    0   26    7    0    0    0  160  160    4    0
 
-The same five iterations with the smaller adjustments left 1,792. The stage's own run then converged.
+The same five iterations with the smaller adjustments left 1,792. The stage's own first global route then
+converged, but the stage failed later (see below).
 
 Result
 ------
@@ -45,13 +46,21 @@ Setup after repair at global route     not reached         -1.614 (TNS -95)
 Hold at global route, before repair    not reached         -0.620 slow, -0.708 fast
 =====================================  ==================  ==================
 
+The stage then failed. After setup and hold repair on the global routes and detailed placement, the incremental
+global route stopped on congestion after 65 minutes in all, so no 7_grt database was saved::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 895 endpoints with hold violations.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
 Setup repair at global route stopped at -1.614 ns with 117 endpoints failing (RSZ-0062). The worst path is the LK
 unit's lane sum, from ``u_lk.g_lane[0].u_lane.valid_out_q`` through 7 ns of adder logic into ``u_lk.sum_x_q[26]``.
 Its launch clock arrives 0.95 ns after its capture clock, because the tree builder balances the gated subtrees of a
 group only coarsely (skew inside a group 0.53 to 0.66 ns at the slow corner, group means within 0.137 ns, against
 the clock check's 0.100 ns). The tree builder's level balancing is obsolete in this OpenROAD and had no effect.
 
-Open: a tree with balanced gated subtrees (own trunk, or delay on the early branches), or a pipeline stage in the
+Open: room for the repair's buffers in the streets (the incremental route failed where the first pass had none to
+spare), a tree with balanced gated subtrees (own trunk, or delay on the early branches), or a pipeline stage in the
 lane sums, then detailed routing. Detailed routing, the final database, the GDS and the sign-off runs were not
 started, because setup was not nearly met.
 

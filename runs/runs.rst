@@ -54,7 +54,7 @@ Records:
 - ``trial-4.rst``: setup repair added to the placement stage.
 - ``trial-5.rst``: the scan groups balanced by spreading the LK unit's registers over the group clocks.
 - ``synth-1.rst``: logic optimization ahead of the delay mapping, and tie cells shared after global placement.
-- ``route-2.rst``: 180 um streets between the macros and smaller layer adjustments, global route without overflow.
+- ``route-2.rst``: 180 um streets between the macros and smaller layer adjustments; the first global route has no overflow, the reroute after repair is congested.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
 - ``netlist-1.rst``: the netlist checks on the placed database.

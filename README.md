@@ -12,9 +12,9 @@ The picture shows run route-2 after detailed placement, with 180 um streets betw
 (0 red, 1 green, 2 blue, 3 orange), other cells in light blue, the ten TopMetal1 supply taps in black on the north and
 south edges.
 
-The design is not signed off. The RTL is frozen, the bench with coverage and mutants passes, and the flow reaches
-global routing without overflow. Setup misses by 1.6 ns at global route, so detailed routing, the GDS and the whole
-sign-off run have not been done yet, and the cell count is over the estimate.
+The design is not signed off. The RTL is frozen, the bench with coverage and mutants passes, and the flow's first
+global route has no overflow. Setup misses by 1.6 ns at global route and the reroute after repair is congested, so
+detailed routing, the GDS and the whole sign-off run have not been done yet, and the cell count is over the estimate.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ sign-off run have not been done yet, and the cell count is over the estimate.
 | Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (placed netlist) | fddc910, netlist-2 |
 | Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (placed netlist) | fddc910, netlist-2 |
 | Control outputs after reset, four-state | never unknown | none unknown in 42 samples (placed netlist, Icarus) | fddc910, netlist-2 |
-| Global route overflow | none | 0 after 31 passes, 6.79 m of wire | 63c2583, route-2 |
+| Global route overflow | none | 0 in the first global route after 31 passes; the incremental route after repair stops with GRT-0232 | 63c2583, route-2 |
 | DRC, LVS | clean | not run | |
 
 The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
