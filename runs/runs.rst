@@ -32,7 +32,8 @@ synth-1     fb172f1   detailed place  -0.096    -0.669     -0.564     not run   
 route-1     80bbaa9   global route    +0.033    0          +0.050     136       not    1,022,407 um2 of cells,
                                                                                 run    hold buffers 1.76%
 route-2     63c2583   global route    -1.614    -95        -0.708     0         not    983,613 um2 of cells after the
-                                                                                run    tree, hold buffers 2.37%
+                                                                                run    tree, hold buffers 2.37%;
+                                                                                       reroute after repair congested
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
