@@ -34,6 +34,8 @@ route-1     80bbaa9   global route    +0.033    0          +0.050     136       
 route-2     63c2583   global route    -1.614    -95        -0.708     0         not    983,613 um2 of cells after the
                                                                                 run    tree, hold buffers 2.37%;
                                                                                        reroute after repair congested
+tree-1      870fa0c   clock tree      -0.304    -1.173     +0.050     not run   not    clock nets within the fanout
+                                                                                run    limit of 8
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
@@ -56,6 +58,7 @@ Records:
 - ``trial-5.rst``: the scan groups balanced by spreading the LK unit's registers over the group clocks.
 - ``synth-1.rst``: logic optimization ahead of the delay mapping, and tie cells shared after global placement.
 - ``route-2.rst``: 180 um streets between the macros and smaller layer adjustments; the first global route has no overflow, the reroute after repair is congested.
+- ``tree-1.rst``: clock nets split to the fanout limit after the tree.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
 - ``netlist-1.rst``: the netlist checks on the placed database.
