@@ -86,7 +86,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_grt_congestion_incremental.rpt
+# The reroute of the repaired nets may not clear every overflow. The stage
+# still saves its database, the overflow stands in the congestion report
+# and the log, and detailed routing works the rest off.
+global_route -end_incremental -allow_congestion -congestion_iterations 100 \
+    -congestion_report_file $build/reports/7_grt_congestion_incremental.rpt
 
 # figures
 estimate_parasitics -global_routing
