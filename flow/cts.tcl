@@ -10,20 +10,24 @@ estimate_parasitics -placement
 
 # Build one tree from each clock port through its mux, the group gates and
 # the functional gates. Liberty's fanout limit of 8 holds on clock nets
-# too, so leaf clusters take at most 8 sinks, and the tree gets no dummy
-# loads, which add to a root's fanout. The tree's nets get no non-default
-# rule, because repair after the tree can stop on them (ODB-0445).
+# too, and the builder caps its leaf clusters at that limit when it picks
+# their size and diameter itself. The tree gets no dummy loads, which add
+# to a root's fanout, and no non-default rule, because repair after the
+# tree can stop on them (ODB-0445). The builder's own latency balancing
+# is left off: it pads every gated tree with chains of root buffers from
+# a wire-less estimate, which made the tree a nanosecond longer and left
+# the short gated trees the latest. The branches are balanced below.
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
+    -tree_buf $clock_tree_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
     -sink_clustering_buffer $clock_leaf_buffer \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -apply_ndr none \
     -dont_use_dummy_load \
-    -repair_clock_nets
+    -repair_clock_nets \
+    -no_insertion_delay
 
 # Split the clock nets whose driver still exceeds the fanout limit. The
 # tree builder leaves the root buffer of some small gated trees with 16 or
@@ -69,8 +73,144 @@ foreach net [$block getNets] {
 }
 puts "split clock nets over the fanout limit with $split_count buffers"
 
-# legalize the tree buffers
+# Earliest and latest sink arrival below a load pin of the tree, kept in
+# branch_arrivals for every tree pin on the way
+proc is_tree_cell {master} {
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+        || [string match sg13g2_dlygate* $master] || [string match sg13g2_*lgcp_* $master]}]
+}
+
+proc branch_span {iterm} {
+    global branch_arrivals
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![is_tree_cell $master]} {
+        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        return [list $arrival $arrival]
+    }
+    set low 1e9
+    set high -1e9
+    foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load getIoType] ne "INPUT"} {
+                continue
+            }
+            lassign [branch_span $load] load_low load_high
+            set low [expr {min($low, $load_low)}]
+            set high [expr {max($high, $load_high)}]
+        }
+    }
+    set branch_arrivals($iterm) [list $low $high]
+    return [list $low $high]
+}
+
+# Plan delay for a branch, top down. A branch whose sinks fit in the
+# window is shifted into it as a whole; a wider one is split at its
+# driver's loads.
+proc plan_branch {iterm target} {
+    global branch_arrivals clock_balance_window balance_plan
+    set inst [$iterm getInst]
+    if {[info exists branch_arrivals($iterm)]} {
+        lassign $branch_arrivals($iterm) low high
+    } else {
+        set low [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set high $low
+    }
+    if {$low >= $target - $clock_balance_window} {
+        return
+    }
+    if {$high - $low <= $clock_balance_window} {
+        set shift [expr {$target - $clock_balance_window / 2.0 - ($low + $high) / 2.0}]
+        lappend balance_plan [list $iterm $shift [expr {$target - $high}]]
+        return
+    }
+    if {![info exists branch_arrivals($iterm)]} {
+        return
+    }
+    foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                plan_branch $load $target
+            }
+        }
+    }
+}
+
+# Balance the gated branches. Each clock's groups share one target, the
+# latest sink arrival after the tree, and every branch that starts
+# earlier than the window below it gets a chain of delay cells in front
+# of its first pin. A chain is kept 20% short of the room above the
+# branch, because a chain's first cell sees the slow edge of a long wire.
+# Later passes take up what is left with smaller cells.
 set_propagated_clock [all_clocks]
+set balance_roots {
+    {^u_clock_ctrl\.u_group\d+_gate\.u_cell$}
+    {^u_clock_ctrl\.u_bus_gate\.u_cell$}
+}
+set balance_target {}
+set delay_count 0
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    array unset branch_arrivals
+    set balance_plan {}
+    foreach pattern $balance_roots {
+        set roots {}
+        foreach inst [$block getInsts] {
+            if {[regexp $pattern [$inst getName]]} {
+                lappend roots [$inst findITerm CLK]
+            }
+        }
+        foreach root $roots {
+            lassign [branch_span $root] low high
+            if {$pass == 0} {
+                dict set balance_target $pattern \
+                    [expr {[dict exists $balance_target $pattern] ? max([dict get $balance_target $pattern], $high) : $high}]
+            }
+        }
+        set target [dict get $balance_target $pattern]
+        set planned [llength $balance_plan]
+        foreach root $roots {
+            plan_branch $root $target
+        }
+        puts [format "balance pass %d: %d early branches below %s, target %.3f ns" \
+            $pass [expr {[llength $balance_plan] - $planned}] $pattern $target]
+    }
+
+    set pass_count $delay_count
+    foreach item $balance_plan {
+        lassign $item load shift room
+        set chain {}
+        set total 0.0
+        foreach {cell delay} $clock_delay_cells {
+            while {$shift - $total >= 0.75 * $delay && $total + 1.2 * $delay <= $room} {
+                lappend chain $cell
+                set total [expr {$total + $delay}]
+            }
+        }
+        lassign [$load getAvgXY] found x y
+        foreach cell $chain {
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            insert_buffer -net [get_nets [[$load getNet] getName]] -load_pins $pin -buffer_cell $cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkdelay_$delay_count -net_name clkdelay_net_$delay_count
+            set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+            incr delay_count
+        }
+    }
+    puts "balance pass $pass: [expr {$delay_count - $pass_count}] delay cells"
+    if {$delay_count == $pass_count} {
+        break
+    }
+}
+puts "balanced the clock tree with $delay_count delay cells"
+
+# legalize the tree buffers
 estimate_parasitics -placement
 global_connect
 detailed_placement

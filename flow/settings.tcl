@@ -106,12 +106,22 @@ set scan_out_buffer sg13g2_buf_4
 set place_density 0.60
 
 # clock tree
-set clock_root_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_8
+set clock_tree_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_leaf_buffer sg13g2_buf_4
 set clock_cluster_size 8
-set clock_cluster_diameter 30
-set clock_buffer_distance 200
+set clock_buffer_distance 700
+# Delay cells that raise early branches, with their delay in ns at the
+# slow corner when driving one clock pin.
+set clock_delay_cells {
+    sg13g2_dlygate4sd3_1 0.60
+    sg13g2_dlygate4sd2_1 0.32
+    sg13g2_dlygate4sd1_1 0.24
+    sg13g2_buf_2         0.12
+}
+set clock_balance_window 0.16
+set clock_balance_passes 4
 # Registers of one group are held to 300 ps of skew, the bound that
 # sign-off puts on registers at the ports.
 set clock_group_skew_limit 0.30

@@ -25,7 +25,7 @@ if {[string match 8_* $stage] || $stage eq "final"} {
 set block [ord::get_db_block]
 
 # Collect the clock sinks below a net: flops, latches and macros. The
-# trace runs through buffers, inverters and clock gates.
+# trace runs through buffers, inverters, delay cells and clock gates.
 proc clock_sinks {net} {
     set sinks {}
     set queue [list $net]
@@ -45,7 +45,8 @@ proc clock_sinks {net} {
                 if {[[$iterm getMTerm] getName] eq "CLK"} {
                     lappend queue [[$inst findITerm GCLK] getNet]
                 }
-            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                    || [string match sg13g2_dlygate* $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT"} {
                         lappend queue [$output getNet]
