@@ -36,6 +36,11 @@ route-2     63c2583   global route    -1.614    -95        -0.708     0         
                                                                                        reroute after repair congested
 tree-1      870fa0c   clock tree      -0.304    -1.173     +0.050     not run   not    clock nets within the fanout
                                                                                 run    limit of 8
+tree-2      7ed80df   clock tree      -0.153    -0.153     +0.045     not run   not    906,672 um2 of cells after the
+                                                                                run    tree, hold buffers 1.37%;
+                                                                                       register skew in a group 0.19
+                                                                                       to 0.23 ns, latency 2.6 to
+                                                                                       2.8 ns
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
@@ -59,6 +64,7 @@ Records:
 - ``synth-1.rst``: logic optimization ahead of the delay mapping, and tie cells shared after global placement.
 - ``route-2.rst``: 180 um streets between the macros and smaller layer adjustments; the first global route has no overflow, the reroute after repair is congested.
 - ``tree-1.rst``: clock nets split to the fanout limit after the tree.
+- ``tree-2.rst``: a tree of ``buf_8`` without the builder's latency balancing, and delay cells in front of the early branches.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
 - ``netlist-1.rst``: the netlist checks on the placed database.

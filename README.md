@@ -32,7 +32,7 @@ detailed routing, the GDS and the whole sign-off run have not been done yet, and
 | Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,687 | fddc910, netlist-2 |
 | Timing in every mode at both corners | met | at global route, slow corner, func: setup -1.614 ns after repair; not routed, so not signed off | 63c2583, route-2 |
 | Static IR drop, each rail | 1.6% at measured power | not run | |
-| Hold buffers | under 10% of cell area | 2.37% after the clock tree, 0.41% at macro inputs | 63c2583, route-2 |
+| Hold buffers | under 10% of cell area | 1.37% after the clock tree, 0.29% at macro inputs | 7ed80df, tree-2 |
 | Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (placed netlist) | fddc910, netlist-2 |
 | Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (placed netlist) | fddc910, netlist-2 |
 | Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (placed netlist) | fddc910, netlist-2 |
