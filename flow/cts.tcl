@@ -14,9 +14,9 @@ estimate_parasitics -placement
 # their size and diameter itself. The tree gets no dummy loads, which add
 # to a root's fanout, and no non-default rule, because repair after the
 # tree can stop on them (ODB-0445). The builder's own latency balancing
-# is left off: it pads every gated tree with chains of root buffers from
-# a wire-less estimate, which made the tree a nanosecond longer and left
-# the short gated trees the latest. The branches are balanced below.
+# is left off. It padded the gated trees with chains of root buffers,
+# which made the tree a nanosecond longer and still left the short gated
+# trees the latest. The branches are balanced below instead.
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -tree_buf $clock_tree_buffer \
@@ -146,8 +146,9 @@ proc plan_branch {iterm target} {
 # latest sink arrival after the tree, and every branch that starts
 # earlier than the window below it gets a chain of delay cells in front
 # of its first pin. A chain is kept 20% short of the room above the
-# branch, because a chain's first cell sees the slow edge of a long wire.
-# Later passes take up what is left with smaller cells.
+# branch, because a cell at the end of a long wire sees a slow edge and
+# takes up to 45% longer. Later passes take up what is left with smaller
+# cells.
 set_propagated_clock [all_clocks]
 set balance_roots {
     {^u_clock_ctrl\.u_group\d+_gate\.u_cell$}
