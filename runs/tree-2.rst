@@ -111,6 +111,9 @@ Open
 
 The worst setup path after the tree is still the LK unit's lane sum (``u_lk.g_lane[0].u_lane.valid_out_q`` to
 ``u_lk.sum_y_q[3]``), now with both clocks at 2.67 ns, so what is left is the 5% derate on the unshared part of the
-tree and the path itself. The two flops of the shift phase counter are clocked from the mux output ahead of the
+tree and the path itself. At global route the worst path is the BIST compare (``u_bist.expect2_q`` to
+``u_bist.fail_any_q``, -2.408 ns), where one ``nand4_1`` on a long wire takes 2.18 ns, then the LK sums into the
+solver's operands (``u_lk.sum_x_q[12]`` to ``u_lk.u_solve.operand_ay_q[20]``, -1.938 ns). Both are for the repair at
+global route, which was not run. The two flops of the shift phase counter are clocked from the mux output ahead of the
 group gates and are not balanced (0.72 ns), which only the test modes time. Twenty branches stay below the window
 because the smallest cell would push them past the target. Sign-off was not run.
