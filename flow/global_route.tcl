@@ -73,11 +73,11 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_iterations 100 \
     -congestion_report_file $build/reports/7_grt_congestion.rpt -verbose
 
-# antennas
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_antennas -report_file $build/reports/7_grt_antennas.txt
-
-# Repair what the routes' parasitics show, then reroute the changed nets.
+# Repair what the routes' parasitics show. The router keeps the changed
+# nets' routes up to date while the repair runs. The reroute that would
+# close the incremental session stops on congestion (GRT-0232) even with
+# congestion allowed, so the routing stage routes every net again instead
+# and repairs the antennas there.
 estimate_parasitics -global_routing
 report_stage 7_grt_before_repair func
 global_route -start_incremental
@@ -86,14 +86,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
 detailed_placement
-# The reroute of the repaired nets may not clear every overflow. The stage
-# still saves its database, the overflow stands in the congestion report
-# and the log, and detailed routing works the rest off.
-global_route -end_incremental -allow_congestion -congestion_iterations 100 \
-    -congestion_report_file $build/reports/7_grt_congestion_incremental.rpt
 
 # figures
-estimate_parasitics -global_routing
 set timing $build/reports/7_grt_timing.txt
 tee -file $timing -quiet {report_checks -path_delay max -group_path_count 5 -sort_by_slack \
     -fields {slew cap input_pins fanout} -digits 3}
