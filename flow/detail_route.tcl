@@ -22,8 +22,6 @@ global_connect
 check_placement -verbose
 
 detailed_route \
-    -bottom_routing_layer $bottom_routing_layer \
-    -top_routing_layer $top_routing_layer \
     -droute_end_iter $route_iterations \
     -output_drc $build/reports/8_route_drc.rpt \
     -verbose 1

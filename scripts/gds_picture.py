@@ -23,10 +23,10 @@ for name, number, colour in metals:
     view.insert_layer(view.end_layers(), props)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.zoom_fit()
 
 # keep the die's aspect ratio
-box = view.box()
+box = view.cellview(0).cell.dbbox()
+view.zoom_box(box)
 pixels = int(globals().get("width", "1200"))
 height = max(1, int(pixels * box.height() / box.width()))
 view.save_image(output, pixels, height)
