@@ -41,6 +41,11 @@ tree-2      7ed80df   clock tree      -0.153    -0.153     +0.045     not run   
                                                                                        register skew in a group 0.19
                                                                                        to 0.23 ns, latency 2.6 to
                                                                                        2.8 ns
+grt-1       9a55198   global route    -2.408    -239       -0.325     0         not    estimate before repair at
+                      estimate,                                                 run    global route on tree-2; a
+                      before repair                                                    slew repair on a first global
+                                                                                       route in the tree stage gave
+                                                                                       -2.174 ns, not adopted
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
@@ -65,6 +70,7 @@ Records:
 - ``route-2.rst``: 180 um streets between the macros and smaller layer adjustments; the first global route has no overflow, the reroute after repair is congested.
 - ``tree-1.rst``: clock nets split to the fanout limit after the tree.
 - ``tree-2.rst``: a tree of ``buf_8`` without the builder's latency balancing, and delay cells in front of the early branches.
+- ``grt-1.rst``: why setup is worse at global route than after the tree (detours round the macro rows), and a repair on a first global route in the clock tree stage, tried and not adopted.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.
 - ``netlist-1.rst``: the netlist checks on the placed database.
