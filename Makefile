@@ -5,7 +5,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn gplace place cts grt route final eco ci-place \
+.PHONY: all synth floorplan scan pdn gplace place cts grt route final picture ci-place \
         check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad early \
         clean-flow check-hold-buffers check-hold-buffers-bad \
         check-current-density check-current-density-bad handoff signoff FORCE
@@ -308,6 +308,10 @@ netlist-checks netlist-checks-bad:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	if [ $$failed -eq 0 ]; then echo "PASS $@: $$passed of $$passed"; else echo "FAIL $@: $$failed of $$((passed + failed)) failed"; exit 1; fi
+
+# picture of the routed layout for the README
+picture: $(BUILD)/final.gds
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/final.gds -rd output=runs/routed.png -rd width=1000
 
 # hand-off views, each corner in a session of its own
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
