@@ -5,7 +5,8 @@ Each row is one run of the flow or of the sign-off command that decided somethin
 the tool's lines, the diagnosis and the fix. Slack is at the slow corner with 5% derate and the specification's
 uncertainty, from the flow's own report after detailed placement with estimated parasitics (no clock tree yet, so
 hold is with ideal clocks). From route-1 on, slack is after the clock tree at both corners, and hold is the worst of
-the four modes. Detailed routing and DRC have not been run.
+the four modes. Route-3 gives the routed run's figures at global route, and signoff-1 gives sign-off's on the routed design, with
+its own extraction.
 
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 Run         Commit    Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area
@@ -46,6 +47,13 @@ grt-1       9a55198   global route    -2.408    -239       -0.325     0         
                       before repair                                                    slew repair on a first global
                                                                                        route in the tree stage gave
                                                                                        -2.174 ns, not adopted
+route-3     da09db1   GDS             -1.218    -29        -0.082     0         1      at global route; 935,472 um2
+                                                                                short  of cells, hold buffers
+                                                                                       2.72%, 91 antenna nets after
+                                                                                       routing
+signoff-1   c8ef060   sign-off, both  -7.554    -3,163     -0.820     0         clean  sign-off fails routing,
+                      variants                                                         antenna, lvs, slack, clocks,
+                                                                                       electrical; IR drop 0.27%
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants
                                                                                 run    pass (see bench-1)
 bench-2     c5efee2   bench,          not run   not run    not run    not run   not    12 of 12 runs pass, coverage
@@ -70,6 +78,8 @@ Records:
 - ``route-2.rst``: 180 um streets between the macros and smaller layer adjustments; the first global route has no overflow, the reroute after repair is congested.
 - ``tree-1.rst``: clock nets split to the fanout limit after the tree.
 - ``tree-2.rst``: a tree of ``buf_8`` without the builder's latency balancing, and delay cells in front of the early branches.
+- ``route-3.rst``: the first detailed route and GDS, and the global route stage without its closing reroute.
+- ``signoff-1.rst``: the whole sign-off run in both power variants on the routed design.
 - ``grt-1.rst``: why setup is worse at global route than after the tree (detours round the macro rows), and a repair on a first global route in the clock tree stage, tried and not adopted.
 - ``bench-1.rst``: the bench and the mutants on the full RTL.
 - ``bench-2.rst``: track_cycles at the result port, mutant survivors and coverage.

@@ -6,41 +6,49 @@ SG13G2 with a 115 MHz core clock and 14 SRAM macros. It tracks up to 256 feature
 tracks by Hamming distance between 256-bit descriptors. It also carries the ISP's 145-bit DRAM write bus from west
 to east through two pipeline stages. Scan shift is staggered over four clock groups.
 
-![Placed design, run route-2](runs/placed.png)
+![Routed design, run route-3](runs/routed.png)
 
-The picture shows run route-2 after detailed placement, with 180 um streets between the macros of each row: macros in grey, scan flip-flops coloured by clock group
-(0 red, 1 green, 2 blue, 3 orange), other cells in light blue, the ten TopMetal1 supply taps in black on the north and
-south edges.
+The picture shows the routed GDS of run route-3 (made by `make picture` with `scripts/gds_picture.py`): the 14
+SRAM macros in black in their rows with 180 um streets, the metal layers in colour (Metal3 in green on top), the
+TopMetal1 supply taps on the north and south edges and the bus corridor on Metal5 across the upper macro row.
 
-The design is not signed off. The RTL is frozen, the bench with coverage and mutants passes, and the flow's first
-global route has no overflow. Setup misses by 1.6 ns at global route and the reroute after repair is congested, so
-detailed routing, the GDS and the whole sign-off run have not been done yet, and the cell count is over the estimate.
+The design is routed and has been through the whole sign-off run in both power variants (signoff-1), which fails.
+The RTL is frozen, and the bench, coverage, mutants, equivalence, gate-level simulation, power and IR drop pass.
+Timing misses by 7.6 ns of setup and 0.8 ns of hold at the slow corner. The stages before routing estimate wires
+with the technology LEF's values (0.515 ohm/um, a quarter of the kit's correlated 2.07 ohm/um) and as straight
+trees over the macros, so repair never sees the slews of the long nets that extraction shows. One Metal5 short, 91 antenna nets and the DRC results are also open, and the cell count is over
+the estimate.
 
 ## Targets and results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Cycles a tracked feature at four lanes | at most 300 | 288.0 (bench, result spacing) | c5efee2, bench-2 |
-| Cycles a 256-track frame | at most 239,583 | 69,684 | c5efee2, bench-2 |
-| Bench runs | all pass | 12 of 12 | c5efee2, bench-2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20, 5 survivors | c5efee2, bench-2 |
-| Coverage, lines and branches | 90% each | 100%, 99.7% | c5efee2, bench-2 |
-| Cells | about 31,000 | 36,008 logic, 6,653 flip-flops, 1,078 ties | fb172f1, synth-1 |
-| Utilization | 52% | 48.7% placed, 51.9% with the tree and repair allowance | fb172f1, synth-1 |
-| Setup slack after placement, slow corner | -0.43 ns or better | -0.096 ns | fb172f1, synth-1 |
-| Scan chains | 16, balanced within 5% | 16, 413 to 422 flops | fddc910, netlist-2 |
+| Cycles a tracked feature at four lanes | at most 300 | 288.0 (bench, result spacing) | c8ef060, signoff-1 |
+| Cycles a 256-track frame | at most 239,583 | 69,684 | c8ef060, signoff-1 |
+| Bench runs | all pass | 17 of 17 items | c8ef060, signoff-1 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (90%, 90%) | c8ef060, signoff-1 |
+| Coverage, lines and branches | 90% each | 100%, 99.7% | c8ef060, signoff-1 |
+| Cells | about 31,000 | 36,008 logic, 6,653 flip-flops, 1,078 ties after placement | fb172f1, synth-1 |
+| Utilization | 52% | 48.8% placed, 51.9% with the tree and repair allowance; 51.2% routed (sign-off) | c8ef060, signoff-1 |
+| Timing in every mode at both corners | met | setup -7.554 ns, hold -0.820 ns at the slow corner in func; hold -0.536 ns at the fast corner | c8ef060, signoff-1 |
+| Setup at global route after repair | | -1.218 ns (44 endpoints) | da09db1, route-3 |
+| Clock tree, register skew in a group | at most 0.30 ns | 0.19 to 0.23 ns at the tree stage; sign-off's port-register skew 0.59 ns (core_clk), 1.57 ns (bus_clk) routed | 7ed80df, tree-2; c8ef060, signoff-1 |
+| Static IR drop, each rail | 1.6% at measured power | 0.27% func (81.8 mW), 0.15% shift (42.9 mW) | c8ef060, signoff-1 |
+| Grid current density | under 56% of DCCURRENTDENSITY | 37.4% func, 20.3% shift | c8ef060, signoff-1 |
+| Hold buffers | under 10% of cell area | 3.56%, 0.33% at macro inputs (routed) | c8ef060, signoff-1 |
+| Scan chains | 16, balanced within 5% | 16, 413 to 422 flops | c8ef060, signoff-1 |
 | Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,687 | fddc910, netlist-2 |
-| Timing in every mode at both corners | met | at global route, slow corner, func: setup -1.614 ns after repair; not routed, so not signed off | 63c2583, route-2 |
-| Static IR drop, each rail | 1.6% at measured power | not run | |
-| Hold buffers | under 10% of cell area | 1.37% after the clock tree, 0.29% at macro inputs | 7ed80df, tree-2 |
-| Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (placed netlist) | fddc910, netlist-2 |
-| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (placed netlist) | fddc910, netlist-2 |
-| Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (placed netlist) | fddc910, netlist-2 |
-| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (placed netlist, Icarus) | fddc910, netlist-2 |
-| Global route overflow | none | 0 in the first global route after 31 passes; the incremental route after repair stops with GRT-0232 | 63c2583, route-2 |
-| DRC, LVS | clean | not run | |
+| Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (routed netlist) | c8ef060, signoff-1 |
+| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (routed netlist) | c8ef060, signoff-1 |
+| Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (routed netlist) | c8ef060, signoff-1 |
+| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (routed netlist, Icarus) | c8ef060, signoff-1 |
+| Global route overflow | none | 0 in the routing stage's global route | da09db1, route-3 |
+| DRC | clean | clean, main and extra rules | c8ef060, signoff-1 |
+| LVS | clean | one short, VDD to a clock leaf net on Metal5 | c8ef060, signoff-1 |
+| Antenna | none | 91 nets after detailed routing | c8ef060, signoff-1 |
 
-The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs.
+The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs, and `runs/signoff.csv` holds
+the main figures of signoff-1, written by the sign-off command itself (`make signoff RECORD=1`).
 
 ## Tools
 
@@ -57,8 +65,9 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, placement with scan stitched and ties shared, in `build/flow` |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree with repair in all four modes at both corners, global route with antenna diodes and repair, fill and detailed route, then `final.odb`, netlist, SPEF and `final.gds` |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree balanced with delay cells and repaired in all four modes at both corners; global route with diodes at the macros and repair on the routes; a second global route with antenna repair, fill and detailed route; then `final.odb`, netlist, SPEF and `final.gds` |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, netlist, SPEF, a Liberty timing model for each corner, the SDC files and the bus stages' timing report |
+| `make picture` | the picture of the routed GDS in `runs/routed.png` |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI) |
 | `make check-clock-tree` | skew and insertion delay of each clock and group at both corners |
 | `make check-hold-buffers` | hold-buffer area across all modes against 10% of cell area, with the share at the macro inputs |
@@ -76,8 +85,8 @@ run on the placed database, and the floorplan and scan check, and it closes with
 Each netlist check has its own target (`netlist-shift`, `netlist-bist`, `netlist-activity`, `netlist-xcheck`,
 `scan-description`) and a bad case (the same name with `-bad`). They write the netlist with OpenROAD, simulate it in
 Verilator with cell models from the kit's Liberty, and run the four-state check in Icarus with the kit's own cell models.
-Every register starts from a random value of `SEED` (default 1). The netlist figures above come from the placed
-database, since the routed one does not exist yet.
+Every register starts from a random value of `SEED` (default 1). The netlist figures above come from the routed
+database of signoff-1.
 
 ## Documents
 
