@@ -51,7 +51,7 @@ route-3     da09db1   GDS             -1.218    -29        -0.082     0         
                                                                                 short  of cells, hold buffers
                                                                                        2.72%, 91 antenna nets after
                                                                                        routing
-signoff-1   c8ef060   sign-off, both  -7.554    -3,163     -0.820     0         clean  sign-off fails routing,
+signoff-1   da09db1   sign-off, both  -7.554    -3,163     -0.820     0         clean  sign-off fails routing,
                       variants                                                         antenna, lvs, slack, clocks,
                                                                                        electrical; IR drop 0.27%
 bench-1     5f450f8   bench, mutants  not run   not run    not run    not run   not    11 of 11 runs pass, mutants

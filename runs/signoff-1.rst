@@ -1,7 +1,8 @@
 signoff-1: the whole sign-off on the routed design
 ==================================================
 
-``make signoff THREADS=8 RECORD=1`` at c8ef060, on the routed database of route-3. The sign-off command ran whole
+``make signoff THREADS=8 RECORD=1`` at da09db1 (the flow and the sign-off configuration of that commit), on the
+routed database of route-3. The sign-off command ran whole
 in both power variants side by side, ``func`` with the sustained run's activity and ``shift`` with random scan
 patterns, every mode at the slow, typical and fast corners. The project's own checks followed, each with its
 failing case. The command took 50 minutes a variant, most of it in DRC with the kit's extra rules (47 minutes).

@@ -23,29 +23,29 @@ the estimate.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Cycles a tracked feature at four lanes | at most 300 | 288.0 (bench, result spacing) | c8ef060, signoff-1 |
-| Cycles a 256-track frame | at most 239,583 | 69,684 | c8ef060, signoff-1 |
-| Bench runs | all pass | 17 of 17 items | c8ef060, signoff-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (90%, 90%) | c8ef060, signoff-1 |
-| Coverage, lines and branches | 90% each | 100%, 99.7% | c8ef060, signoff-1 |
+| Cycles a tracked feature at four lanes | at most 300 | 288.0 (bench, result spacing) | da09db1, signoff-1 |
+| Cycles a 256-track frame | at most 239,583 | 69,684 | da09db1, signoff-1 |
+| Bench runs | all pass | 17 of 17 items | da09db1, signoff-1 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (90%, 90%) | da09db1, signoff-1 |
+| Coverage, lines and branches | 90% each | 100%, 99.7% | da09db1, signoff-1 |
 | Cells | about 31,000 | 36,008 logic, 6,653 flip-flops, 1,078 ties after placement | fb172f1, synth-1 |
-| Utilization | 52% | 48.8% placed, 51.9% with the tree and repair allowance; 51.2% routed (sign-off) | c8ef060, signoff-1 |
-| Timing in every mode at both corners | met | setup -7.554 ns, hold -0.820 ns at the slow corner in func; hold -0.536 ns at the fast corner | c8ef060, signoff-1 |
+| Utilization | 52% | 48.8% placed, 51.9% with the tree and repair allowance; 51.2% routed (sign-off) | da09db1, signoff-1 |
+| Timing in every mode at both corners | met | setup -7.554 ns, hold -0.820 ns at the slow corner in func; hold -0.536 ns at the fast corner | da09db1, signoff-1 |
 | Setup at global route after repair | | -1.218 ns (44 endpoints) | da09db1, route-3 |
-| Clock tree, register skew in a group | at most 0.30 ns | 0.19 to 0.23 ns at the tree stage; sign-off's port-register skew 0.59 ns (core_clk), 1.57 ns (bus_clk) routed | 7ed80df, tree-2; c8ef060, signoff-1 |
-| Static IR drop, each rail | 1.6% at measured power | 0.27% func (81.8 mW), 0.15% shift (42.9 mW) | c8ef060, signoff-1 |
-| Grid current density | under 56% of DCCURRENTDENSITY | 37.4% func, 20.3% shift | c8ef060, signoff-1 |
-| Hold buffers | under 10% of cell area | 3.56%, 0.33% at macro inputs (routed) | c8ef060, signoff-1 |
-| Scan chains | 16, balanced within 5% | 16, 413 to 422 flops | c8ef060, signoff-1 |
+| Clock tree, register skew in a group | at most 0.30 ns | 0.19 to 0.23 ns at the tree stage; sign-off's port-register skew 0.59 ns (core_clk), 1.57 ns (bus_clk) routed | 7ed80df, tree-2; da09db1, signoff-1 |
+| Static IR drop, each rail | 1.6% at measured power | 0.27% func (81.8 mW), 0.15% shift (42.9 mW) | da09db1, signoff-1 |
+| Grid current density | under 56% of DCCURRENTDENSITY | 37.4% func, 20.3% shift | da09db1, signoff-1 |
+| Hold buffers | under 10% of cell area | 3.56%, 0.33% at macro inputs (routed) | da09db1, signoff-1 |
+| Scan chains | 16, balanced within 5% | 16, 413 to 422 flops | da09db1, signoff-1 |
 | Flip-flops a group | a quarter within 0.5% | 1,655, 1,657, 1,666, 1,687 | fddc910, netlist-2 |
-| Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (routed netlist) | c8ef060, signoff-1 |
-| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (routed netlist) | c8ef060, signoff-1 |
-| Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (routed netlist) | c8ef060, signoff-1 |
-| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (routed netlist, Icarus) | c8ef060, signoff-1 |
+| Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (routed netlist) | da09db1, signoff-1 |
+| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (routed netlist) | da09db1, signoff-1 |
+| Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (routed netlist) | da09db1, signoff-1 |
+| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (routed netlist, Icarus) | da09db1, signoff-1 |
 | Global route overflow | none | 0 in the routing stage's global route | da09db1, route-3 |
-| DRC | clean | clean, main and extra rules | c8ef060, signoff-1 |
-| LVS | clean | one short, VDD to a clock leaf net on Metal5 | c8ef060, signoff-1 |
-| Antenna | none | 91 nets after detailed routing | c8ef060, signoff-1 |
+| DRC | clean | clean, main and extra rules | da09db1, signoff-1 |
+| LVS | clean | one short, VDD to a clock leaf net on Metal5 | da09db1, signoff-1 |
+| Antenna | none | 91 nets after detailed routing | da09db1, signoff-1 |
 
 The open items are listed in `signoff/pending`. `runs/runs.rst` has the table of runs, and `runs/signoff.csv` holds
 the main figures of signoff-1, written by the sign-off command itself (`make signoff RECORD=1`).
