@@ -18,6 +18,10 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 
+# The extraction does not annotate the timer by itself. Without this, the
+# figures below had no wire parasitics and read 7 ns better than sign-off.
+read_spef $build/final.spef
+
 # figures with extracted parasitics
 set timing $build/reports/final_timing.txt
 tee -file $timing -quiet {report_checks -path_delay max -group_path_count 5 -sort_by_slack \

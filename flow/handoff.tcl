@@ -16,9 +16,8 @@ read_sdc $::env(FUNC_SDC)
 # nominal model, so both corners' views use nominal RC.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-if {$corner eq "slow"} {
-    write_spef $out/fte_top.spef
-}
+write_spef $out/fte_top_$corner.spef
+read_spef $out/fte_top_$corner.spef
 
 # timing view and the bus stages' budget for the bus owner
 write_timing_model -library_name fte_top_$corner $out/fte_top_$corner.lib

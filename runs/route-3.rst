@@ -83,9 +83,15 @@ Stage time, synthesis to hand-off views    not reached                 1 h 55 mi
 =========================================  ==========================  ==========================
 
 The final stage's own timing report read +0.789 ns of setup, because the extraction does not annotate the timer
-and the report had no wire parasitics. The same database with the extracted SPEF read back gives -6.31 ns, and
-sign-off reads -7.55 ns (signoff-1). The final stage and the hand-off views now read the SPEF back after writing
-it. The hand-off Liberty models of this run were written without wire parasitics and are not valid.
+and the report had no wire parasitics. The final stage and the hand-off views now read the SPEF back after writing
+it. After signoff-1, ``make final handoff`` ran again with that change on the same routed database, which wrote
+the final database and the GDS again (sign-off was not run again on them) and gave at the slow corner in func::
+
+    slow  setup WNS   -6.310 ns  TNS  -2473.866 ns  hold WNS   -0.680 ns  TNS    -27.415 ns
+    fast  setup WNS    2.307 ns  TNS      0.000 ns  hold WNS   -0.615 ns  TNS    -54.839 ns
+
+Sign-off reads -7.554 ns on the same layout (signoff-1), with its capacitance factor of 1.12 at the slow corner.
+The hand-off Liberty models are now written with the extracted parasitics, one SPEF for each corner's session.
 
 Not run or open
 ---------------

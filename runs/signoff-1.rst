@@ -93,7 +93,9 @@ Shift activity, routed netlist         PASS     13.09% worst edge on random patt
 Four-state check, routed netlist       PASS     no control output unknown in 42 samples
 =====================================  =======  ================================================================
 
-Each check's failing case failed as it must (@BAD@).
+Each check's failing case failed as it must: a broken floorplan, a tree check held to 10 ps, hold buffers over
+the limit, currents ten times the measured ones, and the five netlist cases (unstaggered groups, an enabled macro, a
+stuck memory cell, a chain crossing groups and a phase counter without its clear).
 
 Open
 ----
@@ -101,4 +103,5 @@ Open
 Every miss stands in ``signoff/pending``. The timing misses want a wire model near the extraction in every stage
 before routing (the kit's correlated values), buffering or placement for the nets that cross a macro row, and a
 clock tree that is balanced on that model. The short and the antennas want an ECO stage on the routed database.
-The hand-off Liberty views of this run were written without wire parasitics and must be written again.
+The hand-off Liberty views of this run were written without wire parasitics. They were written again afterwards
+with the extracted parasitics (route-3).
