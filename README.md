@@ -16,8 +16,8 @@ The design is routed and has been through the whole sign-off run in both power v
 The RTL is frozen, and the bench, coverage, mutants, equivalence, gate-level simulation, power and IR drop pass.
 Timing misses by 7.6 ns of setup and 0.8 ns of hold at the slow corner. The stages before routing estimate wires
 with the technology LEF's values (0.515 ohm/um, a quarter of the kit's correlated 2.07 ohm/um) and as straight
-trees over the macros, so repair never sees the slews of the long nets that extraction shows. One Metal5 short, 91 antenna nets and the DRC results are also open, and the cell count is over
-the estimate.
+trees over the macros, so repair never sees the slews of the long nets that extraction shows. DRC is clean, but one
+Metal5 short and 91 antenna nets are open, and the cell count is over the estimate.
 
 ## Targets and results
 
