@@ -5,7 +5,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn gplace place cts grt route final picture ci-place \
+.PHONY: all synth floorplan scan pdn gplace place cts grt route eco final picture ci-place \
         check-floorplan check-floorplan-bad check-clock-tree check-clock-tree-bad early \
         clean-flow check-hold-buffers check-hold-buffers-bad \
         check-current-density check-current-density-bad handoff signoff FORCE
@@ -23,6 +23,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 # Each stage also depends on a digest of its inputs' contents, which is
@@ -38,6 +39,7 @@ INPUTS_place     := flow/detail_place.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl $(CONSTRAINTS) $(SETTINGS)
 INPUTS_grt       := flow/global_route.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_route     := flow/detail_route.tcl $(SETTINGS)
+INPUTS_eco       := flow/eco.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_final     := flow/final.tcl flow/stream_gds.py $(SETTINGS)
 
 $(BUILD)/inputs/%.md5: FORCE
@@ -84,6 +86,11 @@ $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/inputs/grt.md5
 
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(BUILD)/inputs/route.md5
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
+
+# Antenna repair and short repair on the routed database. The final stage
+# still reads 8_route.odb.
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/inputs/eco.md5
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
 
 # final database, DEF, netlist and parasitics, then the GDS from the DEF
 $(BUILD)/final.odb: $(BUILD)/8_route.odb $(BUILD)/inputs/final.md5
