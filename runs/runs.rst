@@ -57,6 +57,10 @@ netlist-1   ad0794e   netlist checks  not run   not run    not run    not run   
                                                                                        missing, activity 27.12%
 netlist-2   fddc910   detailed place  -0.023    -0.033     -0.555     not run   not    5 of 5 netlist checks pass
                       netlist checks                                            run    on the placed database
+eco-1       60fbdd8   routing ECO,    not run   not run    not run    not run   2      route-3's routed database,
+                      stopped in                                                       antenna nets 91 to 5 in two
+                      round 3                                                          rounds with 246 diodes; the
+                                                                                       Metal5 short stays
 ==========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -76,3 +80,4 @@ Records:
 - ``netlist-1.rst``: the netlist checks on the placed database.
 - ``netlist-2.rst``: the netlist checks after the group balance and with the BIST fail register kept.
 - ``route-1.rst``: the clock tree, repair in every mode, and the first global route.
+- ``eco-1.rst``: antenna repair and the short's reroute on the routed database, stopped in its third round.
