@@ -20,7 +20,7 @@ Antennas were repaired on the global routes only, and the detailed routes of 91 
     [INFO ANT-0001] Found 106 pin violations.
 
 The worst cumulative area ratio in that report is 862 on Metal3 (``net1766`` at ``_42478_/A0``), against the
-limit of 200 (route-3 gave 244, which is not the worst in the report). Metal4 has 66 of the violations, Metal3
+limit of 200. Metal4 has 66 of the violations, Metal3
 55 and Metal2 18.
 
 Fix

@@ -59,7 +59,7 @@ The one left is a short on Metal5 between a supply strap and a clock leaf net of
         bbox = (1480.8200, 1112.0100) - (1481.0200, 1113.2100) on Layer Metal5
 
 The routes total 5.07 m with 447,155 vias, most of it on Metal3 (1.70 m) and Metal2 (1.28 m). After routing,
-``check_antennas`` finds 91 nets over the antenna ratio, up to 244 on Metal3, because antennas were repaired on the
+``check_antennas`` finds 91 nets over the antenna ratio, up to a cumulative 862 on Metal3, because antennas were repaired on the
 global routes only and not again after detailed routing. The final database has 34 pins over the fanout limit of
 8, all of them drivers of antenna diodes, clock nets among them (``clkbuf_5_31__f_gclk[3]``, 18 loads).
 

@@ -55,7 +55,7 @@ Layout
 
 The router left one short on Metal5, VDD to ``clknet_4_1__leaf_u_loader.u_entry3_gate.gclk_o``, which fails both
 routing and LVS. LVS otherwise matches every pin and port. 91 nets break the antenna rule on the detailed routes,
-up to a ratio of 244 against 200, since antennas were repaired on the global routes only. ``test_clk`` reaches
+up to a cumulative ratio of 862 against 200, since antennas were repaired on the global routes only. ``test_clk`` reaches
 logic with no port buffer.
 
 Power and supply

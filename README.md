@@ -67,6 +67,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, placement with scan stitched and ties shared, in `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree balanced with delay cells and repaired in all four modes at both corners; global route with diodes at the macros and repair on the routes; a second global route with antenna repair, fill and detailed route; then `final.odb`, netlist, SPEF and `final.gds` |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, netlist, SPEF, a Liberty timing model for each corner, the SDC files and the bus stages' timing report |
+| `make eco` | antenna repair on the detailed routes and a reroute of the router's shorted nets, `9_eco.odb` from `8_route.odb`; not yet in the chain to `final` (eco-1 did not finish) |
 | `make picture` | the picture of the routed GDS in `runs/routed.png` |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI) |
 | `make check-clock-tree` | skew and insertion delay of each clock and group at both corners |
