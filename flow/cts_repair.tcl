@@ -1,6 +1,7 @@
 # Repair after the clock tree, one mode a session
 
 source flow/load.tcl
+source flow/rebuffer_chains.tcl
 set mode $::env(REPAIR_MODE)
 read_corner_views
 read_db $build/$::env(REPAIR_FROM).odb
@@ -25,8 +26,12 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# setup at the slow corner
+# setup at the slow corner; then the rebuffer chains come out, and a
+# second pass sizes without buffering, which builds no new chains
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
+if {[remove_rebuffer_chains] > 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -repair_tns 100
+}
 
 # hold at both corners
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \

@@ -1,6 +1,7 @@
 # Repair, detailed placement and timing
 
 source flow/load.tcl
+source flow/rebuffer_chains.tcl
 load_checkpoint 5_1_gplace
 read_sdc $::env(FUNC_SDC)
 set_wire_model
@@ -17,6 +18,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Repair setup at the slow corner. Fanout repair leaves trees of small
 # buffers on the decode and control nets, which only timing repair sizes.
 repair_timing -setup -skip_pin_swap
+remove_rebuffer_chains
 global_connect
 
 # legalize

@@ -80,13 +80,16 @@ global_route -congestion_iterations 100 \
 # congestion too, so the routing stage routes every net again instead and
 # repairs the antennas there. Sign-off checks slew on the nets of
 # scan_en and scan_mode too, so they are released as at placement.
+# Setup repair here sizes and does not buffer: buffering strings chains
+# of rebuffer cells (see remove_rebuffer_chains), and removing buffers in
+# a session with global routes stopped OpenROAD in GlobalRouter::removeNet.
 estimate_parasitics -global_routing
 report_stage 7_grt_before_repair func
 global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
 detailed_placement
