@@ -78,72 +78,6 @@ module fte_lk_solve (
         end
     endfunction
 
-    // Radix-4 Booth product of a 28-bit and a 14-bit signed operand added
-    // to a 48-bit value, as a carry-save tree with one carry-propagate
-    // adder at the end.
-    function [47:0] booth_mac;
-        input signed [27:0] a;
-        input signed [13:0] b;
-        input [47:0]        addend;
-        reg   [14:0]        code;
-        reg   [2:0]         digit;
-        reg   [47:0]        single;
-        reg   [47:0]        double;
-        reg   [47:0]        pick;
-        reg   [335:0]       part;
-        reg   [47:0]        fix;
-        reg   [47:0]        s1;
-        reg   [47:0]        c1;
-        reg   [47:0]        s2;
-        reg   [47:0]        c2;
-        reg   [47:0]        s3;
-        reg   [47:0]        c3;
-        reg   [47:0]        s4;
-        reg   [47:0]        c4;
-        reg   [47:0]        s5;
-        reg   [47:0]        c5;
-        reg   [47:0]        s6;
-        reg   [47:0]        c6;
-        reg   [47:0]        s7;
-        reg   [47:0]        c7;
-        integer             k;
-        begin
-            code = {b, 1'b0};
-            single = {{20{a[27]}}, a};
-            double = {single[46:0], 1'b0};
-            fix = 48'd0;
-
-            // select and complement the partial products
-            for (k = 0; k < 7; k = k + 1) begin
-                digit = code[2*k +: 3];
-                case (digit)
-                    3'b001, 3'b010, 3'b101, 3'b110: pick = single;
-                    3'b011, 3'b100: pick = double;
-                    default: pick = 48'd0;
-                endcase
-                part[48*k +: 48] = (pick ^ {48{digit[2]}}) << (2 * k);
-                fix[2*k] = digit[2];
-            end
-
-            // compress nine rows to two
-            s1 = part[0 +: 48] ^ part[48 +: 48] ^ part[96 +: 48];
-            c1 = ((part[0 +: 48] & part[48 +: 48]) | (part[0 +: 48] & part[96 +: 48]) | (part[48 +: 48] & part[96 +: 48])) << 1;
-            s2 = part[144 +: 48] ^ part[192 +: 48] ^ part[240 +: 48];
-            c2 = ((part[144 +: 48] & part[192 +: 48]) | (part[144 +: 48] & part[240 +: 48]) | (part[192 +: 48] & part[240 +: 48])) << 1;
-            s3 = part[288 +: 48] ^ fix ^ addend;
-            c3 = ((part[288 +: 48] & fix) | (part[288 +: 48] & addend) | (fix & addend)) << 1;
-            s4 = s1 ^ c1 ^ s2;
-            c4 = ((s1 & c1) | (s1 & s2) | (c1 & s2)) << 1;
-            s5 = c2 ^ s3 ^ c3;
-            c5 = ((c2 & s3) | (c2 & c3) | (s3 & c3)) << 1;
-            s6 = s4 ^ c4 ^ s5;
-            c6 = ((s4 & c4) | (s4 & s5) | (c4 & s5)) << 1;
-            s7 = s6 ^ c6 ^ c5;
-            c7 = ((s6 & c6) | (s6 & c5) | (c6 & c5)) << 1;
-            booth_mac = s7 + c7;
-        end
-    endfunction
-
     // clamp to +-32 from the sign, the bits above bit 5 all zero or all
     // one, and bits 5 to 0
     function signed [6:0] clamp32;
@@ -177,6 +111,7 @@ module fte_lk_solve (
 
     // step control, one flag a step
     reg  [6:0]  step_q;
+    reg         take_sums_q;
     reg         context_q;
     reg         setup_q;
 
@@ -261,8 +196,8 @@ module fte_lk_solve (
 
     // multiply-accumulate: step 0 takes the sums straight from the
     // accumulators, later steps the operand registers
-    wire signed [27:0] multiplicand_x = step_q[0] ? {sum_x_i[26], sum_x_i} : operand_ax_q;
-    wire signed [27:0] multiplicand_y = step_q[0] ? {sum_y_i[26], sum_y_i} : operand_ay_q;
+    wire signed [27:0] multiplicand_x = take_sums_q ? {sum_x_i[26], sum_x_i} : operand_ax_q;
+    wire signed [27:0] multiplicand_y = take_sums_q ? {sum_y_i[26], sum_y_i} : operand_ay_q;
     wire        subtract = step_q[1] & ~in_setup;
 
     // n r in three slices of n, with 2^(h-1) added to the lowest. The
@@ -270,8 +205,22 @@ module fte_lk_solve (
     wire [47:0] round_term = 48'd1 << (shift_h_sel_q - 6'd1);
     wire [47:0] addend_x = subtract ? {{6{acc_x_q[41]}}, acc_x_q} : step_q[2] ? {high_x_q[34:0], low_x_q[12:0]} : (step_q[3] | step_q[4]) ? {{8{high_x_q[39]}}, high_x_q} : 48'd0;
     wire [47:0] addend_y = subtract ? {{6{acc_y_q[41]}}, acc_y_q} : step_q[2] ? {high_y_q[34:0], low_y_q[12:0]} : (step_q[3] | step_q[4]) ? {{8{high_y_q[39]}}, high_y_q} : 48'd0;
-    wire [47:0] mac_x = booth_mac(multiplicand_x, operand_bx_q, addend_x);
-    wire [47:0] mac_y = booth_mac(multiplicand_y, operand_by_q, addend_y);
+    wire [47:0] mac_x;
+    wire [47:0] mac_y;
+
+    fte_booth_mac u_mac_x (
+        .a_i      (multiplicand_x),
+        .b_i      (operand_bx_q),
+        .addend_i (addend_x),
+        .mac_o    (mac_x)
+    );
+
+    fte_booth_mac u_mac_y (
+        .a_i      (multiplicand_y),
+        .b_i      (operand_by_q),
+        .addend_i (addend_y),
+        .mac_o    (mac_y)
+    );
 
     // shift by h, then keep what the clamp needs
     wire signed [55:0] full_x = {high_x_q[29:0], low_x_q};
@@ -295,6 +244,25 @@ module fte_lk_solve (
         .test_enable_i (test_enable_i),
         .gclk_o        (datapath_clk)
     );
+
+    // The multiplicands' select, a copy of step_q[0] that drives only the
+    // two multiplicand selects, on the datapath clock so that synthesis
+    // keeps it apart. The gate passes every edge that follows start_i or
+    // a running step, and an edge that it stops has start_i low, so the
+    // copy equals step_q[0] at every edge; the check below holds it.
+    always @(posedge datapath_clk or negedge rst_n_i) begin
+        if (!rst_n_i) begin
+            take_sums_q <= 1'b0;
+        end else begin
+            take_sums_q <= start_i;
+        end
+    end
+
+    always @(posedge clk_i) begin
+        if (rst_n_i) begin
+            assert (take_sums_q == step_q[0]);
+        end
+    end
 
     // operands of the next step
     always @(posedge datapath_clk) begin
