@@ -13,6 +13,7 @@
     "rtl/fte_bus_stage.v",
     "rtl/fte_loader.v",
     "rtl/fte_lk_lane.v",
+    "rtl/fte_booth_mac.v",
     "rtl/fte_lk_solve.v",
     "rtl/fte_lk.v",
     "rtl/fte_popcount.v",

@@ -2,6 +2,12 @@
 
 # synthesis
 set clock_period_ns 8.695
+# Delay target of the mapper for the LK solver's multiply-accumulate,
+# which synthesis maps on its own: the period less the register's
+# clock-to-output and setup, the clock uncertainty, the 5% derate on the
+# tree below the groups' gates and the wires. A lower target gains little
+# and costs area.
+set mac_delay_ns 4.0
 set clock_port core_clk
 
 # floorplan size

@@ -42,6 +42,7 @@ setattr -set keep 1 t:RM_*
 # taken per unit.
 setattr -mod -set keep_hierarchy 1 "fte_*\$$top.u_*"
 setattr -mod -unset keep_hierarchy "fte_*\$$top.u_*.*"
+setattr -mod -set keep_hierarchy 1 "fte_booth_mac\$*"
 
 # generic synthesis
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v -run :fine
@@ -65,12 +66,24 @@ close $stream
 # Yosys fills in the delay target only in its own scripts, so the
 # target goes into a copy of ours.
 set delay_ps [expr {round($clock_period_ns * 1000)}]
+set mac_delay_ps [expr {round($mac_delay_ns * 1000)}]
 set stream [open flow/abc.script]
-set script [string map [list "{D}" $delay_ps] [read $stream]]
+set template [read $stream]
 close $stream
-set stream [open $build/abc.script w]
-puts -nonewline $stream $script
-close $stream
+foreach {name target} [list abc.script $delay_ps abc_mac.script $mac_delay_ps] {
+    set stream [open $build/$name w]
+    puts -nonewline $stream [string map [list "{D}" $target] $template]
+    close $stream
+}
+
+# The LK solver's multiply-accumulate first, on its own and for delay.
+# Mapped with the rest of its unit, whose worst path in the mapper's own
+# model is many times the period, it came out with a carry chain of about
+# 30 gates that took 4.3 ns of the solver's 8.3 ns path at global route.
+abc -D $mac_delay_ps -liberty $lib {*}$dont_use_args \
+    -script $build/abc_mac.script -constr $constraints "fte_booth_mac\$*"
+setattr -mod -unset keep_hierarchy "fte_booth_mac\$*"
+flatten "fte_lk\$*"
 
 abc -D $delay_ps -liberty $lib {*}$dont_use_args \
     -script $build/abc.script -constr $constraints
