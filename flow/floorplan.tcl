@@ -227,8 +227,7 @@ foreach name $east_names y [lrange $tracks 0 [expr {[llength $east_names] - 1}]]
 }
 
 # the other pins by edge
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
+constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
 
 save_checkpoint 2_floorplan

@@ -69,8 +69,7 @@ set placement_options [list -density $place_density -routability_driven -timing_
 
 # place cells, then the pins by the cells, then cells again
 global_placement -skip_io {*}$placement_options
-set_io_pin_constraint -pin_names [get_ports $north_pins] -region top:*
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:*
+constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
 global_placement {*}$placement_options
 

@@ -244,3 +244,38 @@ proc drives_macro {inst} {
     }
     return 0
 }
+
+# The middle channel's span in x, between the north row's descriptor
+# and window columns, less the macros' halo
+proc middle_channel_span {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set low [expr {[[[$block findInst u_kdesc1.u_macro] getBBox] xMax] / double($dbu) + $macro_halo}]
+    set high [expr {[[[$block findInst u_win0.u_macro] getBBox] xMin] / double($dbu) - $macro_halo}]
+    return [list $low $high]
+}
+
+# Pin constraints by edge, the channel pins in the middle channel
+proc constrain_pins {} {
+    global north_pins south_pins channel_pins
+    lassign [middle_channel_span] low high
+    set region [format "%.1f-%.1f" $low $high]
+    set north_free {}
+    set north_channel {}
+    set south_free {}
+    set south_channel {}
+    foreach {edge patterns} [list north $north_pins south $south_pins] {
+        foreach pattern $patterns {
+            set in_channel [expr {[lsearch -exact $channel_pins $pattern] >= 0}]
+            lappend ${edge}_[expr {$in_channel ? "channel" : "free"}] {*}[get_ports $pattern]
+        }
+    }
+    foreach {ports edge range} [list $north_channel top $region $north_free top * \
+            $south_channel bottom $region $south_free bottom *] {
+        if {[llength $ports] > 0} {
+            set_io_pin_constraint -pin_names $ports -region $edge:$range
+        }
+    }
+    puts "channel pins on the north and south edges between $low and $high um"
+}

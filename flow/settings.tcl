@@ -3,10 +3,11 @@
 # synthesis
 set clock_period_ns 8.695
 # Delay target of the mapper for the LK solver's multiply-accumulate,
-# which synthesis maps on its own: the period less the register's
-# clock-to-output and setup, the clock uncertainty, the 5% derate on the
-# tree below the groups' gates and the wires. A lower target gains little
-# and costs area.
+# which synthesis maps on its own: about half the period, the rest being
+# the operand select, the register's clock-to-output and setup, the clock
+# uncertainty and derate, and the wires. The mapper's own model (wire
+# load and fanout factor) reads the module at 8.5 ns, so it maps for the
+# least delay it can find: a target of 2.5 ns gave the same netlist.
 set mac_delay_ns 4.0
 set clock_port core_clk
 
@@ -68,6 +69,14 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set north_pins {s_axis_* core_clk core_rst_n}
 set south_pins {m_axis_* test_clk scan_* bist_*}
+# Pins in the middle channel, between the descriptor and window columns,
+# where their wires reach the hub without crossing a macro row. Placed
+# anywhere along the north edge, the input stream's pins pulled their
+# registers into the pin channel under KD1, whose clock net then ran
+# 2,000 um round TT and TD1 on a fresh global route: those registers were
+# clocked 0.7 ns after their group's mean, and shift hold missed by
+# 0.134 ns on s_axis_tdata (run grt-3).
+set channel_pins {s_axis_* core_clk core_rst_n m_axis_*}
 set west_pins {bus_in_* bus_clk bus_rst_n}
 set east_pins {bus_out_*}
 
