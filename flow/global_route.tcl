@@ -84,7 +84,7 @@ global_route -congestion_iterations 100 \
 # of rebuffer cells (see remove_rebuffer_chains), and removing buffers in
 # a session with global routes stopped OpenROAD in GlobalRouter::removeNet.
 estimate_parasitics -global_routing
-report_stage 7_grt_before_repair func
+report_stage 7_1_grt_before_repair func
 global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
@@ -95,13 +95,13 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
 detailed_placement
 
 # figures
-set timing $build/reports/7_grt_timing.txt
+set timing $build/reports/7_1_grt_timing.txt
 tee -file $timing -quiet {report_checks -path_delay max -group_path_count 5 -sort_by_slack \
     -fields {slew cap input_pins fanout} -digits 3}
 tee -file $timing -append -quiet {report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3}
 tee -file $timing -append -quiet {report_checks -path_delay min -group_path_count 5 -scenes slow -digits 3}
-tee -file $build/reports/7_grt_electrical.txt -quiet \
+tee -file $build/reports/7_1_grt_electrical.txt -quiet \
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-report_stage 7_grt func
+report_stage 7_1_grt func
 
-save_checkpoint 7_grt
+save_checkpoint 7_1_grt

@@ -1,0 +1,41 @@
+# Hold repair at global route, one mode a session, on a fresh global route
+
+source flow/load.tcl
+set mode $::env(REPAIR_MODE)
+set stage $::env(REPAIR_TO)
+read_corner_views
+read_db $build/$::env(REPAIR_FROM).odb
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
+set_wire_model
+set_dont_use $repair_dont_use
+
+# Route every net again, as the routing stage will, and repair hold at
+# both corners on those routes. The routes of the clock nets that run
+# round a macro row change from one global route to the next, and a
+# fresh route of grt-3's database read func hold at -0.076 ns where the
+# repair session's own routes had read +0.050 ns; the shift and capture
+# modes had no repair at global route at all.
+source flow/clock_routing.tcl
+set_clock_routing
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing
+report_stage ${stage}_before_repair $mode
+
+global_route -start_incremental -allow_congestion
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+detailed_placement
+
+set timing $build/reports/${stage}_timing.txt
+tee -file $timing -quiet {report_checks -path_delay min -group_path_count 5 -scenes fast -digits 3}
+tee -file $timing -append -quiet {report_checks -path_delay min -group_path_count 5 -scenes slow -digits 3}
+tee -file $timing -append -quiet {report_checks -path_delay max -group_path_count 3 -digits 3}
+tee -file $build/reports/${stage}_electrical.txt -quiet \
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_stage $stage $mode
+
+save_checkpoint $stage
