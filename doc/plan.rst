@@ -392,6 +392,17 @@ data pin                                                                        
 and ``bist_fail`` are static while read. Between the bus stages a path crosses the whole block and has 10.0 - 0.30 -
 0.31 = 9.4 ns, less clock to output, for the wire and its repeaters.
 
+LK solver
+~~~~~~~~~
+
+The solver's steps each end in a multiply-accumulate: a 28 x 14-bit radix-4 Booth product added to a 48-bit value,
+with one carry-propagate adder, from registers to registers in one core cycle. It is the longest logic in the block.
+It is a module of its own (``fte_booth_mac``), which synthesis maps for least delay before the rest of the LK unit;
+mapped with the unit, whose worst path in the mapper's own model is many times the period, its adder came out as a
+carry chain of about 30 gates (run grt-3). The select between the accumulator sums and the operand registers is
+driven by a register of its own, a copy of the step-0 flag, so that the step control's wide fanout stays off the
+path.
+
 Hold budget
 ~~~~~~~~~~~
 
@@ -526,6 +537,12 @@ East    ``bus_out_*`` (145 pins)                                           Metal
 
 The bus pins are in the same order on both edges, so each bit runs straight across. The scan pins are moved next to
 their chains' ends after stitching.
+
+The north pins and ``m_axis_*`` lie in the middle channel, between the descriptor and window columns (x from 1,814 to
+2,031 um on the present outline, the channel less the macros' halo), where their wires reach the hub without
+crossing a macro row. Anywhere along the north edge, the input stream's pins pulled their registers into the pin
+channel under KD1; their clock net then ran about 2,000 um round TT and TD1 on a global route, and they were clocked
+0.7 ns after their group's mean (run grt-3). ``test_clk``, ``scan_*`` and ``bist_*`` stay free along the south edge.
 
 Bus corridor
 ~~~~~~~~~~~~
