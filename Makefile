@@ -86,13 +86,13 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(BUILD)/inputs/cts.md5
 	    previous=$${step%%:*}; \
 	done
 
-# Global route with repair in func, then hold in shift and again in func,
+# Global route with repair in func, then hold in shift, capture and again in func,
 # each on a fresh global route.
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/inputs/grt.md5
 	@rm -f $(BUILD)/reports/7_*_summary.txt
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_grt.log
 	@previous=7_1_grt; \
-	for step in 7_2_shift:shift 7_grt:func; do \
+	for step in 7_2_shift:shift 7_3_capture:capture 7_grt:func; do \
 	    REPAIR_FROM=$$previous REPAIR_TO=$${step%%:*} REPAIR_MODE=$${step##*:} \
 	        $(OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(BUILD)/logs/$${step%%:*}_hold.log || exit 1; \
 	    previous=$${step%%:*}; \

@@ -8,6 +8,38 @@ set_wire_model
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Split scan_en at its pin into the scan flops' enables and the clock
+# control's loads, the group gates' enables among them. Repair otherwise
+# hangs the gates' enables at the end of the scan flops' tree, nine
+# buffers deep, and capture setup missed by 0.679 ns there on a fresh
+# global route (run grt-3).
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set enable_pins {}
+set control_pins {}
+set control_x 0.0
+set control_y 0.0
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+        lappend enable_pins $pin
+        continue
+    }
+    lappend control_pins $pin
+    lassign [$iterm getAvgXY] found x y
+    set control_x [expr {$control_x + $x / double($dbu)}]
+    set control_y [expr {$control_y + $y / double($dbu)}]
+}
+set count [llength $control_pins]
+insert_buffer -net [get_nets scan_en] -load_pins $control_pins -buffer_cell $scan_enable_buffer \
+    -location [list [expr {$control_x / $count}] [expr {$control_y / $count}]] \
+    -buffer_name scan_en_control -net_name scan_en_control
+set pin_box [[$block findBTerm scan_en] getBBox]
+insert_buffer -net [get_nets scan_en] -load_pins $enable_pins -buffer_cell $scan_enable_buffer \
+    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu) + 20.0}]] \
+    -buffer_name scan_en_flops -net_name scan_en_flops
+puts "scan_en split: [llength $enable_pins] scan enables, $count clock control loads"
+
 # Buffer high fanout nets and long wires and fix slew and load. The
 # functional mode holds scan_en and scan_mode constant, so repair would
 # leave their nets alone: release them while repairing.

@@ -32,6 +32,7 @@ set scan_flop_growth {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set placement_repair_allowance 0.05
+set scan_enable_buffer sg13g2_buf_8
 
 # Macro arrangement. Every row of macros leaves a street for the wires
 # that cross it, where Metal2 and Metal4 are blocked over the macros.
