@@ -6,8 +6,9 @@ finding below comes with the case that fails. The plan was then fixed. Rows R1 t
 rows R11 to R15 from a second review of the fixed plan, in which each case was worked by reading alone and is now
 settled in the Gadulka-FTE interface. Rows R16 to R22 are from a third review, of the change to two pixel lanes, the
 registered crossings between units, the core reset released by a register in each region and the floorplan by data
-flow, by a reviewer who had only the plan, the interface and the requirements. In the last column, a bench run is a run of the top-level testbench with
-``+test=NAME``.
+flow, by a reviewer who had only the plan, the interface and the requirements. Rows R23 to R28 are from a fourth
+review on the same three documents, of the stream pins in the middle channel and the LK solver's copy of its step-0
+flag. In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,43 @@ flow, by a reviewer who had only the plan, the interface and the requirements. I
      - "At most a quarter of the flops switch on one edge" is false when a group holds 25.12% of the flops.
      - The interface says the flops of one group switch on an edge, a quarter within 0.5%, and the 0011 flush stays.
      - Shift activity on random patterns and a 0011 flush on the final netlist
+   * - R23
+     - moderate
+     - The plan's middle channel of at least 100 um leaves 70 um between the halos, room for 36 pins 2 um apart,
+       against 69 north pins and 67 ``m_axis_*`` pins. The present channel (216 um between the halos) holds them
+       only while the core stays as wide as it is.
+     - The channel minimum is 170 um, and the floorplan stage stops when the channel pins do not fit.
+     - The floorplan stage's pin placement and ``make check-floorplan`` (pins on their edges)
+   * - R24
+     - minor
+     - Figures in the plan put the channel's east end at 2,022.8 um, not 2,031 um, so a pin could sit over SW0's
+       halo.
+     - The range is taken from the placed macros by query, less the halo (1,814.2 to 2,030.8 um at grt-4).
+     - ``make check-floorplan`` (pins on their edges)
+   * - R25
+     - moderate
+     - In ``shift`` and ``capture`` ``test_clk`` feeds both clock muxes, and the trees are balanced from the muxes.
+       A pin far from one mux leaves the difference of the two wires as skew between the core and bus trees.
+     - ``test_clk`` stays on the south edge near the hub, where both muxes are placed, and the tree stage balances the
+       core and bus trees to one target.
+     - ``make check-clock-tree`` in ``shift`` (port registers against the mean) and hold in ``capture`` on a fresh
+       global route (run grt-4)
+   * - R26
+     - moderate
+     - The copy of the step-0 flag is clocked by the gated datapath clock. If the gate were closed on an edge where
+       the flag changes, the copy would keep a stale value and the next solve would take the wrong operands.
+     - The gate is open on every edge that follows ``start_i`` or a running step, and an edge it stops has
+       ``start_i`` low, so the flag is already low. An assertion holds the copy equal to the flag on every edge out
+       of reset.
+     - The assertion in every bench run, and the mutant runs (bench 17 of 17, same six survivors as bench-4)
+   * - R27
+     - moderate
+     - A select register with no reset would be unknown after reset.
+     - The copy is cleared by the solver's asynchronous reset, as the flag is.
+     - Bench runs with resets, and the four-state run on the final netlist
+   * - R28
+     - moderate
+     - Synthesis merges equal registers and would fold the copy into the flag, which restores the wide fanout.
+     - The copy is on the datapath clock and the flag on the core clock, so they are not equal to synthesis. One copy
+       drives the 56 select bits of both multiplicands.
+     - The synthesized netlist holds ``u_lk.u_solve.take_sums_q`` (run grt-4)

@@ -26,8 +26,8 @@ Loader                ``fte_loader``                          Parses packets, wr
                                                               descriptors, track records and the configuration shadow
                                                               set, and drives ``s_axis_tready``.
 LK unit               ``fte_lk``, ``fte_lk_lane`` x           Translational LK on 8x8 patches over three levels. Each
-                      ``PIXEL_LANES``, ``fte_lk_solve``       lane interpolates one pixel a cycle. Two tracks are
-                                                              interleaved, and the template of the current level with
+                      ``PIXEL_LANES``, ``fte_lk_solve``,      lane interpolates one pixel a cycle. Two tracks are
+                      ``fte_booth_mac`` x 2                   interleaved, and the template of the current level with
                                                               its border and gradients is kept in registers for both.
 Rescue unit           ``fte_rescue``, ``fte_popcount`` x 4    Compares one keypoint a cycle with the lost track's
                                                               descriptor and keeps the best and second-best distance.
@@ -486,8 +486,8 @@ SW0, SW1           R0           north row, east           Face SW2 and SW3 acros
 SW2, SW3           MX           south row, east
 =================  ===========  ========================  ======================================================
 
-Across, 60 um of west margin, KD0 and KD1 with a 150 um street between them, a middle channel of at least 100 um,
-SW0 and SW1 30 um apart, and 60 um of east margin give 2,802.2 um. Down the west part, two outer rows of 191.34 um
+Across, 60 um of west margin, KD0 and KD1 with a 150 um street between them, a middle channel of at least 170 um
+(the 69 north pins 2 um apart and the two halos), SW0 and SW1 30 um apart, and 60 um of east margin give 2,872.2 um. Down the west part, two outer rows of 191.34 um
 with their 15 um halo to the edge, two 80 um pin channels, two track descriptor rows, four halos and the hub with
 TT, KP and 150 um between them give 1,330.4 um. At the core above the middle channel is 238.9 um, the hub between the
 track descriptor rows is 659 um tall, and the LK region between the window rows is 1,058 um tall and reaches 923 um
