@@ -111,6 +111,12 @@ grt-2        84b7094   global route    -0.839    -35.7      +0.050     0        
 crossings-2  3855e1d   detailed place  -1.491    -106.8     not run    not run   not    write ready registered on the
                                                                                  run    LK side, BIST compare in the
                                                                                         wrappers, lane sum registered
+grt-3        1e319e6   global route    -0.857    -33.8      +0.050     0         not    rebuffer chains removed;
+                                                                                 run    -0.861 ns on a fresh global
+                                                                                        route (the solver's MAC adder
+                                                                                        mapped as a carry chain);
+                                                                                        fresh-route hold -0.134 ns
+                                                                                        in shift; hold buffers 1.82%
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -152,3 +158,5 @@ Records:
   register, placed.
 - ``grt-2.rst``: the whole flow to global route with two lanes, the fitted wire model, the new floorplan and clock
   tree, and the timing on a fresh global route.
+- ``grt-3.rst``: the rebuffer chains taken out after each setup repair, and the detours of nets round the macro
+  rows on a global route with the clock arrivals they cause.
