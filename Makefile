@@ -5,7 +5,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: grt-timing all synth floorplan scan pdn gplace place cts grt route eco final picture ci-place \
+.PHONY: grt-timing route-detours clock-arrivals all synth floorplan scan pdn gplace place cts grt route eco final picture ci-place \
         check-floorplan check-floorplan-bad place-pictures check-clock-tree check-clock-tree-bad early \
         clean-flow check-hold-buffers check-hold-buffers-bad \
         check-current-density check-current-density-bad handoff signoff FORCE
@@ -129,6 +129,14 @@ grt-timing: $(BUILD)/7_grt.odb
 	        | tee $(BUILD)/logs/grt_timing_$$mode.log || status=1; \
 	done; \
 	exit $$status
+
+# Diagnostics on a fresh global route of the tree stage's database: the
+# nets routed far round, and the latest and earliest register clocks.
+route-detours: $(BUILD)/6_cts.odb
+	$(OPENROAD) scripts/route_detours.tcl 2>&1 | tee $(BUILD)/logs/route_detours.log
+
+clock-arrivals: $(BUILD)/6_cts.odb
+	$(OPENROAD) scripts/clock_arrivals.tcl 2>&1 | tee $(BUILD)/logs/clock_arrivals.log
 
 check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log

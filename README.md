@@ -78,6 +78,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make ci-place` | the flow through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make place-pictures` | the placed and global-routed pictures coloured by unit, `runs/placed.png` and `runs/grt.png` |
 | `make grt-timing` | each mode at both corners on a fresh global route of `7_grt.odb`, as the routing stage sees it |
+| `make route-detours`, `make clock-arrivals` | on a fresh global route of `6_cts.odb`: the nets routed over twice their pins' bounding box, and the latest and earliest register clock arrivals with their clock paths |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, groups, routing layers and the bus corridor |
 | `make netlist-checks` | the netlist checks on `NETLIST_DB` (default `build/flow/final.odb`): scan description, scan shift simulation, memory BIST, shift activity and the four-state run |
 | `make netlist-checks-bad` | each netlist check on its bad case in `tests/cases`, passing only where the check fails |
