@@ -36,8 +36,8 @@ INPUTS_scan      := flow/scan_replace.tcl $(SETTINGS)
 INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
 INPUTS_gplace    := flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_place     := flow/detail_place.tcl flow/rebuffer_chains.tcl $(FUNC_SDC) $(SETTINGS)
-INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl flow/rebuffer_chains.tcl $(CONSTRAINTS) $(SETTINGS)
-INPUTS_grt       := flow/global_route.tcl flow/grt_repair.tcl flow/clock_routing.tcl $(FUNC_SDC) $(SETTINGS)
+INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/rebuffer_chains.tcl $(CONSTRAINTS) $(SETTINGS)
+INPUTS_grt       := flow/grt_balance.tcl flow/clock_balance.tcl flow/global_route.tcl flow/grt_repair.tcl flow/clock_routing.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_route     := flow/detail_route.tcl flow/clock_routing.tcl $(SETTINGS)
 INPUTS_eco       := flow/eco.tcl flow/clock_routing.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_final     := flow/final.tcl flow/stream_gds.py $(SETTINGS)
@@ -86,10 +86,12 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(BUILD)/inputs/cts.md5
 	    previous=$${step%%:*}; \
 	done
 
-# Global route with repair in func, then hold in shift, capture and again in func,
+# The clock tree balanced on a global route, then global route with repair
+# in func, and hold in shift, capture and again in func,
 # each on a fresh global route.
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/inputs/grt.md5
 	@rm -f $(BUILD)/reports/7_*_summary.txt
+	$(OPENROAD) flow/grt_balance.tcl 2>&1 | tee $(BUILD)/logs/7_0_balance.log
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/7_grt.log
 	@previous=7_1_grt; \
 	for step in 7_2_shift:shift 7_3_capture:capture 7_grt:func; do \

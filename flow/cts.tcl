@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/load.tcl
+source flow/clock_balance.tcl
 load_checkpoint 5_place
 read_sdc $::env(FUNC_SDC)
 set_wire_model
@@ -43,10 +44,6 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -no_insertion_delay
 
-proc is_tree_cell {master} {
-    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
-        || [string match sg13g2_dlygate* $master] || [string match sg13g2_*lgcp_* $master]}]
-}
 
 # Halve a net's loads across the longer side of their box until each
 # part holds at most the fanout limit and spans no more than span (dbu,
@@ -161,155 +158,10 @@ puts "buffered $gate_buffer_count clock gate outputs"
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_max_wire_length
 
-# Earliest and latest sink arrival below a load pin of the tree, kept in
-# branch_arrivals for every tree pin on the way
-proc branch_span {iterm} {
-    global branch_arrivals
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![is_tree_cell $master]} {
-        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        return [list $arrival $arrival]
-    }
-    set low 1e9
-    set high -1e9
-    foreach output [$inst getITerms] {
-        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$output getNet] getITerms] {
-            if {[$load getIoType] ne "INPUT"} {
-                continue
-            }
-            lassign [branch_span $load] load_low load_high
-            set low [expr {min($low, $load_low)}]
-            set high [expr {max($high, $load_high)}]
-        }
-    }
-    set branch_arrivals($iterm) [list $low $high]
-    return [list $low $high]
-}
-
-# Plan delay for a branch, top down. A branch whose sinks fit in the
-# window is shifted into it as a whole; a wider one is split at its
-# driver's loads.
-proc plan_branch {iterm target} {
-    global branch_arrivals clock_balance_window balance_plan
-    set inst [$iterm getInst]
-    if {[info exists branch_arrivals($iterm)]} {
-        lassign $branch_arrivals($iterm) low high
-    } else {
-        set low [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-        set high $low
-    }
-    if {$low >= $target - $clock_balance_window} {
-        return
-    }
-    if {$high - $low <= $clock_balance_window} {
-        set shift [expr {$target - $clock_balance_window / 2.0 - ($low + $high) / 2.0}]
-        lappend balance_plan [list $iterm $shift [expr {$target - $high}]]
-        return
-    }
-    if {![info exists branch_arrivals($iterm)]} {
-        return
-    }
-    foreach output [$inst getITerms] {
-        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$output getNet] getITerms] {
-            if {[$load getIoType] eq "INPUT"} {
-                plan_branch $load $target
-            }
-        }
-    }
-}
-
-# Balance the gated branches. Every branch below the group gates and
-# the bus gate shares one target, the latest sink arrival so far counted
-# from its clock mux, and every branch that starts earlier than
-# the window below it gets a chain of delay cells in front of its first
-# pin. In shift and capture test_clk reaches both muxes together, so the
-# bus stages are timed from the same mean as the core registers there. A
-# chain is kept 20% short of the room above the branch, because a cell at
-# the end of a long wire sees a slow edge and takes up to 45% longer.
-# Later passes take up what is left with smaller cells.
 set_propagated_clock [all_clocks]
-set balance_roots {
-    {^u_clock_ctrl\.u_group\d+_gate\.u_cell$} u_clock_ctrl.u_core_mux.u_cell
-    {^u_clock_ctrl\.u_bus_gate\.u_cell$}      u_clock_ctrl.u_bus_mux.u_cell
-}
-set balance_depth 0.0
-set delay_count 0
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     estimate_parasitics -placement
-    array unset branch_arrivals
-    set balance_plan {}
-    set balance_spans {}
-    foreach {pattern mux} $balance_roots {
-        set roots {}
-        foreach inst [$block getInsts] {
-            if {[regexp $pattern [$inst getName]]} {
-                lappend roots [$inst findITerm CLK]
-            }
-        }
-        set mux_arrival [get_property [get_pins $mux/X] arrival_max_rise]
-        foreach root $roots {
-            lassign [branch_span $root] low high
-            set balance_depth [expr {max($balance_depth, $high - $mux_arrival)}]
-        }
-        dict set balance_spans $pattern [list $roots $mux_arrival]
-    }
-
-    foreach {pattern mux} $balance_roots {
-        lassign [dict get $balance_spans $pattern] roots mux_arrival
-        set target [expr {$mux_arrival + $balance_depth}]
-        set planned [llength $balance_plan]
-        foreach root $roots {
-            plan_branch $root $target
-        }
-        puts [format "balance pass %d: %d early branches below %s, target %.3f ns" \
-            $pass [expr {[llength $balance_plan] - $planned}] $pattern $target]
-    }
-
-    # Delay the shift phase counter, which is clocked from the mux output
-    # ahead of the group gates, to the groups' target. It drives
-    # scan_phase, whose budget counts from the registers' mean arrival,
-    # and its enable path to the group gates then has most of a test
-    # clock period.
-    set target [expr {[lindex [dict get $balance_spans [lindex $balance_roots 0]] 1] + $balance_depth}]
-    set planned [llength $balance_plan]
-    foreach inst [$block getInsts] {
-        if {[string match $unscanned_flops [$inst getName]]} {
-            plan_branch [$inst findITerm CLK] $target
-        }
-    }
-    puts [format "balance pass %d: %d early phase counter flops, target %.3f ns" \
-        $pass [expr {[llength $balance_plan] - $planned}] $target]
-
-    set pass_count $delay_count
-    foreach item $balance_plan {
-        lassign $item load shift room
-        set chain {}
-        set total 0.0
-        foreach {cell delay} $clock_delay_cells {
-            while {$shift - $total >= 0.75 * $delay && $total + 1.2 * $delay <= $room} {
-                lappend chain $cell
-                set total [expr {$total + $delay}]
-            }
-        }
-        lassign [$load getAvgXY] found x y
-        foreach cell $chain {
-            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            insert_buffer -net [get_nets [[$load getNet] getName]] -load_pins $pin -buffer_cell $cell \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clkdelay_$delay_count -net_name clkdelay_net_$delay_count
-            set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
-            incr delay_count
-        }
-    }
-    puts "balance pass $pass: [expr {$delay_count - $pass_count}] delay cells"
-    if {$delay_count == $pass_count} {
+    if {[balance_pass $pass] == 0} {
         break
     }
 

@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 read_corner_views
-read_db $build/6_cts.odb
+read_db $build/7_0_balance.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_wire_model
