@@ -8,37 +8,38 @@ set_wire_model
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# Split scan_en at its pin into the scan flops' enables and the clock
-# control's loads, the group gates' enables among them. Repair otherwise
-# hangs the gates' enables at the end of the scan flops' tree, nine
-# buffers deep, and capture setup missed by 0.679 ns there on a fresh
-# global route (run grt-3).
+# Split scan_en at its pin into three branches: the scan flops' enables,
+# the clock gates' test enables and the clock control's loads, the group
+# gates' enables among them. Repair otherwise hangs the gates' enables at
+# the end of the scan flops' tree, nine buffers deep: capture setup missed
+# by 0.679 ns at a group gate (run grt-3) and, with the group gates apart,
+# by 0.144 ns at a functional clock gate (run grt-4).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set enable_pins {}
-set control_pins {}
-set control_x 0.0
-set control_y 0.0
+set branches [dict create flops {} gates {} control {}]
+set centres [dict create flops {0 0} gates {0 0} control {0 0}]
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[[$iterm getMTerm] getName] eq "SCE"} {
-        lappend enable_pins $pin
-        continue
-    }
-    lappend control_pins $pin
+    set master [[[$iterm getInst] getMaster] getName]
+    set branch [expr {[string match sg13g2_sdf* $master] ? "flops" \
+        : [string match sg13g2_*lgcp* $master] ? "gates" : "control"}]
+    dict lappend branches $branch [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lassign [$iterm getAvgXY] found x y
-    set control_x [expr {$control_x + $x / double($dbu)}]
-    set control_y [expr {$control_y + $y / double($dbu)}]
+    lassign [dict get $centres $branch] sum_x sum_y
+    dict set centres $branch [list [expr {$sum_x + $x / double($dbu)}] [expr {$sum_y + $y / double($dbu)}]]
 }
-set count [llength $control_pins]
-insert_buffer -net [get_nets scan_en] -load_pins $control_pins -buffer_cell $scan_enable_buffer \
-    -location [list [expr {$control_x / $count}] [expr {$control_y / $count}]] \
-    -buffer_name scan_en_control -net_name scan_en_control
 set pin_box [[$block findBTerm scan_en] getBBox]
-insert_buffer -net [get_nets scan_en] -load_pins $enable_pins -buffer_cell $scan_enable_buffer \
-    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu) + 20.0}]] \
-    -buffer_name scan_en_flops -net_name scan_en_flops
-puts "scan_en split: [llength $enable_pins] scan enables, $count clock control loads"
+foreach branch {control gates flops} {
+    set pins [dict get $branches $branch]
+    set count [llength $pins]
+    lassign [dict get $centres $branch] sum_x sum_y
+    set location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    if {$branch eq "flops"} {
+        set location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu) + 20.0}]]
+    }
+    insert_buffer -net [get_nets scan_en] -load_pins $pins -buffer_cell $scan_enable_buffer \
+        -location $location -buffer_name scan_en_$branch -net_name scan_en_$branch
+    puts "scan_en branch $branch: $count loads"
+}
 
 # Buffer high fanout nets and long wires and fix slew and load. The
 # functional mode holds scan_en and scan_mode constant, so repair would
