@@ -30,7 +30,7 @@ final: $(BUILD)/final.odb $(BUILD)/final.gds
 # rewritten only when a file or the list of files changes. A checkout
 # that touches files without changing them then reruns nothing.
 SETTINGS := flow/config.mk flow/settings.tcl flow/load.tcl
-INPUTS_synth     := $(RTL) flow/synth.tcl flow/abc.script $(SETTINGS)
+INPUTS_synth     := $(RTL) flow/synth.tcl flow/abc.script flow/abc_mac.script $(SETTINGS)
 INPUTS_floorplan := flow/floorplan.tcl $(SETTINGS)
 INPUTS_scan      := flow/scan_replace.tcl $(SETTINGS)
 INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)

@@ -271,6 +271,12 @@ proc constrain_pins {} {
             lappend ${edge}_[expr {$in_channel ? "channel" : "free"}] {*}[get_ports $pattern]
         }
     }
+    foreach ports [list $north_channel $south_channel] {
+        if {2.0 * [llength $ports] > $high - $low} {
+            error [format "%d channel pins need %.0f um, the middle channel has %.0f um" \
+                [llength $ports] [expr {2.0 * [llength $ports]}] [expr {$high - $low}]]
+        }
+    }
     foreach {ports edge range} [list $north_channel top $region $north_free top * \
             $south_channel bottom $region $south_free bottom *] {
         if {[llength $ports] > 0} {

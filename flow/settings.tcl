@@ -3,11 +3,12 @@
 # synthesis
 set clock_period_ns 8.695
 # Delay target of the mapper for the LK solver's multiply-accumulate,
-# which synthesis maps on its own: about half the period, the rest being
-# the operand select, the register's clock-to-output and setup, the clock
-# uncertainty and derate, and the wires. The mapper's own model (wire
-# load and fanout factor) reads the module at 8.5 ns, so it maps for the
-# least delay it can find: a target of 2.5 ns gave the same netlist.
+# which synthesis maps on its own for least delay: about half the period.
+# The mapper's own model reads the module at several times that, so the
+# target only bounds its sizing. On the netlist after fanout repair and
+# with no wires, the least-delay script left the solver's worst path at
+# +2.0 ns against -0.30 ns for the unit's own script at this target, for
+# 2,764 more logic cells.
 set mac_delay_ns 4.0
 set clock_port core_clk
 
@@ -47,7 +48,9 @@ set rescue_street 150.0
 set window_gap 30.0
 set west_margin 60.0
 set east_margin 60.0
-set middle_channel_min 100.0
+# The middle channel holds the 69 north pins 2 um apart between the
+# macros' halos.
+set middle_channel_min 170.0
 set hub_channel_min 150.0
 
 # Macro orientations. Pins are on each macro's bottom edge, so the upper

@@ -68,20 +68,20 @@ close $stream
 set delay_ps [expr {round($clock_period_ns * 1000)}]
 set mac_delay_ps [expr {round($mac_delay_ns * 1000)}]
 set stream [open flow/abc.script]
-set template [read $stream]
+set script [string map [list "{D}" $delay_ps] [read $stream]]
 close $stream
-foreach {name target} [list abc.script $delay_ps abc_mac.script $mac_delay_ps] {
-    set stream [open $build/$name w]
-    puts -nonewline $stream [string map [list "{D}" $target] $template]
-    close $stream
-}
+set stream [open $build/abc.script w]
+puts -nonewline $stream $script
+close $stream
 
-# The LK solver's multiply-accumulate first, on its own and for delay.
-# Mapped with the rest of its unit, whose worst path in the mapper's own
-# model is many times the period, it came out with a carry chain of about
-# 30 gates that took 4.3 ns of the solver's 8.3 ns path at global route.
+# The LK solver's multiply-accumulate first, on its own and for least
+# delay, with its fanout buffered inside the mapper so that its timing
+# sees the real loads. Mapped with the rest of its unit, whose worst path
+# in the mapper's own model is many times the period, it came out with a
+# carry chain of about 30 gates that took 4.3 ns of the solver's 8.3 ns
+# path at global route (run grt-3).
 abc -D $mac_delay_ps -liberty $lib {*}$dont_use_args \
-    -script $build/abc_mac.script -constr $constraints "fte_booth_mac\$*"
+    -script flow/abc_mac.script -constr $constraints "fte_booth_mac\$*"
 setattr -mod -unset keep_hierarchy "fte_booth_mac\$*"
 flatten "fte_lk\$*"
 
