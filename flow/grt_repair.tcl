@@ -25,9 +25,21 @@ global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 report_stage ${stage}_before_repair $mode
 
+# Slew, load and setup as well: a test mode's hold buffer sits on a path
+# that func times, and one on a bus input drove 0.46 pF at 2.9 ns of slew
+# (run grt-5). In func they come before hold, as in the first session.
 global_route -start_incremental -allow_congestion
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
+if {$mode ne "func"} {
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+}
 detailed_placement
 
 set timing $build/reports/${stage}_timing.txt
