@@ -240,6 +240,11 @@ flops are delayed to the same target, so the phase reaches the group gates a who
 used. Nets between tree buffers route on Metal3 to Metal5, and every clock net keeps twice the spacing on Metal5, to
 keep clear of the supply straps (run tree-3).
 
+The tree stage balances on the placement estimate, which draws a clock net into a pin channel straight across the
+macro row, while the router takes it round the row's end. The global route stage therefore starts with one more
+balance pass on a global route of the tree, which lifts every branch that arrives early to the 90th percentile of the
+core registers' routed arrivals (run grt-5). A branch that arrives late on the routes stays late.
+
 Every register takes its clock from exactly one group, and each group must hold a quarter of all scan flops within 0.5%
 of the total, bus flops counted. Lane g, window memory g, descriptor memories g and rescue slice g are in group g, and
 so are the merger's ownership rows for tracks 64g to 64g + 63. The LK unit's shared registers are too many for one
