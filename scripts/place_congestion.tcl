@@ -81,6 +81,21 @@ foreach net [$block getNets] {
     }
 }
 
+# signal layers by name, from the range in the settings
+lassign [split $signal_layers -] first_layer last_layer
+set signal_layer_names {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    if {[$layer getName] eq $first_layer || [llength $signal_layer_names] > 0} {
+        lappend signal_layer_names [$layer getName]
+    }
+    if {[$layer getName] eq $last_layer} {
+        break
+    }
+}
+
 # tracks a tile offers in each direction
 set capacity_free {h 0.0 v 0.0}
 set capacity_macro {h 0.0 v 0.0}
