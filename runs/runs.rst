@@ -117,6 +117,16 @@ grt-3        1e319e6   global route    -0.857    -33.8      +0.050     0        
                                                                                         mapped as a carry chain);
                                                                                         fresh-route hold -0.134 ns
                                                                                         in shift; hold buffers 1.82%
+grt-4        6a56ec3   global route    -0.319    -6.4       +0.050     0         not    MAC module, stream pins in the
+                                                                                 run    middle channel, scan_en split,
+                                                                                        hold at global route in every
+                                                                                        mode; fresh-route figures
+grt-5        9f5568f   global route    -1.608    -64.7      +0.013     0         not    clock balance pass on a global
+                                                                                 run    route (3 cells); shift hold
+                                                                                        buffers on a long bus input
+grt-6        34d164f   global route    -0.500    -9.9       +0.047     0         not    MAC mapped for least delay;
+                                                                                 run    divider step worst; 46,723
+                                                                                        cells; fresh-route figures
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -160,3 +170,7 @@ Records:
   tree, and the timing on a fresh global route.
 - ``grt-3.rst``: the rebuffer chains taken out after each setup repair, and the detours of nets round the macro
   rows on a global route with the clock arrivals they cause.
+- ``grt-4.rst``: the solver's multiply-accumulate mapped on its own, the stream pins in the middle channel, the split
+  ``scan_en`` and hold repaired at global route in every mode.
+- ``grt-5.rst``: grt-5 to grt-7, the clock balance pass on a global route, the MAC mapped for least delay, and repair
+  after hold at global route.

@@ -6,45 +6,46 @@ SG13G2 with a 115 MHz core clock and 14 SRAM macros. It tracks up to 256 feature
 tracks by Hamming distance between 256-bit descriptors. It also carries the ISP's 145-bit DRAM write bus from west
 to east through two pipeline stages. Scan shift is staggered over four clock groups.
 
-![Global-routed placement by unit, run floorplan-1](runs/grt.png)
+![Global-routed placement by unit, run grt-6](runs/grt.png)
 
-The picture shows the placed design of run floorplan-1 coloured by unit, with the global route's track use over it
-(made by `make place-pictures`): the descriptor and window memories in rows at the north and south edges, the bus
-corridor on Metal5 over the north row, the rescue slices in the channels between their memories, the loader, merger
-and BIST in the hub round the track table, and the LK unit in the east between the window memories. The core is
-2,948.64 x 1,474.20 um (die 2,988.96 x 1,519.56 um) at 51.7% placed (run grt-2, a01b6ba).
+The picture shows the placed design of run grt-6 coloured by unit, with the global route's track use over it (made by
+`make place-pictures`): the descriptor and window memories in rows at the north and south edges, the bus corridor on
+Metal5 over the north row, the rescue slices in the channels between their memories, the loader, merger and BIST in
+the hub round the track table, and the LK unit in the east between the window memories. The input and output stream
+pins sit in the middle channel, so the loader's input registers and the output unit reach down it from the north and
+south edges. The core is 2,948.64 x 1,474.20 um (die 2,988.96 x 1,519.56 um) at 51.6% placed (run grt-6, 34d164f).
 
-The design now has two pixel lanes, the number nearest the planned size, and registers at every crossing between
-units. Every stage before extraction estimates wires with values fitted to the kit's extraction, which the
-global-route estimate matches within 2 to 4% on the earlier routed layout (wiremodel-1). The flow reaches global route
-with no overflow and hold met, but setup misses there by 0.839 ns after repair and by 2.269 ns on a fresh global route,
-inside the LK solver, so the RTL is not frozen again yet. The routed figures below (route-3, signoff-1) are of the
-earlier four-lane design and floorplan, which was not routed again.
+The design has two pixel lanes, the number nearest the planned size, and registers at every crossing between units.
+Every stage before extraction estimates wires with values fitted to the kit's extraction (wiremodel-1). The flow
+reaches global route with no overflow and hold met in all four modes at both corners on a fresh global route, but
+func setup misses there by 0.500 ns, in the LK solver's divider step, and a few nets exceed the slew limit, so the RTL
+is not frozen again yet (run grt-6). The routed figures below (route-3, signoff-1) are of the earlier four-lane design
+and floorplan, which was not routed again.
 
 ## Targets and results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Cycles a tracked feature at four lanes | at most 300 | 288.0 (576.0 at two lanes, bench) | 4d4bdec, bench-4 |
-| Cycles a 256-track frame | at most 239,583 | 131,574 at two lanes | 4d4bdec, bench-4 |
-| Bench runs | all pass | 17 of 17 items | 4d4bdec, bench-4 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 4d4bdec, bench-4 |
-| Coverage, lines and branches | 90% each | 100%, 99.74% | 4d4bdec, bench-4 |
-| Cells | about 31,000 | 42,997 synthesized at two pixel lanes (29,492 logic, 6,530 flip-flops, 6,612 ties, 349 clock gates); two lanes come nearest 31,000 of 2 to 4 (42,332 against 49,219 and 50,015 at three and four) | a01b6ba, grt-2; 285b204, sizing-1 |
-| Utilization | 52% | 51.7% placed (cells and macros over the core) | a01b6ba, grt-2 |
+| Cycles a tracked feature at four lanes | at most 300 | 288.0 (576.0 at two lanes, bench) | df3e14c, CI of grt-6's RTL |
+| Cycles a 256-track frame | at most 239,583 | 131,575 at two lanes | df3e14c, CI of grt-6's RTL |
+| Bench runs | all pass | 17 of 17 items | df3e14c, CI of grt-6's RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (the six survivors of bench-4) | df3e14c, CI of grt-6's RTL |
+| Coverage, lines and branches | 90% each | 100%, 99.74% | df3e14c, CI of grt-6's RTL |
+| Cells | about 31,000 | 46,723 synthesized (32,801 logic, 6,531 flip-flops, 6,612 ties, 349 clock gates, 416 buffers of the MAC's mapping that the floorplan stage removes, 14 macros); mapping the MAC for least delay added 3,180 of them (43,543 in grt-4) | 34d164f, grt-6 |
+| Utilization | 52% | 51.6% placed (cells and macros over the core) | 34d164f, grt-6 |
 | Timing in every mode at both corners | met | setup -7.554 ns, hold -0.820 ns at the slow corner in func; hold -0.536 ns at the fast corner | da09db1, signoff-1 |
-| Setup at global route after repair | within 0.1 ns of met | -0.839 ns (TNS -35.7 ns) on the repair session's routes, -2.269 ns on a fresh global route; hold +0.194 ns slow, +0.050 ns fast | 84b7094, grt-2 |
-| Clock tree, register skew in a group | at most 0.30 ns | 0.20 to 0.24 ns at the tree stage, 0.62 ns in group 2 after repair; port registers from the mean 0.11 ns (core_clk), 0.16 ns (bus_clk), 0.50 ns (test_clk) at slow; clock slew at typ 0.090 ns; on route-3's placement | e03b8ff, tree-3 |
+| Setup at global route after repair | within 0.1 ns of met | func -0.500 ns (TNS -9.9 ns) on a fresh global route, in the LK solver's divider step; shift +0.023 ns, capture +0.009 ns; hold +0.184 ns slow, +0.047 ns fast, every mode | 34d164f, grt-6 |
+| Clock tree, register skew in a group | at most 0.30 ns | 0.185 to 0.318 ns at the slow corner (group 3 over), 0.105 to 0.134 ns fast; port registers within their limits of the mean for every clock; on a fresh global route up to 1.0 ns in group 1 (registers in the pin channel under KD1) | 34d164f, grt-6 (tree), 6a56ec3, grt-4 (routed) |
 | Static IR drop, each rail | 1.6% at measured power | 0.27% func (81.8 mW), 0.15% shift (42.9 mW) | da09db1, signoff-1 |
 | Grid current density | under 56% of DCCURRENTDENSITY | 37.4% func, 20.3% shift | da09db1, signoff-1 |
-| Hold buffers | under 10% of cell area | 1.65%, 0.31% at macro inputs (global route); 3.56% routed in signoff-1 | 84b7094, grt-2 |
-| Scan chains | 16, balanced within 5% | 16, 403 to 411 flops (placed) | a01b6ba, grt-2 |
-| Flip-flops a group | a quarter within 0.5% | 1,638, 1,631, 1,644, 1,615 (placed) | a01b6ba, grt-2 |
+| Hold buffers | under 10% of cell area | 1.66%, 0.29% at macro inputs (global route); 3.56% routed in signoff-1 | 34d164f, grt-6 |
+| Scan chains | 16, balanced within 5% | 16, 403 to 412 flops (placed) | 34d164f, grt-6 |
+| Flip-flops a group | a quarter within 0.5% | 1,638, 1,631, 1,645, 1,615 (placed) | 34d164f, grt-6 |
 | Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (routed netlist) | da09db1, signoff-1 |
 | Memory BIST on every macro, netlist | passes, fail register readable | done after 20,488 cycles, `bist_fail` low, fail register clear on the chains (routed netlist) | da09db1, signoff-1 |
 | Shift toggle activity | at most 25% an edge | 13.09% random patterns, 12.69% 0011 flush (routed netlist) | da09db1, signoff-1 |
 | Control outputs after reset, four-state | never unknown | none unknown in 42 samples (routed netlist, Icarus) | da09db1, signoff-1 |
-| Global route overflow | none | 0 (18.6% of tracks used) | 84b7094, grt-2 |
+| Global route overflow | none | 0 (17.7% of tracks used) | 34d164f, grt-6 |
 | DRC | clean | clean, main and extra rules | da09db1, signoff-1 |
 | LVS | clean | one short, VDD to a clock leaf net on Metal5 | da09db1, signoff-1 |
 | Antenna | none | 91 nets after detailed routing | da09db1, signoff-1 |
@@ -106,6 +107,7 @@ database of signoff-1.
 ## RTL freeze
 
 The RTL was frozen at fddc910 and opened again for the change to two pixel lanes, the registers at the crossings
-between units, the reset release by region and the registered lane sum. It is not frozen again, because global route
-does not meet setup yet (run grt-2). The bench's coverage (90% of lines and branches) and the mutants run in CI on
+between units, the reset release by region, the registered lane sum, the LK solver's multiply-accumulate in a module
+of its own and the copy of its step-0 flag. It is not frozen again, because global route does not meet setup yet
+(run grt-6): the solver's divider step is the next change. The bench's coverage (90% of lines and branches) and the mutants run in CI on
 every change.
