@@ -127,6 +127,9 @@ grt-5        9f5568f   global route    -1.608    -64.7      +0.013     0        
 grt-6        34d164f   global route    -0.500    -9.9       +0.047     0         not    MAC mapped for least delay;
                                                                                  run    divider step worst; 46,723
                                                                                         cells; fresh-route figures
+grt-7        9a058b7   global route    -0.499    -9.8       +0.043     0         not    repair after hold in every
+                                                                                 run    session; capture -0.108 ns;
+                                                                                        no slew miss in func
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:

@@ -18,8 +18,8 @@ south edges. The core is 2,948.64 x 1,474.20 um (die 2,988.96 x 1,519.56 um) at 
 The design has two pixel lanes, the number nearest the planned size, and registers at every crossing between units.
 Every stage before extraction estimates wires with values fitted to the kit's extraction (wiremodel-1). The flow
 reaches global route with no overflow and hold met in all four modes at both corners on a fresh global route, but
-func setup misses there by 0.500 ns, in the LK solver's divider step, and a few nets exceed the slew limit, so the RTL
-is not frozen again yet (run grt-6). The routed figures below (route-3, signoff-1) are of the earlier four-lane design
+func setup misses there by 0.499 ns, in the LK solver's divider step, capture by 0.108 ns, and a few nets in the test
+modes exceed the slew limit, so the RTL is not frozen again yet (run grt-7). The routed figures below (route-3, signoff-1) are of the earlier four-lane design
 and floorplan, which was not routed again.
 
 ## Targets and results
@@ -34,11 +34,11 @@ and floorplan, which was not routed again.
 | Cells | about 31,000 | 46,723 synthesized (32,801 logic, 6,531 flip-flops, 6,612 ties, 349 clock gates, 416 buffers of the MAC's mapping that the floorplan stage removes, 14 macros); mapping the MAC for least delay added 3,180 of them (43,543 in grt-4) | 34d164f, grt-6 |
 | Utilization | 52% | 51.6% placed (cells and macros over the core) | 34d164f, grt-6 |
 | Timing in every mode at both corners | met | setup -7.554 ns, hold -0.820 ns at the slow corner in func; hold -0.536 ns at the fast corner | da09db1, signoff-1 |
-| Setup at global route after repair | within 0.1 ns of met | func -0.500 ns (TNS -9.9 ns) on a fresh global route, in the LK solver's divider step; shift +0.023 ns, capture +0.009 ns; hold +0.184 ns slow, +0.047 ns fast, every mode | 34d164f, grt-6 |
+| Setup at global route after repair | within 0.1 ns of met | func and bist -0.499 ns (TNS -9.8 ns) on a fresh global route, in the LK solver's divider step; shift +0.095 ns; capture -0.108 ns (recovery of core_rst_n to the merger); hold at least +0.177 ns slow, +0.043 ns fast, every mode; slew or load misses 0 func, 4 shift, 4 capture | 9a058b7, grt-7 |
 | Clock tree, register skew in a group | at most 0.30 ns | 0.185 to 0.318 ns at the slow corner (group 3 over), 0.105 to 0.134 ns fast; port registers within their limits of the mean for every clock; on a fresh global route up to 1.0 ns in group 1 (registers in the pin channel under KD1) | 34d164f, grt-6 (tree), 6a56ec3, grt-4 (routed) |
 | Static IR drop, each rail | 1.6% at measured power | 0.27% func (81.8 mW), 0.15% shift (42.9 mW) | da09db1, signoff-1 |
 | Grid current density | under 56% of DCCURRENTDENSITY | 37.4% func, 20.3% shift | da09db1, signoff-1 |
-| Hold buffers | under 10% of cell area | 1.66%, 0.29% at macro inputs (global route); 3.56% routed in signoff-1 | 34d164f, grt-6 |
+| Hold buffers | under 10% of cell area | 1.68%, 0.29% at macro inputs (global route); 3.56% routed in signoff-1 | 9a058b7, grt-7 |
 | Scan chains | 16, balanced within 5% | 16, 403 to 412 flops (placed) | 34d164f, grt-6 |
 | Flip-flops a group | a quarter within 0.5% | 1,638, 1,631, 1,645, 1,615 (placed) | 34d164f, grt-6 |
 | Scan shift through all 16 chains, netlist | passes | 13,678 bits, 0 mismatches, phase right, no macro enabled (routed netlist) | da09db1, signoff-1 |
@@ -109,5 +109,5 @@ database of signoff-1.
 The RTL was frozen at fddc910 and opened again for the change to two pixel lanes, the registers at the crossings
 between units, the reset release by region, the registered lane sum, the LK solver's multiply-accumulate in a module
 of its own and the copy of its step-0 flag. It is not frozen again, because global route does not meet setup yet
-(run grt-6): the solver's divider step is the next change. The bench's coverage (90% of lines and branches) and the mutants run in CI on
+(run grt-7): the solver's divider step is the next change. The bench's coverage (90% of lines and branches) and the mutants run in CI on
 every change.
