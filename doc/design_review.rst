@@ -6,8 +6,8 @@ finding below comes with the case that fails. The plan was then fixed. Rows R1 t
 rows R11 to R15 from a second review of the fixed plan, in which each case was worked by reading alone and is now
 settled in the Gadulka-FTE interface. Rows R16 to R22 are from a third review, of the change to two pixel lanes, the
 registered crossings between units, the core reset released by a register in each region and the floorplan by data
-flow, by a reviewer who had only the plan, the interface and the requirements. Rows R23 to R28 are from a fourth
-review on the same three documents, of the stream pins in the middle channel and the LK solver's copy of its step-0
+flow, worked on the plan, the interface and the requirements alone. Rows R23 to R28 are from a fourth review on the
+same three documents, of the stream pins in the middle channel and the LK solver's copy of its step-0
 flag. In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
 
 .. list-table::
