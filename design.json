@@ -14,6 +14,7 @@
     "rtl/fte_loader.v",
     "rtl/fte_lk_lane.v",
     "rtl/fte_booth_mac.v",
+    "rtl/fte_divide_step.v",
     "rtl/fte_lk_solve.v",
     "rtl/fte_lk.v",
     "rtl/fte_popcount.v",

@@ -48,6 +48,50 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# The reset trees: fanout repair builds them of the smallest buffers, and
+# in capture mode, where the pin reaches the clears through the bypass,
+# timing repair never sizes them, since that mode is repaired only after
+# the tree. A chain of nine such buffers to the merger's rows took 5.4 ns
+# and missed recovery by 0.108 ns on a fresh global route (run grt-7),
+# and the resets' design holds only for trees of strong buffers. Every
+# buffer that drives a clear, or drives such a buffer, becomes a strong one.
+set reset_tree_buffer sg13g2_buf_4
+set reset_nets {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set reset_nets [[$iterm getNet] getName] 1
+    }
+}
+set pending [dict keys $reset_nets]
+set resized 0
+set seen [dict create]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending name]
+    if {[dict exists $seen $name]} {
+        continue
+    }
+    dict set seen $name 1
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+        continue
+    }
+    if {$master ne $reset_tree_buffer && $master ne "sg13g2_buf_8" && $master ne "sg13g2_buf_16"} {
+        replace_cell [get_cells [$inst getName]] $reset_tree_buffer
+        incr resized
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL"} {
+        lappend pending [$input getName]
+    }
+}
+puts "reset trees: [dict size $reset_nets] nets at clears, $resized buffers resized to $reset_tree_buffer"
+
 # Repair setup at the slow corner. Fanout repair leaves trees of small
 # buffers on the decode and control nets, which only timing repair sizes.
 repair_timing -setup -skip_pin_swap

@@ -42,7 +42,7 @@ setattr -set keep 1 t:RM_*
 # taken per unit.
 setattr -mod -set keep_hierarchy 1 "fte_*\$$top.u_*"
 setattr -mod -unset keep_hierarchy "fte_*\$$top.u_*.*"
-setattr -mod -set keep_hierarchy 1 "fte_booth_mac\$*"
+setattr -mod -set keep_hierarchy 1 "fte_booth_mac\$*" "fte_divide_step\$*"
 
 # generic synthesis
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v -run :fine
@@ -79,10 +79,13 @@ close $stream
 # sees the real loads. Mapped with the rest of its unit, whose worst path
 # in the mapper's own model is many times the period, it came out with a
 # carry chain of about 30 gates that took 4.3 ns of the solver's 8.3 ns
-# path at global route (run grt-3).
+# path at global route (run grt-3). The divider's two steps the same way:
+# mapped with the unit, their compare and subtract came out as two ripple
+# chains of about 2 ns each, on the solver's worst path at global route
+# (-0.499 ns, run grt-7).
 abc -D $mac_delay_ps -liberty $lib {*}$dont_use_args \
-    -script flow/abc_mac.script -constr $constraints "fte_booth_mac\$*"
-setattr -mod -unset keep_hierarchy "fte_booth_mac\$*"
+    -script flow/abc_mac.script -constr $constraints "fte_booth_mac\$*" "fte_divide_step\$*"
+setattr -mod -unset keep_hierarchy "fte_booth_mac\$*" "fte_divide_step\$*"
 flatten "fte_lk\$*"
 
 abc -D $delay_ps -liberty $lib {*}$dont_use_args \

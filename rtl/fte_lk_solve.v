@@ -61,23 +61,6 @@ module fte_lk_solve (
         end
     endfunction
 
-    // one restoring division step; the numerator has its one bit at s + 15
-    function [23:0] divide_step;
-        input [22:0] remainder;
-        input [21:0] divisor;
-        input [4:0]  position;
-        input [5:0]  bit_index;
-        reg   [23:0] trial;
-        begin
-            trial = {remainder, (bit_index == {1'b0, position} + 6'd15)};
-            if (trial >= {2'b00, divisor}) begin
-                divide_step = {trial[22:0] - {1'b0, divisor}, 1'b1};
-            end else begin
-                divide_step = {trial[22:0], 1'b0};
-            end
-        end
-    endfunction
-
     // clamp to +-32 from the sign, the bits above bit 5 all zero or all
     // one, and bits 5 to 0
     function signed [6:0] clamp32;
@@ -343,10 +326,23 @@ module fte_lk_solve (
     // divider, two quotient bits a cycle from bit 17 down
     wire        divide_start = setup_done & ~determinant_bad;
     wire [5:0]  divide_index = 6'd17 - {1'b0, divide_step_q, 1'b0};
-    wire [23:0] divide_first = divide_step(remainder_q, divisor_q, divide_s_q, divide_index);
-    wire [23:0] divide_second = divide_step(divide_first[23:1], divisor_q, divide_s_q, divide_index - 6'd1);
+    // the numerator has its one bit at s + 15
+    wire [5:0]  numerator_index = {1'b0, divide_s_q} + 6'd15;
+    wire [1:0]  numerator_bits = {divide_index == numerator_index,
+                                  divide_index - 6'd1 == numerator_index};
+    wire [22:0] divide_remainder;
+    wire [1:0]  divide_bits;
+
+    fte_divide_step u_divide (
+        .remainder_i (remainder_q),
+        .divisor_i   (divisor_q),
+        .numerator_i (numerator_bits),
+        .remainder_o (divide_remainder),
+        .quotient_o  (divide_bits)
+    );
+
     wire        divide_last = divide_q & (divide_step_q == 4'd8);
-    wire [16:0] quotient = {quotient_q[14:0], divide_first[0], divide_second[0]};
+    wire [16:0] quotient = {quotient_q[14:0], divide_bits};
 
     // Track state has a clock-gated bank per context, written for a new
     // track and at each update; set-up values are written once a level.
@@ -455,8 +451,8 @@ module fte_lk_solve (
             remainder_q <= (determinant_bits >= 5'd3) ? (23'd1 << (determinant_bits - 5'd3)) : 23'd0;
             quotient_q <= 16'd0;
         end else begin
-            remainder_q <= divide_second[23:1];
-            quotient_q <= {quotient_q[13:0], divide_first[0], divide_second[0]};
+            remainder_q <= divide_remainder;
+            quotient_q <= {quotient_q[13:0], divide_bits};
         end
     end
 
