@@ -8,7 +8,8 @@ settled in the Gadulka-FTE interface. Rows R16 to R22 are from a third review, o
 registered crossings between units, the core reset released by a register in each region and the floorplan by data
 flow, worked on the plan, the interface and the requirements alone. Rows R23 to R28 are from a fourth review on the
 same three documents, of the stream pins in the middle channel and the LK solver's copy of its step-0
-flag. In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
+flag. Rows R29 to R33 are from a fifth review on the same documents, of the strong buffers in the reset trees and the
+divider's steps as a module of their own. In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,42 @@ flag. In the last column, a bench run is a run of the top-level testbench with `
      - The copy is on the datapath clock and the flag on the core clock, so they are not equal to synthesis. One copy
        drives the 56 select bits of both multiplicands.
      - The synthesized netlist holds ``u_lk.u_solve.take_sums_q`` (run grt-4)
+   * - R29
+     - moderate
+     - "Every buffer that drives a clear, or drives such a buffer" can be read as the last two levels only, which
+       would leave most of grt-7's nine-buffer chain weak. Buffers added by later repairs are outside the rule, and
+       sizing leaves a chain a chain.
+     - The rule covers the whole buffer cone from each clear back to the first cell that is not a buffer (the
+       release register or the bypass), and the plan says so. The placement log counts it (381 buffers resized at
+       run grt-8). Open: no report gives each region tree's depth, and the later repairs' buffers are not resized.
+     - Recovery in ``capture`` and ``func`` at both corners on a fresh global route (run grt-8) and in sign-off
+   * - R30
+     - moderate
+     - Faster trees take away the removal margin that the weak chains gave by accident. From the pin in ``capture``
+       (minimum input delay 0 ns) a clear one buffer below the bypass could miss removal at the fast corner, and
+       the hold budget has no row for removal.
+     - Removal is a hold check, so the hold repair of every mode covers it, and its buffers count in the hold
+       budget's total.
+     - Hold, removal included, in every mode at the fast corner on a fresh global route (run grt-8), and the hold
+       buffer area
+   * - R31
+     - minor
+     - The cell that drives a tree's root, a release register or the bypass gate, is not sized, but its load grows
+       by about 30 fF when the buffers below it become sg13g2_buf_4.
+     - The tree stage's slew and load repair runs after the sizing.
+     - Slew and capacitance in every mode on a fresh global route (run grt-8)
+   * - R32
+     - minor
+     - The interface asks for ``core_rst_n`` high through shift and capture, while the plan times the pin in
+       ``capture``, as if it could change there.
+     - None needed. The pin is held high in scan mode, and ``capture`` times its rise before the first shift at the
+       tester budget, which is the edge that a tester makes.
+     - Recovery in ``capture`` (run grt-8)
+   * - R33
+     - minor
+     - The compare by borrow is exact for every remainder below the divisor, since the shifted remainder is below
+       twice the divisor and fits 23 bits, but its equal case occurs only when the determinant is a power of two, which
+       the random workload almost never gives.
+     - The plan says that the difference is formed at full width and that a borrow keeps the shifted remainder.
+       Open: a directed bench case with a power-of-two determinant.
+     - None yet (listed in ``tb/pending``)

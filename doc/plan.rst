@@ -27,8 +27,8 @@ Loader                ``fte_loader``                          Parses packets, wr
                                                               set, and drives ``s_axis_tready``.
 LK unit               ``fte_lk``, ``fte_lk_lane`` x           Translational LK on 8x8 patches over three levels. Each
                       ``PIXEL_LANES``, ``fte_lk_solve``,      lane interpolates one pixel a cycle. Two tracks are
-                      ``fte_booth_mac`` x 2                   interleaved, and the template of the current level with
-                                                              its border and gradients is kept in registers for both.
+                      ``fte_booth_mac`` x 2,                  interleaved, and the template of the current level with
+                      ``fte_divide_step``                     its border and gradients is kept in registers for both.
 Rescue unit           ``fte_rescue``, ``fte_popcount`` x 4    Compares one keypoint a cycle with the lost track's
                                                               descriptor and keeps the best and second-best distance.
 Merger                ``fte_merge``                           Holds each track's owner (none, LK, rescue, done) in
@@ -309,6 +309,12 @@ from the old south band to the loader, across the macro rows, with slews up to 1
 tree of strong buffers, not for such a chain, and only with each release register placed in its region. The placer
 otherwise keeps all four next to the synchronizer, because the pin's net ties them together (run crossings-1).
 
+Fanout repair builds each tree of the smallest buffers, and in capture mode, where the pin reaches the clears through
+the bypass, no timing repair sizes them until after the clock tree. After fanout repair at placement, every buffer
+between a clear and the first cell above it that is not a buffer (a release register or the bypass gate) is therefore
+made a sg13g2_buf_4. In run grt-7 the merger's tree was a
+chain of nine buf_1 and buf_2 cells that took 5.4 ns from the bypass, and capture recovery missed by 0.108 ns.
+
 No port takes a transfer while the logic behind it is in reset. ``s_axis_tready`` comes from a loader register that is
 cleared by the loader's release and rises on the edge after it. Because all regions are released on the same edge
 and each tree meets recovery, every register of the core is out of reset by then. The output port holds
@@ -407,6 +413,13 @@ mapped with the unit, whose worst path in the mapper's own model is many times t
 carry chain of about 30 gates (run grt-3). The select between the accumulator sums and the operand registers is
 driven by a register of its own, a copy of the step-0 flag, so that the step control's wide fanout stays off the
 path.
+
+The reciprocal comes from a restoring divider that takes two quotient bits a cycle. Its two steps form the module
+``fte_divide_step``, which synthesis maps in the same way as the MAC. Each step shifts the next numerator bit into
+the remainder at full width and forms one 25-bit difference with the divisor. Its borrow is the compare, and the new
+remainder is the difference, or the shifted remainder where the difference borrows. Mapped with
+the rest of the unit, the compare and the subtract came out as two ripple chains of about 2 ns each, and the path
+from ``divide_s_q`` to ``remainder_q`` missed setup by 0.499 ns on a fresh global route (run grt-7).
 
 Hold budget
 ~~~~~~~~~~~
