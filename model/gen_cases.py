@@ -1275,6 +1275,63 @@ def case_pyramid():
     return write_case("pyramid", stream, notes)
 
 
+def case_faint():
+    progress("faint: templates of under two grey levels, det of every bit length from 2 to 13")
+    rng = random.Random(0x5EED0008)
+    config = model.Config()
+    area = (64, 64, 639, 479)
+    stream = Stream()
+    features = []
+
+    # A faint template keeps k at 0 and det small. r then carries only a
+    # few significant quotient bits above the divisor's width, and a slip
+    # in any of the divider's remainder bits moves the update by a
+    # visible part of a step.
+    for bits in range(2, 14):
+        feature = Feature(rng.randint(area[0], area[2]), rng.randint(area[1], area[3]), random_descriptor(rng))
+        for _ in range(4000):
+            texture = Texture(rng, contrast=rng.uniform(0.3, 2.0), mean=rng.uniform(60.0, 200.0))
+            motion = (rng.uniform(-2.0, 2.0), rng.uniform(-2.0, 2.0))
+            record = scene_record(feature.px, feature.py, texture, texture, motion)
+            result = model.lk_track(record, feature.px, feature.py, config)
+            if result.lost or min(update[5]["det"] for update in result.updates).bit_length() != bits:
+                continue
+            break
+        else:
+            raise RuntimeError("faint: no tracked scene whose smallest det has %d bits" % bits)
+        feature.kind = "tracked"
+        feature.record = record
+        feature.detail = {"motion": motion}
+        feature.expect = model.STATUS_TRACKED
+        features.append(feature)
+    keypoints = place_keypoints(rng, features, 16, config.radius, area)
+    stream.config(config)
+    send_frame(stream, rng, 0x0800, features, keypoints)
+
+    def notes(engine):
+        check_plan(engine, 0, features, "faint frame")
+        lines = ["A CONFIG of the reset settings, then one frame of 12 tracks whose scenes have a contrast",
+                 "of 0.3 to 2 grey levels, so that k is 0 and det is small. Track t has t + 2 bits in its",
+                 "smallest det over the three levels. The table gives det, its bit length s and",
+                 "r = 2^(s+15) / det at each level.", "",
+                 "track  motion (pixels)   L2 det   s      r    L1 det   s      r    L0 det   s      r"]
+        for number, outcome in enumerate(engine.frames[0].outcomes):
+            lk = outcome["lk"]
+            seen = {}
+            for update in lk.updates:
+                seen.setdefault(update[0], update[5])
+            columns = ""
+            for level in model.LEVELS:
+                setup = seen[level]
+                columns += "  %7d  %2d  %6d" % (setup["det"], setup["s"], setup["r"])
+            motion = features[number].detail["motion"]
+            lines.append("%5d  %+5.2f %+5.2f    %s" % (number, motion[0], motion[1], columns))
+        lines += [""] + track_table(engine.frames[0])
+        return lines
+
+    return write_case("faint", stream, notes)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     progress("writing cases to %s" % CASES)
@@ -1285,6 +1342,7 @@ def main():
     case_workload()
     case_shift()
     case_pyramid()
+    case_faint()
     progress("done")
 
 

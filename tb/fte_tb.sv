@@ -1129,6 +1129,15 @@ module fte_tb;
     play_case(gap, name);
   endtask
 
+  // Play faint templates, whose det has 2 to 13 bits with k at 0. The
+  // divider's low remainder bits then move r by a visible part of an
+  // update step, which the textured cases never do. The case starts with
+  // its own CONFIG and loads every entry that it reads.
+  task automatic run_faint();
+    load_case("faint");
+    play_case(5, "faint");
+  endtask
+
   // Loader writes against LK reads on the window memories. The pyramid
   // frame is played again with its second WINDOW offered 0 to 31 cycles
   // after the first, so that the next windows' beats meet every phase of
@@ -1567,7 +1576,10 @@ module fte_tb;
         run_case("malformed", 5, 90);
         run_track_table();
       end
-      "edge": run_case("edge", 5, 90);
+      "edge": begin
+        run_case("edge", 5, 90);
+        run_faint();
+      end
       "pyramid": run_windows();
       "bist": run_bist();
       "bist_fault": run_bist_fault();
