@@ -1332,6 +1332,166 @@ def case_faint():
     return write_case("faint", stream, notes)
 
 
+# Reciprocal with the divider's equal case wrong
+
+EXACT_SETUP = model.level_setup
+
+
+def inexact_setup(template):
+    """level_setup with r = 2^16 - 1 where the divider should give exactly 2^16."""
+    setup, usable = EXACT_SETUP(template)
+    if usable and setup["r"] == 1 << 16:
+        setup = dict(setup, r=(1 << 16) - 1)
+    return setup, usable
+
+
+def inexact(function, *arguments):
+    model.level_setup = inexact_setup
+    try:
+        return function(*arguments)
+    finally:
+        model.level_setup = EXACT_SETUP
+
+
+def power_of_two(value):
+    return value > 0 and value & (value - 1) == 0
+
+
+def stripe_field(across, down):
+    """Offsets of a template made of a column profile and a row profile, zero outside the 8x8 patch."""
+    def field(x, y):
+        return (across[x] if 0 <= x < 8 else 0) + (down[y] if 0 <= y < 8 else 0)
+    return field
+
+
+def bump_field(rng, count):
+    bumps = {}
+    for _ in range(count):
+        spot = (rng.randrange(8), rng.randrange(8))
+        bumps[spot] = bumps.get(spot, 0) + rng.choice((-2, -1, 1, 2))
+    return lambda x, y: bumps.get((x, y), 0)
+
+
+def field_images(rng, level, field, base, shift):
+    size = model.WINDOW_SIZE[level]
+    origin = model.PATCH_ORIGIN[level]
+    template = [[base + field(i, j) for i in range(8)] for j in range(8)]
+    window = [[base + field(x - origin - shift[0], y - origin - shift[1]) for x in range(size)]
+              for y in range(size)]
+    for _ in range(rng.randint(0, 6)):
+        x, y = rng.randrange(size), rng.randrange(size)
+        window[y][x] = max(0, min(255, window[y][x] + rng.choice((-3, -2, -1, 1, 2, 3))))
+    return template, window
+
+
+def draw_exact_window(rng, feature, level, field, base, config, must_change, tries=60):
+    """Window on the built level and textured levels around it, tracked, and changed by r = 2^16 - 1."""
+    for _ in range(tries):
+        # Move the textured levels with the built level's whole-pixel
+        # shift and a fraction. The built level then starts near, not at,
+        # a whole pixel, so its small updates can meet a rounding tie.
+        shift = (rng.randint(-1, 1), rng.randint(-1, 1))
+        texture = Texture(rng)
+        motion = tuple((1 << level) * (part + rng.uniform(-0.3, 0.3)) for part in shift)
+        images = field_images(rng, level, field, base, shift)
+        record = scene_record(feature.px, feature.py, texture, texture, motion, levels={level: images})
+        exact = model.lk_track(record, feature.px, feature.py, config)
+        if exact.lost:
+            continue
+        slipped = inexact(model.lk_track, record, feature.px, feature.py, config)
+        if not must_change or (slipped.lost, slipped.x, slipped.y) != (exact.lost, exact.x, exact.y):
+            return record, motion, exact, slipped
+    return None
+
+
+def case_exact():
+    progress("exact: power-of-two det at each level, where r is exactly 2^16")
+    rng = random.Random(0x5EED0009)
+    config = model.Config()
+    area = (64, 64, 639, 479)
+    stream = Stream()
+    features = []
+
+    # Column and row profiles whose central differences give sums of
+    # squares of 128, 256, 512, 64 and 32 per row, so Hxx and Hyy are 8
+    # times that and Hxy is 0. det is then a power of two after the
+    # shift by k: 2^20 with k of 0, 1 and 2, 2^19 and 2^18.
+    profiles = {128: [0, 4, 4, 0, 0, 4, 4, 0], 256: [0, 0, 8, 8, 0, 0, 0, 0],
+                512: [0, 8, 8, 0, 0, 8, 8, 0], 64: [0, 0, 4, 4, 0, 0, 0, 0], 32: [0, 0, 0, 4, 0, 0, 0, 0]}
+    plans = [(2, 128, 128, 1 << 20), (1, 128, 128, 1 << 20), (0, 128, 128, 1 << 20), (2, 256, 256, 1 << 20),
+             (0, 512, 512, 1 << 20), (1, 128, 64, 1 << 19), (0, 32, 128, 1 << 18)]
+
+    # Sparse bumps of one or two grey levels on a flat patch give the
+    # small powers of two, on levels 1 and 0, which start off a whole
+    # pixel. Hxx and Hyy are always even, so with k at 0 the smallest
+    # power of two is 4. There nx and ny are even and the update is nx / 2
+    # exactly, so r = 2^16 - 1 cannot move it, and those two tracks are
+    # only drawn to be tracked.
+    plans += [(1, None, None, 8), (0, None, None, 16), (1, None, None, 64), (1, None, None, 4), (0, None, None, 4)]
+
+    for level, across, down, target in plans:
+        feature = Feature(rng.randint(area[0], area[2]), rng.randint(area[1], area[3]), random_descriptor(rng))
+        found = None
+        while found is None:
+            base = rng.randrange(40, 200)
+            if across:
+                field = stripe_field(profiles[across], profiles[down])
+            else:
+                field = bump_field(rng, rng.randint(1, 3))
+            template, _ = field_images(rng, level, field, base, (0, 0))
+            setup, usable = model.level_setup(template)
+            if usable and setup["det"] == target:
+                found = draw_exact_window(rng, feature, level, field, base, config, target != 4)
+        record, motion, exact, slipped = found
+        setup = [update[5] for update in exact.updates if update[0] == level][0]
+        if setup["det"] != target or setup["r"] != 1 << 16 or not power_of_two(setup["det"]):
+            raise RuntimeError("exact: level %d det %d, r %d" % (level, setup["det"], setup["r"]))
+        feature.kind = "tracked"
+        feature.record = record
+        feature.detail = {"motion": motion, "level": level, "setup": setup, "slipped": (slipped.x, slipped.y)}
+        feature.expect = model.STATUS_TRACKED
+        features.append(feature)
+        progress("  track %d: level %d det %d (a %d, b %d, c %d, k %d), r %d, position %d %d, with r 65535 %d %d" % (
+            len(features) - 1, level, setup["det"], setup["a"], setup["b"], setup["c"], setup["k"], setup["r"],
+            exact.x, exact.y, slipped.x, slipped.y))
+    keypoints = place_keypoints(rng, features, 16, config.radius, area)
+    stream.config(config)
+    send_frame(stream, rng, 0x0900, features, keypoints)
+
+    # Replay the whole case with the equal case wrong. Every track but
+    # those with det 4 must then change its result beat.
+    slipped_engine = inexact(model.run, stream.beats)
+
+    def notes(engine):
+        check_plan(engine, 0, features, "exact frame")
+        changed = [number for number, (good, bad) in enumerate(zip(engine.results, slipped_engine.results))
+                   if good != bad]
+        planned = [number for number, feature in enumerate(features) if feature.detail["setup"]["det"] != 4]
+        if changed != planned:
+            raise RuntimeError("exact: result beats changed by r = 65535: %s, planned %s" % (changed, planned))
+        lines = ["A CONFIG of the reset settings, then one frame of 12 tracked tracks. On one level of each track",
+                 "the template is built so that det is a power of two and r = 2^(s+15) / det is exactly 2^16, the",
+                 "divider's only case of a shifted remainder equal to the divisor (quotient bit 16). The other",
+                 "levels are textured scenes. Each window was drawn until the model's result changes when r is",
+                 "2^16 - 1 in place of 2^16 on that level, as from a divider that takes the equal case as a",
+                 "borrow. The two tracks with det 4 are the exception. Hxx and Hyy are always even, so nx and",
+                 "ny are even and the update nx / 2 is exact, which r = 2^16 - 1 cannot change. Replayed with",
+                 "the equal case wrong, %d of the %d result beats change (every track but the two with det 4)." % (
+                     len(changed), len(engine.results)), "",
+                 "track  level      a     b      c   k       det   s       r     x      y    x, y with r 2^16 - 1"]
+        for number, feature in enumerate(features):
+            setup = feature.detail["setup"]
+            outcome = engine.frames[0].outcomes[number]
+            lk = outcome["lk"]
+            lines.append("%5d  %5d  %5d  %4d  %5d  %2d  %8d  %2d  %6d  %5d  %5d    %5d %5d" % (
+                number, feature.detail["level"], setup["a"], setup["b"], setup["c"], setup["k"], setup["det"],
+                setup["s"], setup["r"], lk.x, lk.y, *feature.detail["slipped"]))
+        lines += [""] + track_table(engine.frames[0])
+        return lines
+
+    return write_case("exact", stream, notes)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     progress("writing cases to %s" % CASES)
@@ -1343,6 +1503,7 @@ def main():
     case_shift()
     case_pyramid()
     case_faint()
+    case_exact()
     progress("done")
 
 

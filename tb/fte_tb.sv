@@ -1138,6 +1138,15 @@ module fte_tb;
     play_case(5, "faint");
   endtask
 
+  // Play templates whose det is a power of two on one level, from 4 to
+  // 2^20, so that r is exactly 2^16. This is the divider's only case of a
+  // shifted remainder equal to the divisor, and the random workload almost
+  // never gives it. Like faint, the case starts with its own CONFIG.
+  task automatic run_exact();
+    load_case("exact");
+    play_case(5, "exact");
+  endtask
+
   // Loader writes against LK reads on the window memories. The pyramid
   // frame is played again with its second WINDOW offered 0 to 31 cycles
   // after the first, so that the next windows' beats meet every phase of
@@ -1579,6 +1588,7 @@ module fte_tb;
       "edge": begin
         run_case("edge", 5, 90);
         run_faint();
+        run_exact();
       end
       "pyramid": run_windows();
       "bist": run_bist();
