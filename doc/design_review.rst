@@ -266,6 +266,7 @@ divider's steps as a module of their own. In the last column, a bench run is a r
      - The compare by borrow is exact for every remainder below the divisor, since the shifted remainder is below
        twice the divisor and fits 23 bits, but its equal case occurs only when the determinant is a power of two, which
        the random workload almost never gives.
-     - The plan says that the difference is formed at full width and that a borrow keeps the shifted remainder.
-       Open: a directed bench case with a power-of-two determinant.
-     - None yet (listed in ``tb/pending``)
+     - The plan says that the difference is formed at full width and that a borrow keeps the shifted remainder. A
+       directed case gives one level of each track a power-of-two determinant (4 to 2^20), where the reciprocal is
+       exactly 2^16. In the reference model a reciprocal of 65,535 there changes 10 of its 13 result beats.
+     - Bench run ``edge`` (case ``exact``)
