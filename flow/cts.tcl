@@ -175,6 +175,39 @@ puts "balanced the clock tree with $delay_count delay cells"
 estimate_parasitics -placement
 global_connect
 detailed_placement
+
+# Bring each gate's buffer back beside its gate. The builder can leave a
+# gate over a macro's blockage, and legalizing then moved the gate and its
+# buffer to opposite sides of a macro row: the bus gate drove 306 um of
+# wire to its buffer, and the bus stages were clocked 1.2 ns late in shift
+# (run grt-8).
+set gate_buffers_moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkgate_buffer_* [$inst getName]]} {
+        continue
+    }
+    set gate [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$inst getLocation] x y
+    if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $clock_gate_reach} {
+        $inst setLocation $gate_x $gate_y
+        incr gate_buffers_moved
+    }
+}
+puts "moved $gate_buffers_moved clock gate buffers back beside their gates"
+if {$gate_buffers_moved > 0} {
+    detailed_placement
+}
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {[string match clkgate_buffer_* [$inst getName]]} {
+        set gate [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        set distance [expr {(abs([lindex [$inst getLocation] 0] - [lindex [$gate getLocation] 0]) \
+            + abs([lindex [$inst getLocation] 1] - [lindex [$gate getLocation] 1])) / double($dbu)}]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+}
+puts [format "farthest clock gate buffer %.1f um from its gate" $farthest]
 check_placement -verbose
 
 # tree figures, at the slow corner with placement parasitics

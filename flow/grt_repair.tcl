@@ -37,8 +37,14 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
+
+# In a test mode, slew and load once more for the hold buffers, and hold
+# again for what that moved: buffering after hold left a bus input 0.374 ns
+# short of hold in capture (run grt-8).
 if {$mode ne "func"} {
     repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+        -max_buffer_percent $hold_buffer_percent
 }
 detailed_placement
 
