@@ -30,7 +30,7 @@ shift setup / hold, fast                  +0.536 / +0.050 ns      +0.023 / +0.04
 capture setup / hold, fast                -0.008 / +0.050 ns      +0.009 / +0.052 ns      -0.108 / +0.045 ns
 Slew or capacitance misses (func/shift/   149 / 168 / 163         11 / 9 / 5              0 / 4 / 4
 capture)
-Hold buffers                              1.93%                   1.66%                   +0.046 nsBUF
+Hold buffers                              1.93%                   1.66%                   1.68%
 Overflow                                  0                       0 (17.7%)               0 (first session)
 ========================================  ======================  ======================  ======================
 
