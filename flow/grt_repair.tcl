@@ -25,9 +25,13 @@ global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 report_stage ${stage}_before_repair $mode
 
-# Slew, load and setup as well: a test mode's hold buffer sits on a path
-# that func times, and one on a bus input drove 0.46 pF at 2.9 ns of slew
-# (run grt-5). In func they come before hold, as in the first session.
+# In func, slew, load and setup come before hold, as in the first session.
+# The test modes repair hold alone. Their routes are not the routing
+# stage's, which routes with the functional clocks, and slew repair on
+# them put long-wire buffers inside the merger's ownership read, which
+# func times: the next fresh route read func at -2.063 ns where the first
+# session had left -0.005 ns (run grt-9). A hold buffer's own slew and
+# load are repaired by the func session that follows.
 global_route -start_incremental -allow_congestion
 if {$mode eq "func"} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -37,15 +41,6 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
-
-# In a test mode, slew and load once more for the hold buffers, and hold
-# again for what that moved: buffering after hold left a bus input 0.374 ns
-# short of hold in capture (run grt-8).
-if {$mode ne "func"} {
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-        -max_buffer_percent $hold_buffer_percent
-}
 detailed_placement
 
 set timing $build/reports/${stage}_timing.txt
