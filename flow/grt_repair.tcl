@@ -29,9 +29,8 @@ report_stage ${stage}_before_repair $mode
 # The test modes repair hold alone. Their routes are not the routing
 # stage's, which routes with the functional clocks, and slew repair on
 # them put long-wire buffers inside the merger's ownership read, which
-# func times: the next fresh route read func at -2.063 ns where the first
-# session had left -0.005 ns (run grt-9). A hold buffer's own slew and
-# load are repaired by the func session that follows.
+# only func times (run grt-9). A hold buffer's own slew and load are
+# repaired by the func session that follows.
 global_route -start_incremental -allow_congestion
 if {$mode eq "func"} {
     unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -130,6 +130,14 @@ grt-6        34d164f   global route    -0.500    -9.9       +0.047     0        
 grt-7        9a058b7   global route    -0.499    -9.8       +0.043     0         not    repair after hold in every
                                                                                  run    session; capture -0.108 ns;
                                                                                         no slew miss in func
+grt-8        53e674c   global route    not run   not run    not run    0         not    divider step module, strong
+                                                                                 run    reset trees; stopped: bus gate
+                                                                                        306 um from its buffer
+grt-9        8e354da   global route    -1.643    -328.9     -0.215     0         not    gate buffers beside their
+                                                                                 run    gates; merger row gates worst
+grt-10       504e5c1   global route    -2.755    -626.4     +0.039     0         not    test modes repair hold only;
+                                                                                 run    merger read detoured round
+                                                                                        congestion; 34 slew misses
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -177,3 +185,5 @@ Records:
   ``scan_en`` and hold repaired at global route in every mode.
 - ``grt-5.rst``: grt-5 to grt-7, the clock balance pass on a global route, the MAC mapped for least delay, and repair
   after hold at global route.
+- ``grt-8.rst``: grt-8 to grt-10, the divider step in a module of its own, strong buffers in the reset trees, clock
+  gate buffers kept beside their gates, and the merger's row gates on fresh global routes.
