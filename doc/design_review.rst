@@ -238,7 +238,8 @@ divider's steps as a module of their own. In the last column, a bench run is a r
      - The rule covers the whole buffer cone from each clear back to the first cell that is not a buffer (the
        release register or the bypass), and the plan says so. The placement log counts it (381 buffers resized at
        run grt-8). Open: no report gives each region tree's depth, and the later repairs' buffers are not resized.
-     - Recovery in ``capture`` and ``func`` at both corners on a fresh global route (run grt-8) and in sign-off
+     - Recovery in ``capture`` and ``func`` at both corners on a fresh global route (runs grt-9 and grt-10) and in
+       sign-off
    * - R30
      - moderate
      - Faster trees take away the removal margin that the weak chains gave by accident. From the pin in ``capture``
@@ -246,21 +247,21 @@ divider's steps as a module of their own. In the last column, a bench run is a r
        the hold budget has no row for removal.
      - Removal is a hold check, so the hold repair of every mode covers it, and its buffers count in the hold
        budget's total.
-     - Hold, removal included, in every mode at the fast corner on a fresh global route (run grt-8), and the hold
+     - Hold, removal included, in every mode at the fast corner on a fresh global route (run grt-10), and the hold
        buffer area
    * - R31
      - minor
      - The cell that drives a tree's root, a release register or the bypass gate, is not sized, but its load grows
        by about 30 fF when the buffers below it become sg13g2_buf_4.
      - The tree stage's slew and load repair runs after the sizing.
-     - Slew and capacitance in every mode on a fresh global route (run grt-8)
+     - Slew and capacitance in every mode on a fresh global route (run grt-10, whose misses are listed as open)
    * - R32
      - minor
      - The interface asks for ``core_rst_n`` high through shift and capture, while the plan times the pin in
        ``capture``, as if it could change there.
      - None needed. The pin is held high in scan mode, and ``capture`` times its rise before the first shift at the
        tester budget, which is the edge that a tester makes.
-     - Recovery in ``capture`` (run grt-8)
+     - Recovery in ``capture`` (run grt-10)
    * - R33
      - minor
      - The compare by borrow is exact for every remainder below the divisor, since the shifted remainder is below
