@@ -4,7 +4,7 @@ set -u -o pipefail
 
 rounds=3
 hold_margin=0.02
-rm -f "$BUILD"/9_*.odb "$BUILD"/9_*.spef "$BUILD"/8_route_*.spef
+rm -f "$BUILD"/9_*.odb "$BUILD"/9_*.def.md5 "$BUILD"/9_*.spef "$BUILD"/8_route_*.spef
 
 # Measure each mode on the extracted routes and repair in rounds while a
 # hold miss within the margin, a routing violation or an antenna net is
@@ -53,6 +53,8 @@ for session in $ECO_SESSIONS; do
         round=$((round + 1))
     done
     cp "$BUILD/$from.odb" "$BUILD/$stage.odb"
+    sed "s/ ${from}\.def\$/ ${stage}.def/" "$BUILD/$from.def.md5" > "$BUILD/$stage.def.md5"
+    echo "$stage: DEF digest $(cut -d' ' -f1 "$BUILD/$stage.def.md5")"
     cp "$BUILD/reports/${from}_drc.rpt" "$BUILD/reports/${stage}_drc.rpt"
     for corner in slow fast; do
         [ "$from" = "$stage" ] || ln -sf "${from}_$corner.spef" "$BUILD/${stage}_$corner.spef"

@@ -23,6 +23,9 @@ foreach net [$block getNets] {
 # router's patches.
 write_db $build/final.odb
 write_def $build/final.def
+set digest [lindex [exec md5sum $build/final.def] 0]
+exec echo "$digest  final.def" > $build/final.def.md5
+puts "saved $build/final.odb, DEF digest $digest"
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # Extract with the kit's rules, which hold one nominal corner. The

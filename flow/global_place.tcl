@@ -24,9 +24,12 @@ set bus_stages [list \
     second [expr {[[[$block findInst u_win1.u_macro] getBBox] xMax] + $halo}] [$core xMax]]
 set held {}
 foreach {stage left right} $bus_stages {
-    set flops [lsort -dictionary [lmap inst [$block getInsts] {
-        expr {[string match "u_bus_stage.${stage}_*" [$inst getName]] && [is_scan_flop $inst] ? $inst : [continue]}
+    # Sort by name: a sort of the handles would follow their addresses,
+    # which change from run to run.
+    set names [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match "u_bus_stage.${stage}_*" [$inst getName]] && [is_scan_flop $inst] ? [$inst getName] : [continue]}
     }]]
+    set flops [lmap name $names {$block findInst $name}]
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]

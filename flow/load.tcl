@@ -78,10 +78,18 @@ proc load_checkpoint {name} {
 }
 
 # save a stage's database
+# Print a digest of the database's DEF content beside it, so that two
+# builds can be compared stage by stage without a second run.
 proc save_checkpoint {name} {
     global build
     write_db $build/$name.odb
-    puts "saved $build/$name.odb"
+    write_def $build/$name.def
+    set digest [lindex [exec md5sum $build/$name.def] 0]
+    file delete $build/$name.def
+    set stream [open $build/$name.def.md5 w]
+    puts $stream "$digest  $name.def"
+    close $stream
+    puts "saved $build/$name.odb, DEF digest $digest"
 }
 
 # Bus corridor over the corridor macros, on Metal5 tracks: a supply line
