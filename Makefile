@@ -306,12 +306,23 @@ $(NETCHECK)/%/obj/sim: $(NETCHECK)/%/fte_top.v $(NETCHECK)/%/probes.svh $(NETCHE
 	    $(NETCHECK)/$*/fte_top.v tb/netlist_cells.v $(NETCHECK)/cells.v $(NETCHECK)/$*/srams.v \
 	    > $(NETCHECK)/$*/verilator.log 2>&1 || { tail -20 $(NETCHECK)/$*/verilator.log; exit 1; }
 
-# scan description, copied to doc/ when the chains are whole
+# Scan description of the database. The committed doc/scan_chains.txt
+# must describe the same chains; SCAN_DESCRIPTION_COPY=1 renews it
+# instead, as a recording run of make signoff does.
+SCAN_DESCRIPTION_COPY ?= 0
 scan-description: $(NETCHECK)/database.txt
 	@mkdir -p $(NETCHECK)/good
 	NETLIST_DB=$(NETLIST_DB) SCAN_DESCRIPTION=$(NETCHECK)/good/scan_chains.txt \
 	    $(OPENROAD) scripts/scan_description.tcl 2>&1 | tee $(NETCHECK)/good/scan_description.log
-	cp $(NETCHECK)/good/scan_chains.txt doc/scan_chains.txt
+	@if [ "$(SCAN_DESCRIPTION_COPY)" = 1 ]; then \
+	    cp $(NETCHECK)/good/scan_chains.txt doc/scan_chains.txt; \
+	    echo "renewed doc/scan_chains.txt from $(NETLIST_DB)"; \
+	elif cmp -s $(NETCHECK)/good/scan_chains.txt doc/scan_chains.txt; then \
+	    echo "PASS scan-description: doc/scan_chains.txt describes $(NETLIST_DB)"; \
+	else \
+	    diff doc/scan_chains.txt $(NETCHECK)/good/scan_chains.txt | head -10; \
+	    echo "FAIL scan-description: doc/scan_chains.txt differs from the chains of $(NETLIST_DB)"; exit 1; \
+	fi
 
 scan-description-bad: $(NETCHECK)/database.txt
 	@mkdir -p $(NETCHECK)/group_crossing

@@ -9,8 +9,18 @@ threads=${THREADS:-4}
 jobs=${SIGNOFF_JOBS:-$threads}
 out=${SIGNOFF_OUT:-build/signoff}
 logs=$out/logs
+record=${RECORD:-0}
+release=${RELEASE:-0}
+
+# A release run is judged against the record, so it can't renew it.
+if [ "$record" = 1 ] && [ "$release" = 1 ]; then
+    echo "RECORD=1 and RELEASE=1 can't be combined: record the candidate first, then release it"
+    exit 2
+fi
 mkdir -p "$logs"
 verdicts=()
+failed=0
+open=0
 
 # run one step, keep its log and its last line
 step() {
@@ -31,7 +41,17 @@ step() {
         fi
     fi
     echo "=== $name: $verdict in $((SECONDS - start)) s: $last"
-    verdicts+=("$(printf '%-28s %-5s %s' "$name" "$verdict" "$last")")
+    tally "$name" "$verdict" "$last"
+}
+
+# count a verdict and keep its table row
+tally() {
+    case $2 in
+        PASS) ;;
+        OPEN) open=$((open + 1)) ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+    verdicts+=("$(printf '%-28s %-5s %s' "$1" "$2" "$3")")
 }
 
 # build everything to GDS and the hand-off views
@@ -42,14 +62,22 @@ if ! [ -f build/flow/final.odb ] || ! [ -f build/flow/final.gds ]; then
 fi
 step handoff make handoff THREADS="$threads"
 
+# A recording run renews the committed hand-off views and the scan
+# description from this build, so that its sign-off compares them equal.
+copy=0
+if [ "$record" = 1 ]; then
+    step handoff-copy make handoff-copy
+    copy=1
+fi
+
 # The sign-off command in both power variants, side by side, with the
 # project's own checks beside them. RECORD=1 renews runs/signoff.csv from
 # this run, and RELEASE=1 applies the release bars, which compare with it.
-record=()
-[ "${RECORD:-0}" = 1 ] && record=(--record)
-[ "${RELEASE:-0}" = 1 ] && record+=(--release)
+options=()
+[ "$record" = 1 ] && options=(--record)
+[ "$release" = 1 ] && options+=(--release)
 for variant in func shift; do
-    signoff run signoff/fte.toml -D variant=$variant -j "$jobs" "${record[@]}" --out "$out/fte-$variant" \
+    signoff run signoff/fte.toml -D variant=$variant -j "$jobs" "${options[@]}" --out "$out/fte-$variant" \
         > "$logs/signoff-$variant.log" 2>&1 &
 done
 
@@ -60,7 +88,7 @@ step check-clock-tree make check-clock-tree THREADS=1
 step check-clock-tree-bad make check-clock-tree-bad THREADS=1
 step check-hold-buffers make check-hold-buffers THREADS=1
 step check-hold-buffers-bad make check-hold-buffers-bad THREADS=1
-step netlist-checks make netlist-checks THREADS=2
+step netlist-checks make netlist-checks THREADS=2 SCAN_DESCRIPTION_COPY=$copy
 step netlist-checks-bad make netlist-checks-bad THREADS=2
 step handoff-timing make handoff-timing THREADS=1
 step handoff-timing-bad make handoff-timing-bad THREADS=1
@@ -68,12 +96,26 @@ step handoff-timing-bad make handoff-timing-bad THREADS=1
 wait
 for variant in func shift; do
     last=$(grep -E '^SIGNOFF ' "$logs/signoff-$variant.log" | tail -1)
-    verdicts+=("$(printf '%-28s %-5s %s' "signoff-$variant" "$(echo "$last" | awk '{print $2}')" "$last")")
+    case $last in
+        "SIGNOFF PASS"*) verdict=PASS ;;
+        "SIGNOFF OPEN"*) verdict=OPEN ;;
+        *) verdict=FAIL; [ -n "$last" ] || last="no verdict line in $logs/signoff-$variant.log" ;;
+    esac
+    tally "signoff-$variant" "$verdict" "$last"
 done
 step check-current-density make check-current-density SIGNOFF_OUT="$out"
 step check-current-density-bad make check-current-density-bad SIGNOFF_OUT="$out"
 
 # verdicts
+# A release needs every step to pass. Otherwise a step whose misses are
+# all listed in signoff/pending counts as open, as SIGNOFF OPEN does.
 echo
 echo "Verdicts (logs in $logs):"
 printf '%s\n' "${verdicts[@]}"
+passed=$((${#verdicts[@]} - failed - open))
+status=0
+if [ "$failed" -gt 0 ] || { [ "$release" = 1 ] && [ "$open" -gt 0 ]; }; then
+    status=1
+fi
+echo "make signoff: $passed passed, $open open, $failed failed$([ "$release" = 1 ] && echo ", release bars"): exit $status"
+exit $status
