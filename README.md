@@ -201,6 +201,17 @@ gives each verdict, the time each step took, how the build was reached and the f
 reused the stages up to detailed routing from a clean clone at f1531a2, whose inputs for those stages equal c8c64ee's;
 the release record says so step by step.
 
+A build of 1.0's commit from an empty folder does not give this layout. A fresh clone of 04cad1e (c8c64ee's design and
+flow) with an empty build folder, built by `make signoff THREADS=12 SIGNOFF_JOBS=7 RELEASE=1` in one command, took
+3 h 10 min and built a different layout from the same synthesis (48,891 cells). It had 2,710 credit diodes, 26 of them
+over 50 um from their pin (route-6: 2,499 and 15), 20 antenna nets after detailed routing (18), 995 hold buffers (962)
+and 976,644 um² of cells (971,408). Its sign-off read setup +0.575 ns (+0.703) and hold +0.048 ns (+0.054), and group
+skew at the slow corner 0.289, 0.536, 0.357 and 0.579 ns (0.295, 0.409, 0.242 and 0.378). Both variants failed
+`rebuilt` on all eight committed views and `record` on 288 excepted endpoints against 284, while every physical check
+passed. `make signoff` exited 0 although its table held three FAIL verdicts, which is now an exit status of 1. The
+committed views of 1.0 therefore belong to route-6's own build folder, and the release is not repeatable from its
+commit.
+
 Met: every target in the table above except the clock tree's group skew and the cell estimate, with sign-off's timing, drc, lvs, antenna, electrical,
 gatesim, equiv, rtl, structure, crossings, power, ir, mutants, faults and the rest passing in both variants.
 
@@ -234,7 +245,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make integration-tables` | the integration guide's tables in `doc/integration/`: pins and supply taps from `INTEGRATION_DB` (default `build/flow/final.odb`), clock insertion delays and the bus pins' timing from an extraction of it at each corner, and power from the sign-off reports; `LAYOUT_RUN` and `SIGNOFF_RUN` name the runs in the tables |
 | `make eco` | the ECO stage, `9_eco.odb` from `8_route.odb`: each mode measured on the extracted routes, then hold repaired, shorted nets routed again and diodes put at the antenna gates, in rounds until none is left (`flow/eco.sh`); `make final` reads its database |
 | `make picture` | the picture of the routed GDS in `runs/routed.png` |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI). `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the cores of each sign-off run; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars |
+| `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI). `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the cores of each sign-off run; `RECORD=1` renews `runs/signoff.csv`, the committed hand-off views and `doc/scan_chains.txt` from the build, and `RELEASE=1` applies the release bars (the two can't be combined). It exits 1 when a step fails or a variant doesn't end in SIGNOFF PASS; without `RELEASE=1` a step whose misses are all listed in `signoff/pending` counts as open, as SIGNOFF OPEN does, and the table says which |
 | `make check-clock-tree` | skew in and between groups, clock-pin slew and port-register arrivals per clock, in func and shift at slow, fast and typ, on the final database with its extraction (`CLOCK_TREE_STAGE=6_cts` for the tree stage's) |
 | `make check-hold-buffers` | hold-buffer area across all modes against 10% of cell area, with the share at the macro inputs |
 | `make check-current-density` | grid current density from the sign-off runs' current files against 56% of DCCURRENTDENSITY at the measured power |
@@ -245,7 +256,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, groups, routing layers and the bus corridor |
 | `make netlist-checks` | the netlist checks on `NETLIST_DB` (default `build/flow/final.odb`): scan description, scan shift simulation, memory BIST, shift activity, the four-state run and the scan load and unload patterns |
 | `make netlist-checks-bad` | each netlist check on its bad case in `tests/cases`, passing only where the check fails |
-| `make scan-description` | traces the chains in `NETLIST_DB` and writes `doc/scan_chains.txt` |
+| `make scan-description` | traces the chains in `NETLIST_DB` and fails when they differ from the committed `doc/scan_chains.txt`; `SCAN_DESCRIPTION_COPY=1` renews that file instead |
 | `python3 scripts/scan_patterns.py` | regenerates the scan load and unload patterns in `tests/cases/scan_patterns` from `doc/scan_chains.txt` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/fte.toml --only bench --out build/bench` | the bench on the RTL |
