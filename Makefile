@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: grt-timing route-detours clock-arrivals all synth floorplan scan pdn gplace place cts grt route eco final picture ci-place \
-        check-floorplan check-floorplan-bad place-pictures check-clock-tree check-clock-tree-bad early \
+        check-floorplan check-floorplan-bad spare-list place-pictures check-clock-tree check-clock-tree-bad early \
         clean-flow check-hold-buffers check-hold-buffers-bad \
         check-current-density check-current-density-bad handoff signoff FORCE
 
@@ -34,7 +34,7 @@ INPUTS_synth     := $(RTL) flow/synth.tcl flow/abc.script flow/abc_mac.script $(
 INPUTS_floorplan := flow/floorplan.tcl $(SETTINGS)
 INPUTS_scan      := flow/scan_replace.tcl $(SETTINGS)
 INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
-INPUTS_gplace    := flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(FUNC_SDC) $(SETTINGS)
+INPUTS_gplace    := flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/tie_share.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_place     := flow/detail_place.tcl flow/rebuffer_chains.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/rebuffer_chains.tcl $(CONSTRAINTS) $(SETTINGS)
 INPUTS_grt       := flow/grt_balance.tcl flow/clock_balance.tcl flow/global_route.tcl flow/grt_repair.tcl flow/clock_routing.tcl $(FUNC_SDC) $(SETTINGS)
@@ -77,6 +77,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(BUILD)/inputs/pdn.md5
 
 $(BUILD)/5_1_gplace.odb: $(BUILD)/4_pdn.odb $(BUILD)/inputs/gplace.md5
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/5_1_gplace.log
+	$(OPENROAD) flow/spare_cells.tcl 2>&1 | tee $(BUILD)/logs/5_1_spares.log
 	$(OPENROAD) flow/tie_share.tcl 2>&1 | tee $(BUILD)/logs/5_1_ties.log
 
 $(BUILD)/5_place.odb: $(BUILD)/5_1_gplace.odb $(BUILD)/inputs/place.md5

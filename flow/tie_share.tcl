@@ -160,12 +160,18 @@ foreach master [dict keys $pins] {
         }
         dict set kept $keep 1
 
+        # A held spare gate refuses a new net on its pins (ODB-0370), so
+        # its hold is lifted for the reconnection only.
         set net [[$keep findITerm $output_pin] getNet]
         foreach pin $group {
             set iterm [lindex $pin 2]
             if {[$iterm getNet] ne $net} {
+                set inst [$iterm getInst]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $net
+                $inst setDoNotTouch $held
             }
         }
 
