@@ -156,6 +156,14 @@ route-detours: $(BUILD)/6_cts.odb
 clock-arrivals: $(BUILD)/6_cts.odb
 	$(OPENROAD) scripts/clock_arrivals.tcl 2>&1 | tee $(BUILD)/logs/clock_arrivals.log
 
+# Spare cells of a database with their places, written to the reports.
+# With SPARE_NET=name it also prints the free spares nearest that net.
+SPARE_DB ?= $(BUILD)/final.odb
+spare-list:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	SPARE_DB=$(SPARE_DB) SPARE_NET='$(SPARE_NET)' $(OPENROAD) scripts/spare_cells.tcl 2>&1 \
+	    | tee $(BUILD)/logs/spare_list.log
+
 check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 

@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
     }
     set name [plain_name [$inst getName]]
     if {![is_scan_flop $inst]} {
-        lappend unscanned $name
+        lappend unscanned [list $name [[$inst getMaster] getName] {*}[clock_group $inst]]
     } elseif {![dict exists $on_chain $name]} {
         incr missing
     }
@@ -261,9 +261,11 @@ foreach row $fail_bits {
     puts $stream "fail_bit [lindex $row 0] [lindex $row 1] [lindex $row 2]"
 }
 puts $stream ""
-puts $stream "# flops outside the chains"
-foreach name $unscanned {
-    puts $stream "unscanned $name"
+puts $stream "# Flops outside the chains, with the group and tree whose clock they take. The phase counter is"
+puts $stream "# clocked ahead of the group gates. The spare flops (spare_flop_<n>) are in no group's count."
+foreach row $unscanned {
+    lassign $row name master group tree
+    puts $stream "unscanned $name $master group $group $tree"
 }
 close $stream
 puts "wrote $output"
@@ -271,9 +273,10 @@ puts "wrote $output"
 # summary
 set lockups [::tcl::mathop::+ 0 {*}[lmap {chain fields} $chains {dict get $fields lockups}]]
 set found [llength [lsearch -all -not -glob -index 2 $fail_bits "not*"]]
-puts [format "chains %d, scan flops %d, lengths %d to %d, lockup latches %d, unscanned flops %d, fail register bits %d of %d" \
+set spares [llength [lsearch -all -index 0 -glob $unscanned spare_flop_*]]
+puts [format "chains %d, scan flops %d, lengths %d to %d, lockup latches %d, unscanned flops %d (%d spares), fail register bits %d of %d" \
     $chain_count [dict size $on_chain] $shortest $longest \
-    $lockups [llength $unscanned] $found [llength $fail_bits]]
+    $lockups [llength $unscanned] $spares $found [llength $fail_bits]]
 if {$failures == 0} {
     puts "PASS scan description: $chain_count chains traced, [dict size $on_chain] scan flops, every chain in its group"
 } else {
