@@ -412,7 +412,8 @@ The phase counter counts ``test_clk`` edges while ``scan_en`` is high and is cle
 its state is known on the first shift edge. Group g's gate is enabled when ``scan_en`` is low or the phase equals g.
 Group g therefore shifts on the (g+1)th edge after ``scan_en`` rises and on every fourth edge after that, and loading
 chains of L flops takes 4L ``test_clk`` cycles. Capture pulses all groups together. The counter is the one unscanned
-logic, because it drives the shift. In scan mode the core reset synchronizer and its release registers are bypassed,
+logic, because it drives the shift. The spare flops of `Spare cells`_ are unscanned too, and no group's count
+includes them. In scan mode the core reset synchronizer and its release registers are bypassed,
 so ``core_rst_n`` reaches every clear directly and must be held high while you shift and capture.
 
 Staggered shift keeps the supply noise of shift within what the grid is built for. A random scan pattern toggles about
@@ -603,6 +604,76 @@ The two bus stages are the exception. Each of their registers lies on a straight
 edges, so the placer spreads them along the corridor. The global placement stage puts the first stage's 145 registers
 in the rows of the west margin and the second stage's in the east margin, nearest the corridor first, and holds them
 there while the rest is placed.
+
+Spare cells
+~~~~~~~~~~~
+
+A change made in the metal layers only must use cells that are already on the die. The global placement stage
+therefore adds 500 spare cells (``flow/spare_cells.tcl``) after global placement and before the ties are shared. They
+are about 1% of the 48,891 synthesized cells, and each is named ``spare_<kind>_<n>``.
+
+=====  ================  =====  ===============================================================
+Kind   Cell              Count  Use
+=====  ================  =====  ===============================================================
+flop   sg13g2_dfrbp_1    50     A register. ``D`` is tied low and ``RESET_B`` high.
+mux    sg13g2_mux2_1     50     A load enable in front of the flop, or a select
+nand   sg13g2_nand2_1    100    Logic of one or two levels, with the NOR gates and inverters
+nor    sg13g2_nor2_1     100
+inv    sg13g2_inv_1      100    A polarity change
+buf2   sg13g2_buf_2      50     A split load or a short extension of a net
+buf4   sg13g2_buf_4      50     A repeater on a longer wire
+=====  ================  =====  ===============================================================
+
+A site holds ten cells: one flop, one multiplexer, one buffer of each strength and two each of NAND, NOR and
+inverter. That is what a small logic fix usually takes, a register with a load enable, the decode of up to four
+signals into its enable or data in two levels of NAND or NOR, and a buffer for the net that the fix extends. NAND and
+NOR alone can build any function, and the smallest drive strengths suffice because a site's loads lie within its
+square. The kit has no flip-flop without a reset, so the spare's reset is tied inactive.
+
+The core is divided into 17 x 8 squares of 175.2 x 186.2 um. A square gets a site when rows cover at least 15% of
+it and standard cells fill at least 30% of its rows after global placement. The 50 sites lie in the LK region, the
+east part of the hub and the rescue slices in the pin channels. None lies in the empty west end of the hub or on the
+macro rows. A site's cells are put in a line at the square's centre, or at the nearest row point of the square where
+the centre lies on a macro, and detailed placement legalizes them. On the placed database of run spare-1, the median
+distance from a standard cell to the nearest spare of a kind is 89 to 93 um, and nine in ten cells are within 160 um.
+
+Every spare input has a tie cell of its own, as synthesis gives every constant pin, so tie sharing groups them with
+the design's ties within its limits of 8 pins and 60 um. The gates are dont_touch so that repair neither resizes nor
+removes them. The flops are not, because the clock tree builder stops on a dont_touch register (``ODB-0370``). A
+spare flop takes the clock of the group that clocks most of its square's flops, from that group gate's output, and
+the tree builder hangs it on a leaf net of the group. The tree then balances it with the group's registers, whose
+branches pass a functional clock gate, so every spare flop's clock path holds two to five delay cells.
+
+Run spare-1 built the same synthesis with and without the spare stage, through the clock tree stage:
+
+=============================================  ===================  ===================
+Figure                                         Without (04cad1e)    With (7a2004f)
+=============================================  ===================  ===================
+Tie cells before sharing, after sharing        6,597, 992           7,447, 1,093
+Largest tie fanout (limit 8)                   8                    8
+Cell and macro area at placement (um2)         2,284,607            2,292,362
+Utilization at placement (target 52 +- 2%)     51.5%                51.7%
+Standard cell area after the tree stage (um2)  936,359              948,819
+Clock delay cells after the tree stage         1,963                2,313
+Setup, slow, after the tree stage (ns)         +0.185               +0.186
+Hold, fast, after the tree stage (ns)          +0.050               +0.050
+Die area (um2)                                 4,633,506            4,633,506
+=============================================  ===================  ===================
+
+The spare cells take 6,714 um2. Tie sharing keeps 101 more ties (733 um2), and the tree stage adds 350 more delay
+cells (about 5,300 um2), so the standard cell area after the tree stage grows by 12,460 um2 or 1.3%. Utilization at
+placement stays inside the outline's 50% to 54%, and the die is unchanged, because the floorplan is sized before the
+spares are placed.
+
+To find spares for a change, run ``make spare-list SPARE_DB=build/flow/final.odb``. It writes
+``build/flow/reports/spare_cells_list.txt`` with every spare, its cell, its centre, whether it is free and held, and
+for a flop its clock net and that net's driver, followed by the reach of each kind. A spare is free while its output
+drives nothing. Add ``SPARE_NET=name`` to print the three free spares of each kind nearest the named net, with the
+distance from each to the net's nearest pin, for example::
+
+    make spare-list SPARE_DB=build/flow/final.odb SPARE_NET='u_bist.element_q[0]'
+
+A register made from a spare flop is not scanned (see the test guide).
 
 Pins
 ~~~~

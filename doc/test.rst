@@ -162,8 +162,19 @@ Note these points when you generate capture patterns:
   enable comes from scan flops, so the pattern sets it.
 - The SRAMs are disabled in scan mode (``A_MEN`` low), so the flops that take a macro's ``A_DOUT`` capture its held
   output, which must be treated as unknown.
-- The phase counter is the only unscanned logic. It is 0 in every capture.
+- The phase counter and the spare flops are the only unscanned flops. The counter is 0 in every capture, and a free
+  spare flop holds 0 after its first clock edge, because its ``D`` is tied low.
 - ``core_rst_n`` reaches the register clears directly in scan mode and must stay high.
+
+Spare flops
+-----------
+
+The layout carries 50 spare flops (``spare_flop_0`` to ``spare_flop_49``, sg13g2_dfrbp_1) for later changes in metal
+only. They are on no chain, and the scan description lists each of them on an ``unscanned`` line with the group whose
+clock it takes. A register that a later change makes from a spare flop is therefore not scanned. Patterns can neither
+load nor observe it, so the faults in its input logic are not covered, and its state is unknown to the pattern
+generator, which must treat every capture that depends on it as unknown. Count such a register among the unscanned
+flops when you judge coverage, and regenerate the patterns after ``make scan-description`` on the changed layout.
 
 Lockup latches
 --------------
