@@ -200,6 +200,11 @@ signoff-4    8b5f2f2   sign-off on     +0.703    0          +0.054     not run  
 release-1    c8c64ee   sign-off on     +0.703    0          +0.054     not run   clean  SIGNOFF PASS in both variants
                        route-6's                                                        with the release bars, 32
                        layout                                                           checks each
+spare-1      7a2004f   clock tree      +0.186    0          +0.050     not run   not    500 spare cells at 50 sites,
+                                                                                 run    utilization 51.7% placed,
+                                                                                        948,819 um2 of cells after the
+                                                                                        tree; 6 of 6 netlist checks
+                                                                                        pass
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -264,3 +269,4 @@ Records:
   balanced on a global route, tried up to global route.
 - ``signoff-4.rst``: the whole sign-off run on route-6, and the diode names that stopped its netlist checks.
 - ``release-1.rst``: release 1.0, its verdicts, times and files.
+- ``spare-1.rst``: spare cells placed after global placement, built to the clock tree with and without them.
