@@ -630,12 +630,14 @@ signals into its enable or data in two levels of NAND or NOR, and a buffer for t
 NOR alone can build any function, and the smallest drive strengths suffice because a site's loads lie within its
 square. The kit has no flip-flop without a reset, so the spare's reset is tied inactive.
 
-The core is divided into 17 x 8 squares of 175.2 x 186.2 um. A square gets a site when rows cover at least 15% of
-it and standard cells fill at least 30% of its rows after global placement. The 50 sites lie in the LK region, the
-east part of the hub and the rescue slices in the pin channels. None lies in the empty west end of the hub or on the
-macro rows. A site's cells are put in a line at the square's centre, or at the nearest row point of the square where
-the centre lies on a macro, and detailed placement legalizes them. On the placed database of run spare-1, the median
-distance from a standard cell to the nearest spare of a kind is 89 to 93 um, and nine in ten cells are within 160 um.
+The core is divided into 17 x 8 squares of 175.2 x 186.2 um. A square gets a site when rows cover at least 15% of it
+and standard cells fill at least 30% of its rows after global placement. The sites follow the global placement, which
+differs with the thread count, and run spare-1 found 50 at three threads and 51 at one. The 50 sites lie in the LK
+region, the east part of the hub and the rescue slices in the pin channels. None lies in the empty west end of the hub
+or on the macro rows. A site's cells are put in a line at the square's centre, or at the nearest row point of the
+square where the centre lies on a macro, and detailed placement legalizes them. On the placed database of run spare-1,
+the median distance from a standard cell to the nearest spare of a kind is 89 to 93 um, and nine in ten cells are
+within 160 um.
 
 Every spare input has a tie cell of its own, as synthesis gives every constant pin, so tie sharing groups them with
 the design's ties within its limits of 8 pins and 60 um. The gates are dont_touch so that repair neither resizes nor
