@@ -48,6 +48,22 @@ buffer (sg13g2_buf_4) and 10 by a delay cell that the balancing put in front of 
 group gate (14, 14, 14 and 8 flops in groups 0 to 3) holds two to five delay cells. The placement stage's setup of
 -0.011 ns is mended by the tree stage's repair.
 
+The tree stage's clock check (``scripts/clock_tree_report.tcl`` on ``6_cts`` at the slow corner in func and shift)
+passes on both builds:
+
+==========================================  ==========================  ==========================
+Figure, func, slow                          Without (04cad1e)           With (7a2004f)
+==========================================  ==========================  ==========================
+Registers in groups 0 to 3                  1,638, 1,631, 1,645, 1,327  1,652, 1,645, 1,659, 1,335
+Register skew in groups 0 to 3 (ns)         0.252, 0.218, 0.208, 0.249  0.222, 0.233, 0.240, 0.230
+Mean arrival, group 0 (ns)                  3.830                       3.983
+Spread of the group means (ns, limit 0.1)   0.009                       0.030
+Worst clock-pin slew (ns)                   0.115                       0.136
+``core_clk`` port registers from the mean   0.118 (limit 0.500)         0.108 (limit 0.500)
+==========================================  ==========================  ==========================
+
+The core tree is about 0.15 ns longer with the spares, and the groups stay within the 0.30 ns skew limit.
+
 Checks on the tree stage's database, with the three ``scan_en`` branch buffers renamed as the final stage renames
 them, since a netlist reader rejects a cell named like a net (run route-4)::
 
