@@ -632,7 +632,7 @@ square. The kit has no flip-flop without a reset, so the spare's reset is tied i
 
 The core is divided into 17 x 8 squares of 175.2 x 186.2 um. A square gets a site when rows cover at least 15% of it
 and standard cells fill at least 30% of its rows after global placement. The sites follow the global placement, which
-differs with the thread count, and run spare-1 found 50 at three threads and 51 at one. The 50 sites lie in the LK
+repeats at any thread count (run repeat-1). The 50 sites lie in the LK
 region, the east part of the hub and the rescue slices in the pin channels. None lies in the empty west end of the hub
 or on the macro rows. A site's cells are put in a line at the square's centre, or at the nearest row point of the
 square where the centre lies on a macro, and detailed placement legalizes them. On the placed database of run spare-1,

@@ -14,9 +14,11 @@ at least 15% of it and are filled to at least 30% after global placement::
     spare cells 500 and ties 850 at 50 sites, 12882 um2
     utilization at global placement 51.89% without the spares, 52.18% with them
 
-The sites follow the global placement, which differs with the thread count. A second build of 7a2004f from
-synthesis at ``THREADS=1`` found 51 sites (510 spares, 867 ties) and gave one site's flop to group 1 instead of group
-2, and it placed at 51.7% as well. A release therefore fixes the spare set with the thread count of its build.
+The sites follow the global placement. A second build of 7a2004f from synthesis at ``THREADS=1`` found 51 sites
+(510 spares, 867 ties) and gave one site's flop to group 1 instead of group 2, and it placed at 51.7% as well. That
+build predates the fix of run repeat-1: the flow at 04cad1e ordered the bus stages' registers by their handles, so its
+global placement differed from run to run at any thread count. With the fix, global placement gives the same DEF at
+two, six and eleven threads (run repeat-1), so the spare set no longer depends on the build.
 
 The first try of tie sharing stopped on the held gates, since OpenROAD refuses to reconnect a pin of a dont_touch
 instance::
