@@ -2,7 +2,7 @@
 
 DESIGN  := fte_top
 BUILD   := build/flow
-THREADS := 4
+THREADS := 6
 
 # tools, from PATH
 YOSYS    := yosys
