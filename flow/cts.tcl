@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/clock_balance.tcl
+source flow/clock_sides.tcl
 load_checkpoint 5_place
 read_sdc $::env(FUNC_SDC)
 set_wire_model
@@ -43,6 +44,71 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets \
     -no_insertion_delay
+
+# Give each side of a memory row its own leaf driver. The macros block
+# Metal2 and Metal4, so a leaf net with registers on both sides of a
+# memory row runs round the row's end, a detour that the placement
+# estimate does not see (run skew-1). The leaf buffer is cloned onto its
+# own parent net, which adds no level, and each copy drives one side
+# from that side's centre. A clock gate that drives both sides gets a
+# leaf buffer on each.
+set boxes [macro_boxes]
+set side_nets 0
+set side_buffers 0
+foreach entry [leaf_net_sides $boxes] {
+    lassign $entry net parts
+    set driver [[$net getFirstOutput] getInst]
+    set master [$driver getMaster]
+    set centres {}
+    foreach part $parts {
+        set count [llength $part]
+        lappend centres [list [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / $count}] \
+            [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / $count}]]
+    }
+    incr side_nets
+    puts "[$net getName] across a memory row, loads by side: [lmap part $parts {llength $part}]"
+
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        foreach part $parts centre $centres {
+            set pins [lmap load $part {get_pins [[lindex $load 2] getName]/[lindex $load 3]}]
+            insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $clock_leaf_buffer \
+                -location [lmap value $centre {expr {$value / double($dbu)}}] \
+                -buffer_name clkside_$side_buffers -net_name clkside_net_$side_buffers
+            incr side_buffers
+        }
+        continue
+    }
+
+    # The driver keeps the side nearest it.
+    lassign [$driver getLocation] driver_x driver_y
+    set distances [lmap centre $centres {
+        expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+    }]
+    set nearest [lindex [lsort -real -indices $distances] 0]
+    set parent [[$driver findITerm A] getNet]
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+        set part [lindex $parts $index]
+        lassign [lindex $centres $index] x y
+        if {$index == $nearest} {
+            $driver setLocation [expr {round($x)}] [expr {round($y)}]
+            continue
+        }
+        set clone [odb::dbInst_create $block $master clkside_$side_buffers]
+        set side_net [odb::dbNet_create $block clkside_net_$side_buffers]
+        $side_net setSigType CLOCK
+        [$clone findITerm A] connect $parent
+        [$clone findITerm X] connect $side_net
+        foreach load $part {
+            set iterm [[lindex $load 2] findITerm [lindex $load 3]]
+            $iterm disconnect
+            $iterm connect $side_net
+        }
+        $clone setLocation [expr {round($x)}] [expr {round($y)}]
+        $clone setPlacementStatus PLACED
+        incr side_buffers
+    }
+}
+puts "gave the sides of $side_nets clock nets across a memory row their own drivers with $side_buffers buffers"
 
 
 # Halve a net's loads across the longer side of their box until each
@@ -209,6 +275,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "farthest clock gate buffer %.1f um from its gate" $farthest]
 check_placement -verbose
+puts "clock nets with loads on both sides of a memory row: [llength [leaf_net_sides $boxes]]"
 
 # tree figures, at the slow corner with placement parasitics
 estimate_parasitics -placement
