@@ -224,9 +224,28 @@ puts "buffered $gate_buffer_count clock gate outputs"
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_max_wire_length
 
+# Balance on a global route of every net, because the clock nets into a
+# pin channel run round the end of its macro row. Each pass routes again
+# after legalizing, since a pin that moved or a delay cell added after a
+# route has no wire in it. Inside each route after the first, the router
+# first estimates the nets changed since its last route on their old
+# routes and warns of missing routes to their macro pins (EST-0026, about
+# 35 pins a pass, tie nets at A_BM and leaf nets at A_CLK). The estimate
+# after the route, which the pass reads, has a route to every pin.
 set_propagated_clock [all_clocks]
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Legalize the tree first. On global-route parasitics insert_buffer
+# legalizes each new cell, and the legalizer stopped the session with a
+# floating-point exception in Opendp::pointOffMacro until it had run
+# once.
+detailed_placement
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-    estimate_parasitics -placement
+    grt::clear_route_guides
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
     if {[balance_pass $pass] == 0} {
         break
     }
