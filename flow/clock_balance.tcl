@@ -70,6 +70,64 @@ proc plan_branch {iterm target} {
     }
 }
 
+# Plan smaller delay cells for a branch later than the target, top down.
+# A delay cell steps down, or comes out, by as much as brings the
+# branch's latest sink nearest the target while its earliest stays in
+# the window. Each step is the tabled difference scaled by the cell's
+# own delay here. Removed carries the planned cut from above.
+proc plan_trim {iterm target removed} {
+    global branch_arrivals clock_balance_window clock_delay_cells trim_plan
+    if {![info exists branch_arrivals($iterm)]} {
+        return
+    }
+    lassign $branch_arrivals($iterm) low high
+    set low [expr {$low - $removed}]
+    set high [expr {$high - $removed}]
+    if {$high <= $target} {
+        return
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkdelay_* [$inst getName]] && [dict exists $clock_delay_cells $master]} {
+        set tabled [dict get $clock_delay_cells $master]
+        set name [$inst getName]
+        set measured [expr {[get_property [get_pins $name/X] arrival_max_rise] \
+            - [get_property [get_pins $name/A] arrival_max_rise]}]
+        set scale [expr {$measured / $tabled}]
+        set choice ""
+        set cut 0.0
+        set best [expr {$high - $target}]
+        foreach {cell delay} [concat $clock_delay_cells {"" 0.0}] {
+            if {$delay >= $tabled} {
+                continue
+            }
+            set step [expr {($tabled - $delay) * $scale}]
+            if {$low - $step < $target - $clock_balance_window} {
+                continue
+            }
+            if {abs($high - $step - $target) < $best} {
+                set best [expr {abs($high - $step - $target)}]
+                set choice $cell
+                set cut $step
+            }
+        }
+        if {$cut > 0.0} {
+            lappend trim_plan [list $inst $choice]
+            set removed [expr {$removed + $cut}]
+        }
+    }
+    foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                plan_trim $load $target $removed
+            }
+        }
+    }
+}
+
 # Balance the gated branches. Every branch below the group gates and
 # the bus gate shares one target, the latest sink arrival so far counted
 # from its clock mux, and every branch that starts earlier than
@@ -95,9 +153,10 @@ set clock_balance_routed_percentile 90
 # registers' arrivals in this pass. Returns the delay cells inserted.
 proc balance_pass {pass {percentile ""}} {
     global block dbu balance_roots balance_depth balance_plan branch_arrivals sink_arrivals \
-        delay_count clock_delay_cells unscanned_flops
+        delay_count clock_delay_cells unscanned_flops trim_plan
     array unset branch_arrivals
     set balance_plan {}
+    set trim_plan {}
     set balance_spans {}
     set core_sinks {}
     foreach {pattern mux} $balance_roots {
@@ -133,6 +192,14 @@ proc balance_pass {pass {percentile ""}} {
         }
         puts [format "balance pass %s: %d early branches below %s, target %.3f ns" \
             $pass [expr {[llength $balance_plan] - $planned}] $pattern $target]
+        if {$percentile ne ""} {
+            set planned [llength $trim_plan]
+            foreach root $roots {
+                plan_trim $root $target 0.0
+            }
+            puts [format "balance pass %s: %d delay cells to step down below %s" \
+                $pass [expr {[llength $trim_plan] - $planned}] $pattern]
+        }
     }
 
     # Delay the shift phase counter, which is clocked from the mux output
@@ -172,5 +239,32 @@ proc balance_pass {pass {percentile ""}} {
         }
     }
     puts "balance pass $pass: [expr {$delay_count - $pass_count}] delay cells"
-    return [expr {$delay_count - $pass_count}]
+
+    # Step the planned delay cells down, or take them out and join their
+    # loads to their input net.
+    set smaller 0
+    set removed 0
+    foreach item $trim_plan {
+        lassign $item inst cell
+        if {$cell ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            incr smaller
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach load [$output getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                $load disconnect
+                $load connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    if {$trim_plan ne {}} {
+        puts "balance pass $pass: $smaller delay cells made smaller, $removed removed"
+    }
+    return [expr {$delay_count - $pass_count + $smaller + $removed}]
 }

@@ -16,8 +16,8 @@ detailed_placement
 # which the tree stage's estimate does not see. On a fresh global route of
 # grt-4's tree the core registers' arrivals reached from 3.771 to 5.066 ns
 # at the slow corner. One pass on the routes lifts every early branch to
-# a percentile of the core registers' routed arrivals, and leaves the
-# late ones, which no delay brings back.
+# a percentile of the core registers' routed arrivals, and steps down
+# the delay cells above the branches later than that.
 source flow/clock_routing.tcl
 set_clock_routing
 foreach {layer adjustment} $routing_adjustments {
