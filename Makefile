@@ -172,19 +172,24 @@ check-floorplan-bad: $(BUILD)/5_place.odb
 # Skew in and between groups, clock-pin slew and port-register arrivals,
 # in func for core_clk and bus_clk and in shift for test_clk, on the final
 # database with its extraction at each corner (CLOCK_TREE_STAGE=6_cts for
-# the tree stage's)
+# the tree stage's). CHECK_GLOBAL_ROUTE=1 reads the stage on a fresh
+# global route, CHECK_PLACEMENT=1 on the placement estimate.
 CLOCK_TREE_STAGE ?= final
+CLOCK_TREE_VIEW := $(if $(filter 1,$(CHECK_GLOBAL_ROUTE)),_route,$(if $(filter 1,$(CHECK_PLACEMENT)),_placement))
+CLOCK_TREE_LOGS = $(foreach mode,func shift,$(foreach corner,slow fast typ,\
+    $(BUILD)/logs/check_clock_tree_$(CLOCK_TREE_STAGE)_$(mode)_$(corner)$(CLOCK_TREE_VIEW).log))
 check-clock-tree: $(BUILD)/$(CLOCK_TREE_STAGE).odb
 	@status=0; \
 	for mode in func shift; do \
 	    for corner in slow fast typ; do \
 	        CHECK_STAGE=$(CLOCK_TREE_STAGE) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	            $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 \
-	            | tee $(BUILD)/logs/check_clock_tree_$${mode}_$$corner.log || status=1; \
+	            | tee $(BUILD)/logs/check_clock_tree_$(CLOCK_TREE_STAGE)_$${mode}_$$corner$(CLOCK_TREE_VIEW).log \
+	            || status=1; \
 	    done; \
 	done; \
 	if [ $$status -ne 0 ]; then \
-	    echo "FAIL check-clock-tree: $$(cat $(BUILD)/logs/check_clock_tree_func_*.log $(BUILD)/logs/check_clock_tree_shift_*.log | grep -c '^FAIL') failed items over the modes and corners"; \
+	    echo "FAIL check-clock-tree: $$(cat $(CLOCK_TREE_LOGS) | grep -c '^FAIL') failed items over the modes and corners"; \
 	else \
 	    echo "PASS check-clock-tree: every mode and corner passed"; \
 	fi; \

@@ -6,8 +6,11 @@ set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "sl
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set skew_limit [expr {[info exists ::env(CHECK_SKEW_LIMIT)] ? $::env(CHECK_SKEW_LIMIT) : $clock_group_skew_limit}]
 set spread_limit [expr {[info exists ::env(CHECK_SPREAD_LIMIT)] ? $::env(CHECK_SPREAD_LIMIT) : $clock_group_spread_limit}]
+set fresh_route [expr {[info exists ::env(CHECK_GLOBAL_ROUTE)] && $::env(CHECK_GLOBAL_ROUTE) eq "1"}]
+set placement [expr {[info exists ::env(CHECK_PLACEMENT)] && $::env(CHECK_PLACEMENT) eq "1"}]
+set view [expr {$fresh_route ? "_route" : ($placement ? "_placement" : "")}]
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) \
-    : "$build/reports/clock_tree_${stage}_${mode}_${corner}.txt"}]
+    : "$build/reports/clock_tree_${stage}_${mode}_${corner}${view}.txt"}]
 
 puts "reading $stage at the $corner corner in $mode"
 read_views $corner
@@ -15,21 +18,26 @@ read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
 set_wire_model
-if {$stage eq "final"} {
-    read_spef $build/[dict get {slow final_slow.spef fast final_fast.spef typ final.spef} $corner]
-} elseif {[string match 8_* $stage]} {
-    extract_parasitics -ext_model_file $rcx_rules
-} elseif {[string match 7_* $stage]} {
-    estimate_parasitics -global_routing
-} elseif {[info exists ::env(CHECK_GLOBAL_ROUTE)]} {
-    # Route the tree stage's database globally, with the clock nets'
-    # rules, to see the clock wires as the router lays them.
+if {$fresh_route} {
+    # Route the stage's database globally as the routing stages do, with
+    # their layer adjustments and the clock nets' rules, to judge the
+    # tree on the wires that the router lays before detailed routing.
+    puts "parasitics from a fresh global route"
     source flow/clock_routing.tcl
     set_clock_routing
     foreach {layer adjustment} $routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -allow_congestion
+    global_route -congestion_iterations 100 -allow_congestion
+    estimate_parasitics -global_routing
+} elseif {$placement} {
+    puts "parasitics from the placement estimate"
+    estimate_parasitics -placement
+} elseif {$stage eq "final"} {
+    read_spef $build/[dict get {slow final_slow.spef fast final_fast.spef typ final.spef} $corner]
+} elseif {[string match 8_* $stage]} {
+    extract_parasitics -ext_model_file $rcx_rules
+} elseif {[string match 7_* $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -235,7 +235,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make eco` | the ECO stage, `9_eco.odb` from `8_route.odb`: each mode measured on the extracted routes, then hold repaired, shorted nets routed again and diodes put at the antenna gates, in rounds until none is left (`flow/eco.sh`); `make final` reads its database |
 | `make picture` | the picture of the routed GDS in `runs/routed.png` |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI). `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the cores of each sign-off run; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1` applies the release bars |
-| `make check-clock-tree` | skew in and between groups, clock-pin slew and port-register arrivals per clock, in func and shift at slow, fast and typ, on the final database with its extraction (`CLOCK_TREE_STAGE=6_cts` for the tree stage's) |
+| `make check-clock-tree` | skew in and between groups, clock-pin slew and port-register arrivals per clock, in func and shift at slow, fast and typ, on the final database with its extraction (`CLOCK_TREE_STAGE=6_cts` for the tree stage's). `CHECK_GLOBAL_ROUTE=1` reads the stage on a fresh global route with the routing stages' layer adjustments and clock rules, so that you can judge a stage before detailed routing, and `CHECK_PLACEMENT=1` on the placement estimate |
 | `make check-hold-buffers` | hold-buffer area across all modes against 10% of cell area, with the share at the macro inputs |
 | `make check-current-density` | grid current density from the sign-off runs' current files against 56% of DCCURRENTDENSITY at the measured power |
 | `make ci-place` | the flow through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
