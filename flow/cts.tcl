@@ -225,13 +225,12 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_max_wire_length
 
 # Balance on a global route of every net, because the clock nets into a
-# pin channel run round the end of its macro row. Each pass routes again
-# after legalizing, since a pin that moved or a delay cell added after a
-# route has no wire in it. Inside each route after the first, the router
-# first estimates the nets changed since its last route on their old
-# routes and warns of missing routes to their macro pins (EST-0026, about
-# 35 pins a pass, tie nets at A_BM and leaf nets at A_CLK). The estimate
-# after the route, which the pass reads, has a route to every pin.
+# pin channel run round the end of its macro row. The route is kept up to
+# date incrementally while a pass inserts delay cells and legalizes, so
+# that the next pass reads a wire at every pin. A new global_route in the
+# same session first estimated the nets changed since the last route on
+# their old routes, which miss the moved pins, and warned of 35 macro
+# pins a pass (EST-0026).
 set_propagated_clock [all_clocks]
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -242,17 +241,19 @@ foreach {layer adjustment} $routing_adjustments {
 # floating-point exception in Opendp::pointOffMacro until it had run
 # once.
 detailed_placement
+global_route -allow_congestion
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-    grt::clear_route_guides
-    global_route -allow_congestion
     estimate_parasitics -global_routing
-    if {[balance_pass $pass] == 0} {
-        break
-    }
+    global_route -start_incremental -allow_congestion
+    set inserted [balance_pass $pass]
 
     # Legalize before the next pass measures, because the chains are
     # placed on top of their loads and a move lengthens their wires.
     detailed_placement
+    global_route -end_incremental -allow_congestion
+    if {$inserted == 0} {
+        break
+    }
 }
 puts "balanced the clock tree with $delay_count delay cells"
 
