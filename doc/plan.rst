@@ -299,10 +299,13 @@ flops are delayed to the same target, so the phase reaches the group gates a who
 used. Nets between tree buffers route on Metal3 to Metal5, and every clock net keeps twice the spacing on Metal5, to
 keep clear of the supply straps (run tree-3).
 
-The tree stage balances on the placement estimate, which draws a clock net into a pin channel straight across the
-macro row, while the router takes it round the row's end. The global route stage therefore starts with one more
-balance pass on a global route of the tree, which lifts every branch that arrives early to the 90th percentile of the
-core registers' routed arrivals (run grt-5). A branch that arrives late on the routes stays late.
+The router takes a clock net into a pin channel round the end of its macro row, because the macros block Metal2 and
+Metal4, while the placement estimate draws it straight across. The tree stage therefore gives every leaf net with
+loads on both sides of a memory row a copy of its leaf buffer on the same parent net, one for each side, and it
+balances on a global route of the design instead of the placement estimate (run skew-2). The global route stage starts
+with one more balance pass on a global route, which lifts every branch that arrives early to the 90th percentile of
+the core registers' routed arrivals (run grt-5) and steps down or removes the delay cells above a branch that arrives
+later than that.
 
 Every register takes its clock from exactly one group, and each group must hold a quarter of all scan flops within 0.5%
 of the total, bus flops counted. Lane g, window memory g, descriptor memories g and rescue slice g are in group g, and

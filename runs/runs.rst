@@ -194,6 +194,12 @@ skew-1       f1531a2   global route    +0.170    0          +0.051     not run  
                        skew-trial)                                                      0.24 ns on a fresh route,
                                                                                         against up to 0.449 ns;
                                                                                         not routed
+skew-2       1868f92   global route    +0.151    0          +0.050     0         not    leaf nets split at memory
+                                                                                 run    rows, tree balanced on a
+                                                                                        global route: group skew
+                                                                                        0.214 to 0.250 ns on a fresh
+                                                                                        route, against up to
+                                                                                        0.431 ns; not routed
 signoff-4    8b5f2f2   sign-off on     +0.703    0          +0.054     not run   clean  timing met everywhere, drc
                        route-6's                                                        and lvs clean; netlist checks
                        layout                                                           stopped on 19 diode names
@@ -262,5 +268,7 @@ Records:
   antenna rule, and the rebuild with the diodes renamed.
 - ``skew-1.rst``: why register skew within a group grows from the tree stage to the routed layout, and a tree stage
   balanced on a global route, tried up to global route.
+- ``skew-2.rst``: leaf clock nets split at the memory rows, the tree stage balanced on a global route, the routed
+  balance taking delay out of late branches, and the cause of the missing-route warnings, up to global route.
 - ``signoff-4.rst``: the whole sign-off run on route-6, and the diode names that stopped its netlist checks.
 - ``release-1.rst``: release 1.0, its verdicts, times and files.

@@ -208,7 +208,7 @@ Open, listed in `signoff/pending` with their figures and causes:
 
 | Row | Figure | Cause |
 |---|---|---|
-| clock_tree | register skew 0.409 ns in group 1 and 0.378 ns in group 3 at the slow corner, against the plan's 0.30 ns | two clock nets cannot cross a memory column on the vertical layers and run round its end, which the tree stage's placement estimate does not see; a tree stage balanced on a global route reads every group under 0.24 ns on a fresh route (run skew-1) and is not yet routed |
+| clock_tree | register skew 0.409 ns in group 1 and 0.378 ns in group 3 at the slow corner, against the plan's 0.30 ns | two clock nets cannot cross a memory column on the vertical layers and run round its end, which the tree stage's placement estimate does not see; a tree stage that gives each side of a memory row its own leaf driver and balances on a global route reads every group at 0.250 ns or less on a fresh route at the end of the global-route stage (run skew-2) and is not yet routed |
 | handoff_timing | five model-to-block differences of 0.025 to 0.029 ns against the tolerance of 0.025 ns (slow and typical corners, `bus_in` and `bus_out`) | each port group meets its budget in both sessions; the models' single arcs differ from the block's own paths by a few ps more than allowed |
 | cell_count | 48,891 synthesized cells against the plan's estimate of about 31,000 | two pixel lanes, the least-delay mapping of the MAC and divider, the merger's second ownership read and one tie a constant bit before placement |
 
