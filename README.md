@@ -219,7 +219,7 @@ Open, listed in `signoff/pending` with their figures and causes:
 
 | Row | Figure | Cause |
 |---|---|---|
-| clock_tree | register skew 0.409 ns in group 1 and 0.378 ns in group 3 at the slow corner, against the plan's 0.30 ns | two clock nets cannot cross a memory column on the vertical layers and run round its end, which the tree stage's placement estimate does not see; a tree stage balanced on a global route reads every group under 0.24 ns on a fresh route (run skew-1) and is not yet routed |
+| clock_tree | register skew 0.409 ns in group 1 and 0.378 ns in group 3 at the slow corner, against the plan's 0.30 ns | two clock nets cannot cross a memory column on the vertical layers and run round its end, which the tree stage's placement estimate does not see; a tree stage that gives each side of a memory row its own leaf driver and balances on a global route reads every group at 0.250 ns or less on a fresh route at the end of the global-route stage (run skew-2) and is not yet routed |
 | handoff_timing | five model-to-block differences of 0.025 to 0.029 ns against the tolerance of 0.025 ns (slow and typical corners, `bus_in` and `bus_out`) | each port group meets its budget in both sessions; the models' single arcs differ from the block's own paths by a few ps more than allowed |
 | cell_count | 48,891 synthesized cells against the plan's estimate of about 31,000 | two pixel lanes, the least-delay mapping of the MAC and divider, the merger's second ownership read and one tie a constant bit before placement |
 
@@ -246,7 +246,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make eco` | the ECO stage, `9_eco.odb` from `8_route.odb`: each mode measured on the extracted routes, then hold repaired, shorted nets routed again and diodes put at the antenna gates, in rounds until none is left (`flow/eco.sh`); `make final` reads its database |
 | `make picture` | the picture of the routed GDS in `runs/routed.png` |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI). `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the cores of each sign-off run; `RECORD=1` renews `runs/signoff.csv`, the committed hand-off views and `doc/scan_chains.txt` from the build, and `RELEASE=1` applies the release bars (the two can't be combined). It exits 1 when a step fails or a variant doesn't end in SIGNOFF PASS; without `RELEASE=1` a step whose misses are all listed in `signoff/pending` counts as open, as SIGNOFF OPEN does, and the table says which |
-| `make check-clock-tree` | skew in and between groups, clock-pin slew and port-register arrivals per clock, in func and shift at slow, fast and typ, on the final database with its extraction (`CLOCK_TREE_STAGE=6_cts` for the tree stage's) |
+| `make check-clock-tree` | skew in and between groups, clock-pin slew and port-register arrivals per clock, in func and shift at slow, fast and typ, on the final database with its extraction (`CLOCK_TREE_STAGE=6_cts` for the tree stage's). `CHECK_GLOBAL_ROUTE=1` reads the stage on a fresh global route with the routing stages' layer adjustments and clock rules, so that you can judge a stage before detailed routing, and `CHECK_PLACEMENT=1` on the placement estimate |
 | `make check-hold-buffers` | hold-buffer area across all modes against 10% of cell area, with the share at the macro inputs |
 | `make check-current-density` | grid current density from the sign-off runs' current files against 56% of DCCURRENTDENSITY at the measured power |
 | `make ci-place` | the flow through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
