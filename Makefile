@@ -430,14 +430,18 @@ picture: $(BUILD)/final.gds
 # Hand-off views from the final database, in build/handoff. For each
 # corner the functional session extracts, and every mode's session
 # measures its clocks' mean arrivals. The constraints are written from
-# those arrivals, then one session a corner writes the timing model. The
-# database is not rebuilt here: make final first.
-HANDOFF         := build/handoff
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES   := func bist shift capture
-HANDOFF_VIEWS   := handoff
-HANDOFF_FILES   := fte_top.lef $(foreach corner,$(HANDOFF_CORNERS),fte_top_$(corner).lib) \
-                   $(foreach mode,$(HANDOFF_MODES),fte_top_$(mode).sdc)
+# those arrivals. Then each corner and modelled mode gets a timing model
+# in three sessions: write_timing_model, the block's own timing at its
+# ports, and the fit in the chip stand-in. The database is not rebuilt
+# here: make final first.
+HANDOFF             := build/handoff
+HANDOFF_CORNERS     := slow typ fast
+HANDOFF_MODES       := func bist shift capture
+HANDOFF_MODEL_MODES := func shift capture
+HANDOFF_VIEWS       := handoff
+HANDOFF_FILES       := fte_top.lef \
+                       $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),fte_top_$(mode)_$(corner).lib)) \
+                       $(foreach mode,$(HANDOFF_MODES),fte_top_$(mode).sdc)
 .PHONY: handoff-copy handoff-timing handoff-timing-bad
 
 handoff:
@@ -450,11 +454,15 @@ handoff:
 	            | tee $(BUILD)/logs/handoff_$${corner}_$$mode.log || exit 1; \
 	    done; \
 	done
-	tclsh scripts/handoff_sdc.tcl constraints $(HANDOFF)/work $(HANDOFF)
+	tclsh scripts/handoff_sdc.tcl constraints $(HANDOFF)/work $(HANDOFF) "$(HANDOFF_MODEL_MODES)"
 	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "=== timing model $$corner"; \
-	    HANDOFF=$(HANDOFF) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_model.tcl 2>&1 \
-	        | tee $(BUILD)/logs/handoff_model_$$corner.log || exit 1; \
+	    for mode in $(HANDOFF_MODEL_MODES); do \
+	        for step in model block fit; do \
+	            echo "=== timing model $$corner $$mode: $$step"; \
+	            HANDOFF=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff_$$step.tcl 2>&1 \
+	                | tee $(BUILD)/logs/handoff_$${step}_$${corner}_$$mode.log || exit 1; \
+	        done; \
+	    done; \
 	done
 
 # Copy the built abstract, timing models and constraints into the
@@ -466,45 +474,52 @@ handoff-copy:
 	@mkdir -p $(HANDOFF_VIEWS)
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_VIEWS)/
 
-# The integrator's timing at each corner: the block's own session on its
-# layout, then a top of its own around the committed hand-off views,
-# against the specification's port budgets and the block's figures.
+# The integrator's timing at each corner in each modelled mode: the
+# block's own session on its layout, then a top of its own around the
+# committed hand-off views, against the specification's port budgets
+# and the block's figures.
 HANDOFF_TIMING = HANDOFF=$(HANDOFF) HANDOFF_VIEWS=$(HANDOFF_VIEWS) $(OPENROAD) scripts/handoff_timing.tcl
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(corner)_$(mode)))
 handoff-timing:
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_SIDE=block HANDOFF_CORNER=$$corner $(HANDOFF_TIMING) 2>&1 \
-	        | tee $(BUILD)/logs/handoff_block_$$corner.log || exit 1; \
-	    HANDOFF_SIDE=integrator HANDOFF_CORNER=$$corner $(HANDOFF_TIMING) 2>&1 \
-	        | tee $(BUILD)/logs/handoff_integrator_$$corner.log || status=1; \
+	for session in $(HANDOFF_SESSIONS); do \
+	    corner=$${session%%_*}; mode=$${session#*_}; \
+	    HANDOFF_SIDE=block HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_TIMING) 2>&1 \
+	        | tee $(BUILD)/logs/handoff_block_$$session.log || exit 1; \
+	    HANDOFF_SIDE=integrator HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_TIMING) 2>&1 \
+	        | tee $(BUILD)/logs/handoff_integrator_$$session.log || status=1; \
 	done; \
-	grep -h -E "^(PASS|FAIL) handoff-timing" $(addprefix $(BUILD)/logs/handoff_integrator_,$(addsuffix .log,$(HANDOFF_CORNERS))); \
+	logs="$(addprefix $(BUILD)/logs/handoff_integrator_,$(addsuffix .log,$(HANDOFF_SESSIONS)))"; \
+	grep -h -E "^(PASS|FAIL) handoff-timing" $$logs; \
 	if [ $$status -ne 0 ]; then \
-	    echo "FAIL handoff-timing: $$(cat $(addprefix $(BUILD)/logs/handoff_integrator_,$(addsuffix .log,$(HANDOFF_CORNERS))) | grep -c -E '^FAIL handoff-timing') of $(words $(HANDOFF_CORNERS)) corners failed"; \
+	    echo "FAIL handoff-timing: $$(cat $$logs | grep -c -E '^FAIL handoff-timing') of $(words $(HANDOFF_SESSIONS)) sessions failed"; \
 	else \
-	    echo "PASS handoff-timing: every corner passed"; \
+	    echo "PASS handoff-timing: every corner passed in every modelled mode"; \
 	fi; \
 	exit $$status
 
 # Show that the integrator's session fails on a model with a doctored
-# arc and on an abstract that takes TopMetal2, each from tests/cases.
-HANDOFF_BAD_CASES := handoff_late_arc:bus_out handoff_topmetal2:abstract
+# arc, on release 1.0's model, which holds no on-chip variation and only
+# the latest clock-to-output, and on an abstract that takes TopMetal2,
+# each from tests/cases, in func at the slow corner.
+HANDOFF_BAD_CASES := handoff_late_arc:bus_out handoff_release_1_0:bus_in handoff_topmetal2:abstract
 handoff-timing-bad:
 	@mkdir -p $(BUILD)/logs
-	@HANDOFF_SIDE=block HANDOFF_CORNER=slow $(HANDOFF_TIMING) > $(BUILD)/logs/handoff_block_bad.log 2>&1 \
+	@HANDOFF_SIDE=block HANDOFF_CORNER=slow HANDOFF_MODE=func $(HANDOFF_TIMING) > $(BUILD)/logs/handoff_block_bad.log 2>&1 \
 	    || { tail -5 $(BUILD)/logs/handoff_block_bad.log; exit 1; }
 	@for case in $(HANDOFF_BAD_CASES); do \
 	    name=$${case%%:*}; log=$(BUILD)/logs/handoff_integrator_$$name.log; \
-	    if HANDOFF_SIDE=integrator HANDOFF_CORNER=slow HANDOFF_EDITS=tests/cases/$$name/edits.tcl \
+	    echo "=== $$name"; \
+	    if HANDOFF_SIDE=integrator HANDOFF_CORNER=slow HANDOFF_MODE=func HANDOFF_EDITS=tests/cases/$$name/edits.tcl \
 	        $(HANDOFF_TIMING) > $$log 2>&1; then \
 	        echo "FAIL handoff-timing-bad: the integrator's session passed $$name"; exit 1; \
 	    fi; \
 	    grep -E "^FAIL" $$log; \
-	    grep -q "^FAIL slow $${case##*:}" $$log \
+	    grep -q "^FAIL slow func $${case##*:}" $$log \
 	        || { echo "FAIL handoff-timing-bad: $$name failed for another cause"; exit 1; }; \
 	done
-	@echo "PASS handoff-timing-bad: the integrator's session failed on the doctored arc and on TopMetal2"
+	@echo "PASS handoff-timing-bad: the integrator's session failed on the doctored arc, on release 1.0's model and on TopMetal2"
 
 # Everything from a clean checkout to GDS, the sign-off command in both
 # power variants and the project's own checks. It takes hours.

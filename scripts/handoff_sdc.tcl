@@ -1,8 +1,8 @@
 # Hand-off constraints
 
 # arguments: the constraints folder, the work folder with the measured
-# arrivals, the output folder
-lassign $argv constraints work out
+# arrivals, the output folder, the modes that get a timing model
+lassign $argv constraints work out model_modes
 set modes {func bist shift capture}
 set corners {slow typ fast}
 set generator scripts/handoff_sdc.tcl
@@ -224,4 +224,6 @@ foreach mode $modes {
     write_mode $mode $out/fte_top_$mode.sdc
 }
 set flavour model
-write_mode func $work/model_func.sdc
+foreach mode $model_modes {
+    write_mode $mode $work/model_$mode.sdc
+}

@@ -2,39 +2,55 @@
 
 source flow/load.tcl
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set side $::env(HANDOFF_SIDE)
 set views $::env(HANDOFF_VIEWS)
 set handoff $::env(HANDOFF)
 set out $handoff/timing
 file mkdir $out
 
-# Port groups: name, direction, clock, entry of the specification's
-# limits, ports.
+# Port groups: name, direction, clock, entry of the budgets, ports and
+# the modes in which paths reach them. In shift, scan_en holds every
+# scan flop on its scan input, so no functional input reaches a flop.
 set groups {
-    bus_in           in  bus_clk  bus_in_*  {bus_in_*}
-    bus_out          out bus_clk  bus_out_* {bus_out_*}
-    stream_in        in  core_clk s_axis_*  {s_axis_tdata* s_axis_tvalid s_axis_tlast}
-    stream_in_ready  out core_clk s_axis_*  {s_axis_tready}
-    stream_out       out core_clk m_axis_*  {m_axis_tdata* m_axis_tvalid m_axis_tlast}
-    stream_out_ready in  core_clk m_axis_*  {m_axis_tready}
+    bus_in           in  bus_clk  bus_in_*  {bus_in_*}                             {func}
+    bus_reset        in  bus_clk  bus_rst_n {bus_rst_n}                            {func}
+    bus_out          out bus_clk  bus_out_* {bus_out_*}                            {func}
+    stream_in        in  core_clk s_axis_*  {s_axis_tdata* s_axis_tvalid s_axis_tlast} {func}
+    stream_in_ready  out core_clk s_axis_*  {s_axis_tready}                        {func}
+    stream_out       out core_clk m_axis_*  {m_axis_tdata* m_axis_tvalid m_axis_tlast} {func}
+    stream_out_ready in  core_clk m_axis_*  {m_axis_tready}                        {func}
+    scan_in          in  test_clk scan_*    {scan_in*}                             {shift capture}
+    scan_enable      in  test_clk scan_*    {scan_en}                              {capture}
+    scan_out         out test_clk scan_*    {scan_out*}                            {shift capture}
+    scan_phase       out test_clk scan_*    {scan_phase*}                          {shift capture}
+    bist_start       in  test_clk bist_*    {bist_start}                           {capture}
+    bist_result      out test_clk bist_*    {bist_done bist_fail}                  {shift capture}
+    core_reset       in  test_clk *_rst_n   {core_rst_n}                           {shift capture}
+    bus_reset        in  test_clk *_rst_n   {bus_rst_n}                            {capture}
+    bus_in           in  test_clk bus_in_*  {bus_in_*}                             {capture}
+    bus_out          out test_clk bus_out_* {bus_out_*}                            {shift capture}
+    stream_in        in  test_clk s_axis_*  {s_axis_tdata* s_axis_tvalid s_axis_tlast} {capture}
+    stream_in_ready  out test_clk s_axis_*  {s_axis_tready}                        {shift capture}
+    stream_out       out test_clk m_axis_*  {m_axis_tdata* m_axis_tvalid m_axis_tlast} {shift capture}
+    stream_out_ready in  test_clk m_axis_*  {m_axis_tready}                        {capture}
+}
+set groups [concat {*}[lmap {name direction clock limit ports modes} $groups {
+    expr {$mode in $modes ? [list $name $direction $clock $limit $ports] : [continue]}
+}]]
+if {[llength $groups] == 0} {
+    error "no port group is timed in $mode"
 }
 
-# The model must give the block's own slack at every port group within
-# this many ns, both timed without derates. At the top, each input's
-# driving cell sees the model pin's capacitance as one lumped load instead
-# of the extracted port net, which made the clock arrive up to 20 ps later
-# at bus_clk on the stand-in layout.
-set tolerance 0.025
+# The model may read at most this much more slack than the block, in ns,
+# which covers the rounding of the model's values.
+set tolerance 0.0005
 
-# worst slack of the paths from or to the ports
+# worst slack of the paths from or to the ports, or empty without one
 proc worst_slack {direction ports delay} {
     set from_to [expr {$direction eq "in" ? "-from" : "-to"}]
-    set ends [find_timing_paths $from_to [get_ports $ports] -path_delay $delay -group_path_count 1]
-    if {[llength $ends] == 0} {
-        error "no $delay path $from_to $ports"
-    }
     set worst ""
-    foreach end $ends {
+    foreach end [find_timing_paths $from_to [get_ports $ports] -path_delay $delay -group_path_count 1] {
         set slack [get_property $end slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
@@ -62,57 +78,30 @@ proc remove_derates {} {
 }
 
 set spef [expr {$corner eq "typ" ? "$handoff/work/fte_top_typ.spef" : "$handoff/fte_top_$corner.spef"}]
-set block_figures $out/block_$corner.txt
+set block_figures $out/block_${mode}_$corner.txt
 
 # The block's own timing on its layout, under the same hand-off
-# constraints as the integrator's session, with the derates and then
-# without them.
+# constraints as the integrator's session, derates included.
 set ::fte_corner $corner
 if {$side eq "block"} {
     read_views $corner
     read_db $build/final.odb
     read_spef $spef
-    read_sdc $views/fte_top_func.sdc
-    set derated [port_figures]
-    remove_derates
-    set nominal [port_figures]
-
-    # The model keeps only the latest clock-to-output of each edge, so its
-    # hold at an output is compared with the block's hold at the latest
-    # launch.
-    set latest {}
-    foreach {name direction clock limit ports} $groups {
-        if {$direction eq "in"} {
-            dict set latest $name [dict get $nominal $name hold]
-            continue
-        }
-        set worst ""
-        foreach port [get_ports $ports] {
-            foreach edge {rise fall} {
-                # A path end lives only until the next search.
-                set late [[lindex [find_timing_paths -${edge}_to $port -path_delay max] 0] data_arrival_time]
-                set early [[lindex [find_timing_paths -${edge}_to $port -path_delay min] 0] data_required_time]
-                set slack [expr {1e9 * ($late - $early)}]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
-            }
-        }
-        dict set latest $name $worst
-    }
-
+    read_sdc $views/fte_top_$mode.sdc
+    set figures [port_figures]
     set channel [open $block_figures w]
     foreach {name direction clock limit ports} $groups {
         foreach check {setup hold} {
-            set compared [expr {$check eq "setup" ? [dict get $nominal $name setup] : [dict get $latest $name]}]
-            set line [format "%-16s %-5s %8.3f %8.3f %8.3f" $name $check \
-                [dict get $derated $name $check] [dict get $nominal $name $check] $compared]
-            puts $channel $line
-            puts "block $corner: $line"
+            set slack [dict get $figures $name $check]
+            if {$slack eq ""} {
+                error "no $check path at $name in $mode at the $corner corner"
+            }
+            puts $channel [list $name $check $slack]
+            puts [format "block %s %s: %-16s %-5s %8.3f ns" $corner $mode $name $check $slack]
         }
     }
     close $channel
-    puts "block's own port timing at the $corner corner in $block_figures"
+    puts "block's own port timing of $mode at the $corner corner in $block_figures"
     exit 0
 }
 
@@ -120,22 +109,22 @@ if {$side eq "block"} {
 # alone. The kit's cells serve only as the constraints' driving cell.
 set failures 0
 proc verdict {pass text} {
-    global failures corner
+    global failures corner mode
     if {$pass} {
-        puts "PASS $corner $text"
+        puts "PASS $corner $mode $text"
     } else {
-        puts "FAIL $corner $text"
+        puts "FAIL $corner $mode $text"
         incr failures
     }
 }
 
 if {![file exists $block_figures]} {
-    error "no block timing at the $corner corner in $block_figures: run the block's session first"
+    error "no block timing of $mode at the $corner corner in $block_figures: run the block's session first"
 }
 set channel [open $block_figures]
 set block {}
-foreach {name check derated nominal compared} [read $channel] {
-    dict set block $name $check [list $derated $nominal $compared]
+foreach {name check slack} [read $channel] {
+    dict set block $name $check $slack
 }
 close $channel
 
@@ -159,7 +148,7 @@ proc edited {file kind} {
     return $copy
 }
 set abstract [edited $views/fte_top.lef abstract]
-set model [edited $views/fte_top_$corner.lib model]
+set model [edited $views/fte_top_${mode}_$corner.lib model]
 
 # Read the abstract's size, pin shapes and obstructions by layer.
 proc read_abstract {file} {
@@ -284,12 +273,13 @@ verdict [expr {[llength $on_top] == 0}] "abstract: nothing on TopMetal2[expr {[l
 read_liberty $model
 read_verilog tests/cases/handoff_integration/fte_chip.v
 link_design fte_chip
-read_sdc $views/fte_top_func.sdc
+read_sdc $views/fte_top_$mode.sdc
 set handoff_figures [port_figures]
 
-# Read the specification's port budgets, the first entry of each name
-# whose modes take in func.
-proc port_budgets {file} {
+# Read the specification's port budgets and clock periods from the
+# limits and the sign-off configuration, the first entry of each name
+# whose modes take in this one.
+proc read_entries {file table} {
     set channel [open $file]
     set lines [split [read $channel] \n]
     close $channel
@@ -301,7 +291,7 @@ proc port_budgets {file} {
             if {[dict exists $entry name]} {
                 lappend entries $entry
             }
-            set entry [expr {$line eq {[[timing.port]]} ? {table port} : {}}]
+            set entry [expr {$line eq "\[\[$table\]\]" ? {table yes} : {}}]
             continue
         }
         if {[dict size $entry] == 0 || ![regexp {^(\w+)\s*=\s*(.*)$} $line -> key value]} {
@@ -309,62 +299,94 @@ proc port_budgets {file} {
         }
         dict set entry $key [string map {\[ "" \] "" , " " \" ""} $value]
     }
+    return $entries
+}
+
+proc port_budgets {files mode} {
+    set periods {}
     set budgets {}
-    foreach entry $entries {
-        set modes [expr {[dict exists $entry modes] ? [dict get $entry modes] : "func"}]
-        set name [dict get $entry name]
-        foreach key {input_ns output_ns} {
-            if {"func" in $modes && [dict exists $entry $key] && ![dict exists $budgets $name $key]} {
-                dict set budgets $name $key [dict get $entry $key]
+    foreach file $files {
+        foreach entry [read_entries $file timing.clock] {
+            if {$mode in [dict get $entry modes]} {
+                dict set periods [dict get $entry name] [dict get $entry period_ns]
             }
         }
     }
-    return $budgets
+    foreach file $files {
+        foreach entry [read_entries $file timing.port] {
+            set name [dict get $entry name]
+            if {[dict exists $entry modes] && $mode ni [dict get $entry modes]} {
+                continue
+            }
+            foreach direction {input output} {
+                if {[dict exists $budgets $name $direction]} {
+                    continue
+                }
+                if {[dict exists $entry ${direction}_ns]} {
+                    dict set budgets $name $direction [dict get $entry ${direction}_ns]
+                } elseif {[dict exists $entry ${direction}_pct]} {
+                    dict set budgets $name $direction [list pct {*}[dict get $entry ${direction}_pct]]
+                }
+            }
+        }
+    }
+    return [list $periods $budgets]
 }
-set limits signoff/fte.limits.toml
-set budgets [port_budgets $limits]
+set sources {signoff/fte.limits.toml signoff/fte.toml}
+lassign [port_budgets $sources $mode] periods budgets
 
 # Time the ports at the specification's budgets, counted from the mean
 # arrival that the hand-off constraints give for this corner.
 foreach {name direction clock limit ports} $groups {
-    set key [expr {$direction eq "in" ? "input_ns" : "output_ns"}]
+    set key [expr {$direction eq "in" ? "input" : "output"}]
     if {![dict exists $budgets $limit $key]} {
-        error "$limits gives no $key for $limit in func"
+        error "[join $sources { and }] give no $key budget for $limit in $mode"
     }
-    lassign [dict get $budgets $limit $key] least most
+    set budget [dict get $budgets $limit $key]
+    if {[lindex $budget 0] eq "pct"} {
+        if {![dict exists $periods $clock]} {
+            error "[join $sources { and }] give no period of $clock in $mode"
+        }
+        set budget [lmap percent [lrange $budget 1 end] {expr {$percent * [dict get $periods $clock] / 100.0}}]
+    }
+    lassign $budget least most
     set arrival $::fte_mean_arrival($clock)
     set sign [expr {$direction eq "in" ? 1 : -1}]
     set command [expr {$direction eq "in" ? "set_input_delay" : "set_output_delay"}]
     $command -clock $clock -max [expr {$most + $sign * $arrival}] [get_ports $ports]
     $command -clock $clock -min [expr {$least + $sign * $arrival}] [get_ports $ports]
-    puts [format "%s: budget %s ns from the %s arrival of %.3f ns" $name [list $least $most] $clock $arrival]
+    puts [format "%s %s: budget %s ns from the %s arrival of %.3f ns" $mode $name [list $least $most] $clock $arrival]
 }
 set derated [port_figures]
-remove_derates
-set nominal [port_figures]
 
+# Compare each group with the block. The model must read no more slack
+# than the block, and its pessimism must stay below the block's own
+# slack there, or a chip closed on the model would be held to less than
+# the block can give.
 foreach {name direction clock limit ports} $groups {
     foreach check {setup hold} {
         set slack [dict get $derated $name $check]
+        if {$slack eq "" || ![dict exists $block $name $check]} {
+            verdict 0 [format "%-16s %-5s no path in the model or no block figure" $name $check]
+            continue
+        }
         verdict [expr {$slack >= 0}] [format "%-16s %-5s slack %7.3f ns at the specification's budget" \
             $name $check $slack]
         set difference [expr {$slack - [dict get $handoff_figures $name $check]}]
         verdict [expr {abs($difference) <= 0.001}] [format "%-16s %-5s hand-off constraints differ from the budget by %.3f ns" \
             $name $check $difference]
-        lassign [dict get $block $name $check] block_derated block_nominal block_compared
-        set model_nominal [dict get $nominal $name $check]
-        set difference [expr {$model_nominal - $block_compared}]
-        set against [expr {$block_compared == $block_nominal ? "block" : "block at the latest launch"}]
-        verdict [expr {abs($difference) <= $tolerance}] [format \
-            "%-16s %-5s model %7.3f ns, %s %7.3f ns without derates: %+.3f ns (tolerance %.3f)" \
-            $name $check $model_nominal $against $block_compared $difference $tolerance]
-        puts [format "     %-16s %-5s block %7.3f ns without derates; derated: model %7.3f ns, block %7.3f ns" \
-            $name $check $block_nominal $slack $block_derated]
+        set own [dict get $block $name $check]
+        set pessimism [expr {$own - $slack}]
+        verdict [expr {$pessimism >= -$tolerance && $pessimism < $own}] [format \
+            "%-16s %-5s model %7.3f ns, block %7.3f ns: pessimism %+.4f ns (at least %.4f, below the block's %.3f)" \
+            $name $check $slack $own $pessimism [expr {-$tolerance}] $own]
+        puts [format "FIGURE %s %s %-16s %-5s block %7.3f model %7.3f pessimism %+.4f" \
+            $corner $mode $name $check $own $slack $pessimism]
     }
 }
 
-# Give the model's clock-to-output at the specification's 20 fF load and
-# its setup at one bus and one stream port, both for a rising edge.
+# Read a pin's clock-to-output groups from the model: each group's
+# sdf_cond, or "" for the latest, with its load index and rise values.
 proc pin_text {text pin} {
     set start [string first "pin(\"$pin\")" $text]
     if {$start < 0} {
@@ -374,13 +396,17 @@ proc pin_text {text pin} {
     return [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
 }
 
-proc clock_to_output {text pin load} {
-    if {![regexp {cell_rise\([^)]*\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)} \
-            [pin_text $text $pin] -> loads values]} {
-        error "no clock-to-output table for $pin in the model"
+proc output_arcs {text pin} {
+    set arcs {}
+    set pattern {timing\(\) \{\s*related_pin : "[^"]*";\s*timing_type : rising_edge;\s*(?:sdf_cond : "([^"]*)";)?\s*cell_rise\([^)]*\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
+    foreach {match condition loads values} [regexp -all -inline $pattern [pin_text $text $pin]] {
+        dict set arcs $condition [list [split [string map {" " ""} $loads] ,] [split $values ,]]
     }
-    set loads [split [string map {" " ""} $loads] ,]
-    set values [split $values ,]
+    return $arcs
+}
+
+proc interpolate {table load} {
+    lassign $table loads values
     set i 1
     while {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} {
         incr i
@@ -391,6 +417,52 @@ proc clock_to_output {text pin load} {
     return [expr {$first + $share * ([lindex $values $i] - $first)}]
 }
 
+set channel [open $model]
+set text [read $channel]
+close $channel
+
+# Show that the timer reads hold at the earliest clock-to-output and
+# setup at the latest. Without derates the clock reaches the model's pin
+# at one time for both, so the earliest and latest rising arrival at the
+# output differ by exactly the two arcs' difference at its load. The
+# port with the widest spread in each output group is taken.
+remove_derates
+foreach {name direction clock limit ports} $groups {
+    if {$direction ne "out"} {
+        continue
+    }
+    set widest ""
+    set spread 0.0
+    foreach port [lsort [lmap port [get_ports $ports] {get_full_name $port}]] {
+        set arcs [output_arcs $text $port]
+        if {![dict exists $arcs earliest] || ![dict exists $arcs ""]} {
+            continue
+        }
+        set difference [expr {[lindex [dict get $arcs earliest] 1 0] - [lindex [dict get $arcs ""] 1 0]}]
+        if {$widest eq "" || $difference < $spread} {
+            set widest $port
+            set spread $difference
+            set chosen $arcs
+        }
+    }
+    if {$widest eq ""} {
+        verdict 0 [format "%-16s no output with both its earliest and latest clock-to-output" $name]
+        continue
+    }
+    set capacitance 0.0
+    regexp {capacitance : ([0-9.]+);} [pin_text $text $widest] -> capacitance
+    set load [expr {0.020 + $capacitance}]
+    set expected [expr {[interpolate [dict get $chosen earliest] $load] - [interpolate [dict get $chosen ""] $load]}]
+    set early [[lindex [find_timing_paths -rise_to [get_ports $widest] -path_delay min] 0] data_arrival_time]
+    set late [[lindex [find_timing_paths -rise_to [get_ports $widest] -path_delay max] 0] data_arrival_time]
+    set read [expr {1e9 * ($early - $late)}]
+    verdict [expr {abs($read - $expected) <= 0.001}] [format \
+        "%-16s hold reads the earliest and setup the latest clock-to-output of %s: %+.3f ns apart, the arcs %+.3f ns" \
+        $name $widest $read $expected]
+}
+
+# Give the model's clock-to-output at the specification's 20 fF load and
+# its setup at one bus and one stream port, both for a rising edge.
 proc setup_time {text pin} {
     if {![regexp {setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([^"]*)"\)} \
             [pin_text $text $pin] -> value]} {
@@ -399,18 +471,23 @@ proc setup_time {text pin} {
     return $value
 }
 
-set channel [open $model]
-set text [read $channel]
-close $channel
-foreach pin {bus_out_data[0] m_axis_tdata[0]} {
-    puts [format "FIGURE %s clock-to-output %s %.3f ns at 20 fF" $corner $pin [clock_to_output $text $pin 0.020]]
-}
-foreach pin {bus_in_data[0] s_axis_tdata[0]} {
-    puts [format "FIGURE %s setup %s %.3f ns" $corner $pin [setup_time $text $pin]]
+if {$mode eq "func"} {
+    foreach pin {bus_out_data[0] m_axis_tdata[0]} {
+        set arcs [output_arcs $text $pin]
+        foreach {condition label} {"" latest earliest earliest} {
+            if {[dict exists $arcs $condition]} {
+                puts [format "FIGURE %s %s %s clock-to-output %s %.3f ns at 20 fF" $corner $mode $label $pin \
+                    [interpolate [dict get $arcs $condition] 0.020]]
+            }
+        }
+    }
+    foreach pin {bus_in_data[0] s_axis_tdata[0]} {
+        puts [format "FIGURE %s %s setup %s %.3f ns" $corner $mode $pin [setup_time $text $pin]]
+    }
 }
 
 if {$failures > 0} {
-    puts "FAIL handoff-timing $corner: $failures of the checks failed"
+    puts "FAIL handoff-timing $corner $mode: $failures of the checks failed"
     exit 1
 }
-puts "PASS handoff-timing $corner"
+puts "PASS handoff-timing $corner $mode"

@@ -69,14 +69,23 @@ modes = ["shift", "capture"]
 input_pct = [0, 40]
 
 # Hand-off views committed in handoff/, which make handoff-copy takes from
-# the views that make handoff has just built.
+# the views that make handoff has just built: the abstract, a timing model
+# of each modelled mode at each corner, and each mode's constraints.
 [[rebuilt]]
 committed = "handoff/fte_top.lef"
 built = "build/handoff/fte_top.lef"
 
 [[rebuilt]]
-committed = "handoff/fte_top_*.lib"
-built = "build/handoff/fte_top_*.lib"
+committed = "handoff/fte_top_func_*.lib"
+built = "build/handoff/fte_top_func_*.lib"
+
+[[rebuilt]]
+committed = "handoff/fte_top_shift_*.lib"
+built = "build/handoff/fte_top_shift_*.lib"
+
+[[rebuilt]]
+committed = "handoff/fte_top_capture_*.lib"
+built = "build/handoff/fte_top_capture_*.lib"
 
 [[rebuilt]]
 committed = "handoff/fte_top_*.sdc"
