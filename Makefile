@@ -534,7 +534,7 @@ INTEGRATION_DB ?= $(BUILD)/final.odb
 LAYOUT_RUN     ?= route-6 (8b5f2f2)
 SIGNOFF_RUN    ?= release-1 on route-6's layout (c8c64ee)
 
-.PHONY: pin-table integration-timing integration-power integration-tables
+.PHONY: pin-table integration-timing integration-power model-tables integration-tables
 
 # pins and supply taps
 pin-table:
@@ -565,7 +565,14 @@ integration-power:
 	python3 scripts/integration_tables.py power --run "$(SIGNOFF_RUN)" --out doc/integration/power.rst \
 	    func=$(SIGNOFF_OUT)/fte-func/report.json shift=$(SIGNOFF_OUT)/fte-shift/report.json
 
-integration-tables: pin-table integration-timing integration-power
+# hand-off models against the block, from the logs of make handoff and
+# make handoff-timing
+model-tables:
+	python3 scripts/integration_tables.py models --run "$(LAYOUT_RUN)" --out doc/integration/models.rst \
+	    $(wildcard $(BUILD)/logs/handoff_fit_*.log) \
+	    $(addprefix $(BUILD)/logs/handoff_integrator_,$(addsuffix .log,$(HANDOFF_SESSIONS)))
+
+integration-tables: pin-table integration-timing integration-power model-tables
 
 .PHONY: hold-endpoints hold-doc drop-maps power-doc
 

@@ -221,8 +221,9 @@ View                   Content
 GDS                    The routed block (``fte_top.gds``)
 LEF                    Abstract with every pin on its edge and layer and obstructions over Metal1 to Metal5
                        and TopMetal1 (``fte_top.lef``). TopMetal2 is free.
-Liberty                Timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
-                       -40 C) corners (``fte_top_slow.lib``, ``fte_top_typ.lib``, ``fte_top_fast.lib``)
+Liberty                Timing models of the ``func``, ``shift`` and ``capture`` modes at the slow (1.08 V,
+                       125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+                       (``fte_top_MODE_CORNER.lib``, for example ``fte_top_func_slow.lib``)
 Netlist                Verilog of the final netlist, scan chains and lockup latches included (``fte_top.v``)
 SPEF                   Extracted parasitics at the slow and fast corners
 SDC                    One file for each mode: ``fte_top_func.sdc``, ``fte_top_bist.sdc``,
@@ -237,21 +238,52 @@ Scan patterns          Load and unload patterns in tester cycles for bring-up (`
 BIST description       The Gadulka-FTE interface, section Memory BIST
 =====================  ===================================================================================
 
-Each timing model carries the block's clock insertion delay in its arcs, so that its setup times read negative. It was
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model times one mode of the block at one corner. Use the model of the chip mode that you time:
+
+==============  =========================  ===============================
+Chip mode       Block mode                 Model and constraints
+==============  =========================  ===============================
+Functional      ``func``                   ``fte_top_func_CORNER.lib``, ``fte_top_func.sdc``
+Memory BIST     ``bist``                   ``fte_top_func_CORNER.lib``, ``fte_top_bist.sdc``
+Scan shift      ``shift``                  ``fte_top_shift_CORNER.lib``, ``fte_top_shift.sdc``
+Scan capture    ``capture``                ``fte_top_capture_CORNER.lib``, ``fte_top_capture.sdc``
+==============  =========================  ===============================
+
+``bist`` has the clocks, case analysis and port budgets of ``func``, so the functional model serves it. The shift
+model holds ``scan_mode`` and ``scan_en`` high and the capture model ``scan_mode`` alone, so hold these pins in your
+constraints as the block's constraints do. Read one model a session, because with several corners loaded OpenSTA
+gives the fast model the slow corner's clock-to-output.
+
+The models carry the block's clock insertion delay in their arcs, so their setup times read negative. They were
 written with no driving cell on the ports, so your timing adds the delay of whatever drives each pin. The constraints
 stand alone. Set ``fte_corner`` to ``slow``, ``typ`` or ``fast`` before you read one, because each port budget is
 written as a delay from the mean clock arrival at the block's registers at that corner.
 
-The models have these limits, which you must allow for:
+Time the models with the constraints' derates (5% early and late on cell and net delays) and clock uncertainty, as
+the block was signed off. A timer derates a model's clock-to-output as a cell delay, but it does not derate a setup
+or hold time, so each setup and hold time already holds the block's own on-chip variation: the data path late and
+the clock early for setup, and the reverse for hold. Do not add a derate on timing checks (``set_timing_derate
+-cell_check``), which would count that variation twice. Each output has two clock-to-output groups, the earliest
+launch for hold and the latest for setup. The earliest carries ``sdf_cond : "earliest"``, which is only a label, since
+OpenSTA keeps just the last of two groups alike and would otherwise time hold at the latest launch.
 
-- They hold no on-chip variation. Under the constraints' 5% derates, the block's own slack at its inputs is lower
-  than the model's by about 5% of the clock arrival and the input path.
-- Each output has one clock-to-output arc for each edge, the latest. Hold at the outputs therefore reads better than
-  on the layout by the spread between the earliest and the latest launch.
-- Setup and hold at the inputs are single values, taken at the slew that a ``sg13g2_buf_4`` gives each pin.
-- They time the functional mode. In ``shift`` and ``capture``, time the block from its netlist and SPEF.
+Every arc was fitted at the specification's environment, each input driven by a ``sg13g2_buf_4`` and each output
+loaded with 20 fF, so that a chip session reads the block's own slack at every port. The fit takes up the difference
+between the driver's delay into the model pin, seen as one lumped load, and into the block's extracted port net. Its
+share is given below with the derates' share and the outputs' launch spread. The setup and hold times are single
+values at the slew that a ``sg13g2_buf_4`` gives each pin, and a different driver or load moves the clock-to-output
+along the model's load table only.
 
-The README gives these differences and the models' main arcs for the current layout.
+.. include:: integration/models.rst
+
+``make handoff-timing`` checks the committed models in every modelled mode at every corner. It times a chip stand-in
+that reads only the abstract and the models, with the specification's budgets, and the block on its own layout under
+the same constraints, and fails where a model reads more slack than the block by over 0.5 ps or less slack than the
+block by as much as the block's own slack. It also checks that OpenSTA reads hold at the earliest clock-to-output and
+setup at the latest.
 
 To read the memory BIST result, run BIST in ``func`` and wait for ``bist_done``. Then enter scan mode with the
 sequence of the Gadulka-FTE interface, section Test modes, without a reset, and shift the 14-bit fail register out of

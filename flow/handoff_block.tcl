@@ -27,16 +27,16 @@ remove_derates
 set nominal [port_slacks]
 set channel [open $work/model_${mode}_${corner}_ocv.txt w]
 dict for {key values} $derated {
-    lassign $key direction name clock rf check
+    lassign $key direction name rf check
     if {![dict exists $nominal $key]} {
-        error "no nominal $check path at $name ($rf, $clock)"
+        error "no nominal $check path at $name ($rf)"
     }
     lassign [dict get $nominal $key] nominal_slack nominal_arrival
     if {$direction eq "in"} {
-        puts $channel [list ocv $name $clock $rf $check [format %.6f [expr {$nominal_slack - [lindex $values 0]}]]]
-    } elseif {$check eq "hold" && [dict exists $nominal [list out $name $clock $rf setup]]} {
-        set latest [lindex [dict get $nominal [list out $name $clock $rf setup]] 1]
-        puts $channel [list spread $name $clock $rf [format %.6f [expr {$nominal_arrival - $latest}]]]
+        puts $channel [list ocv $name $rf $check [format %.6f [expr {$nominal_slack - [lindex $values 0]}]]]
+    } elseif {$check eq "hold" && [dict exists $nominal [list out $name $rf setup]]} {
+        set latest [lindex [dict get $nominal [list out $name $rf setup]] 1]
+        puts $channel [list spread $name $rf [format %.6f [expr {$nominal_arrival - $latest}]]]
     }
 }
 close $channel

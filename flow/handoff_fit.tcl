@@ -21,13 +21,13 @@ foreach kind {ocv block} {
 foreach line [split $text \n] {
     switch -- [lindex $line 0] {
         ocv {
-            dict set ocv [lrange $line 1 4] [lindex $line 5]
+            dict set ocv [lrange $line 1 3] [lindex $line 4]
         }
         spread {
-            dict set spread [lrange $line 1 3] [lindex $line 4]
+            dict set spread [lrange $line 1 2] [lindex $line 3]
         }
         block {
-            dict set block [lrange $line 1 5] [lindex $line 6]
+            dict set block [lrange $line 1 4] [lindex $line 5]
         }
     }
 }
@@ -52,14 +52,24 @@ proc shift_table {group table shift} {
 }
 
 proc shift_group {group pin constraint early late} {
-    global unshifted
+    global unshifted related
+    set clock ""
     regexp {related_pin : "([^"]+)"} $group -> clock
     regexp {timing_type : (\w+)} $group -> type
+
+    # The port's figures are for one clock.
+    if {$clock eq ""} {
+        return $group
+    }
+    if {[dict exists $related $pin $type] && [dict get $related $pin $type] ne $clock} {
+        error "$pin has $type arcs of two clocks, [dict get $related $pin $type] and $clock"
+    }
+    dict set related $pin $type $clock
     switch -- $type {
         setup_rising - hold_rising {
             set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
             foreach rf {rise fall} {
-                set key [list $pin $clock $rf $check]
+                set key [list $pin $rf $check]
                 if {![dict exists $constraint $key]} {
                     error "no measured $check path for the arc at $pin ($rf, $clock)"
                 }
@@ -73,11 +83,11 @@ proc shift_group {group pin constraint early late} {
                 # An output that no hold path reaches keeps one group, as written.
                 set copy $group
                 foreach rf {rise fall} {
-                    set key [list $pin $clock $rf]
+                    set key [list $pin $rf]
                     if {[dict exists $shifts $key]} {
                         set copy [shift_table $copy cell_$rf [dict get $shifts $key]]
                     } elseif {$side eq "earliest"} {
-                        lappend unshifted "$pin ($rf, $clock)"
+                        lappend unshifted "$pin ($rf)"
                         set copy ""
                         break
                     }
@@ -98,6 +108,8 @@ proc shift_group {group pin constraint early late} {
 }
 
 proc shift_model {text constraint early late} {
+    global related
+    set related {}
     set lines {}
     set pin ""
     set group {}
@@ -175,15 +187,15 @@ dict for {key values} $chip {
     if {![dict exists $block $key]} {
         error "the first model has a path where the block has none: $key"
     }
-    lassign $key direction name clock rf check
+    lassign $key direction name rf check
     set residual [expr {[lindex $values 0] - [dict get $block $key]}]
     dict set nets $key $residual
     if {$direction eq "in"} {
         dict set constraint [lrange $key 1 end] [expr {[dict get $ocv [lrange $key 1 end]] + $residual}]
     } elseif {$check eq "setup"} {
-        dict set late [lrange $key 1 3] [expr {$residual / [dict get $derates late]}]
+        dict set late [lrange $key 1 2] [expr {$residual / [dict get $derates late]}]
     } else {
-        dict set early [lrange $key 1 3] [expr {[dict get $spread [lrange $key 1 3]] - $residual / [dict get $derates early]}]
+        dict set early [lrange $key 1 2] [expr {[dict get $spread [lrange $key 1 2]] - $residual / [dict get $derates early]}]
     }
 }
 

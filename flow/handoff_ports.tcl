@@ -1,27 +1,33 @@
 # Port timing for the hand-off models
 
-# Worst slack at every port, for each clock, edge at the port and check,
-# with the data arrival in ns: inputs from the paths that start at the
-# port, outputs from the paths that end there. Clock ports are left out.
+# Worst slack at every port, for each edge at the port and check, with
+# the data arrival in ns at an output. It is the slack at the port's own
+# vertex, the worst of the paths that start or end there, so one timing
+# update serves every port. Clock ports and ports held by case analysis
+# are left out. Each port is timed against one clock in every mode, which
+# flow/handoff_fit.tcl checks on the model's arcs.
 proc port_slacks {} {
     set figures {}
     foreach {direction ports} [list in [all_inputs] out [all_outputs]] {
         foreach port $ports {
-            if {$direction eq "in" && [sta::is_clock [sta::get_port_pin $port]]} {
+            set pin [sta::get_port_pin $port]
+            if {[sta::is_clock $pin] || [sta::pin_case_logic_value $pin] ne "X"} {
                 continue
             }
+            set vertex [lindex [$pin vertices] 0]
             set name [get_full_name $port]
             foreach rf {rise fall} {
-                set at [expr {$direction eq "in" ? "-${rf}_from" : "-${rf}_to"}]
                 foreach {check delay} {setup max hold min} {
-                    foreach end [find_timing_paths $at $port -path_delay $delay] {
-                        set clock [$end target_clk]
-                        if {$clock eq "NULL" || $clock eq ""} {
-                            continue
-                        }
-                        dict set figures [list $direction $name [get_name $clock] $rf $check] \
-                            [list [get_property $end slack] [expr {1e9 * [$end data_arrival_time]}]]
+                    set slack [get_property $port slack_${delay}_$rf]
+                    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                        continue
                     }
+                    set arrival ""
+                    if {$direction eq "out"} {
+                        set path [sta::vertex_worst_arrival_path_rf $vertex $rf $delay]
+                        set arrival [expr {1e9 * [$path arrival]}]
+                    }
+                    dict set figures [list $direction $name $rf $check] [list $slack $arrival]
                 }
             }
         }
