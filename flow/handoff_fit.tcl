@@ -41,9 +41,16 @@ proc shift_value {value shift} {
     return [format %.5f [expr {$value + $shift}]]
 }
 
+proc table_pattern {table} {
+    return [format {%s\([^)]*\) \{\s*(?:index_1\("[^"]*"\);\s*)?values\("([^"]*)"\)} $table]
+}
+
+proc has_table {group table} {
+    return [regexp [table_pattern $table] $group]
+}
+
 proc shift_table {group table shift} {
-    set pattern [format {%s\([^)]*\) \{\s*(?:index_1\("[^"]*"\);\s*)?values\("([^"]*)"\)} $table]
-    if {![regexp -indices $pattern $group -> range]} {
+    if {![regexp -indices [table_pattern $table] $group -> range]} {
         error "no $table table in a timing group"
     }
     lassign $range first last
@@ -68,7 +75,11 @@ proc shift_group {group pin constraint early late} {
     switch -- $type {
         setup_rising - hold_rising {
             set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+            # A check that only one edge at the pin reaches has one table.
             foreach rf {rise fall} {
+                if {![has_table $group ${rf}_constraint]} {
+                    continue
+                }
                 set key [list $pin $rf $check]
                 if {![dict exists $constraint $key]} {
                     error "no measured $check path for the arc at $pin ($rf, $clock)"
@@ -84,6 +95,9 @@ proc shift_group {group pin constraint early late} {
                 set copy $group
                 foreach rf {rise fall} {
                     set key [list $pin $rf]
+                    if {![has_table $copy cell_$rf]} {
+                        continue
+                    }
                     if {[dict exists $shifts $key]} {
                         set copy [shift_table $copy cell_$rf [dict get $shifts $key]]
                     } elseif {$side eq "earliest"} {
@@ -172,10 +186,14 @@ set chip [port_slacks]
 
 # Move each arc by what the chip reads above the block, so that the
 # model reads the block's own slack at the chip's ports. A delay arc is
-# moved by that much over the derate that the chip applies to it.
+# moved by that much over the derate that the chip applies to it. A path
+# that only one side has is left out and listed: write_timing_model
+# makes no arc for a path that ends on a delay bound without clock
+# latency, such as the falling core_rst_n in func.
+set unmatched {}
 foreach key [dict keys $block] {
     if {![dict exists $chip $key]} {
-        error "the first model has no path where the block has one: $key"
+        lappend unmatched "block only: $key"
     }
 }
 set derates [cell_derates $constraints]
@@ -185,7 +203,8 @@ set late $zero
 set nets {}
 dict for {key values} $chip {
     if {![dict exists $block $key]} {
-        error "the first model has a path where the block has none: $key"
+        lappend unmatched "model only: $key"
+        continue
     }
     lassign $key direction name rf check
     set residual [expr {[lindex $values 0] - [dict get $block $key]}]
@@ -199,12 +218,19 @@ dict for {key values} $chip {
     }
 }
 
-# Report the shifts by port group: the derates' share, the launch spread
-# and the port nets' share, in ns.
+if {[llength $unmatched] > 0} {
+    puts "[llength $unmatched] port figures on one side only: [join $unmatched {; }]"
+}
+
+# Report the shifts by port group, in ns: the derates' share, the launch
+# spread and the difference that the chip stand-in read. That difference
+# is the port nets' share at a synchronous port. At a pin bounded by a
+# delay without clock latency it also holds the latency, which the
+# model's arcs contain.
 set summary {}
-foreach {figures kind} [list $ocv ocv $spread spread $nets nets] {
+foreach {figures kind} [list $ocv ocv $spread spread $nets chip] {
     dict for {key value} $figures {
-        set name [lindex $key [expr {$kind eq "nets" ? 1 : 0}]]
+        set name [lindex $key [expr {$kind eq "chip" ? 1 : 0}]]
         set check [expr {$kind eq "spread" ? "hold" : [lindex $key end]}]
         set group [list [regsub {\[\d+\]$} $name ""] $check $kind]
         set range [expr {[dict exists $summary $group] ? [dict get $summary $group] : [list $value $value]}]

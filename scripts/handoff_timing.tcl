@@ -10,8 +10,10 @@ set out $handoff/timing
 file mkdir $out
 
 # Port groups: name, direction, clock, entry of the budgets, ports and
-# the modes in which paths reach them. In shift, scan_en holds every
-# scan flop on its scan input, so no functional input reaches a flop.
+# the modes in which they are timed. In func the asynchronous and idle
+# pins have a delay bound and no hold check in place of a budget ("-").
+# The functional inputs keep their paths in shift, because the scan
+# flops' data setup does not depend on their scan enable.
 set groups {
     bus_in           in  bus_clk  bus_in_*  {bus_in_*}                             {func}
     bus_reset        in  bus_clk  bus_rst_n {bus_rst_n}                            {func}
@@ -20,26 +22,36 @@ set groups {
     stream_in_ready  out core_clk s_axis_*  {s_axis_tready}                        {func}
     stream_out       out core_clk m_axis_*  {m_axis_tdata* m_axis_tvalid m_axis_tlast} {func}
     stream_out_ready in  core_clk m_axis_*  {m_axis_tready}                        {func}
+    core_reset       in  core_clk -         {core_rst_n}                           {func}
+    bist_start       in  core_clk -         {bist_start}                           {func}
+    bist_result      out core_clk -         {bist_done bist_fail}                  {func}
+    scan_in          in  core_clk -         {scan_in*}                             {func}
+    scan_out         out core_clk -         {scan_out* scan_phase*}                {func}
     scan_in          in  test_clk scan_*    {scan_in*}                             {shift capture}
     scan_enable      in  test_clk scan_*    {scan_en}                              {capture}
     scan_out         out test_clk scan_*    {scan_out*}                            {shift capture}
     scan_phase       out test_clk scan_*    {scan_phase*}                          {shift capture}
-    bist_start       in  test_clk bist_*    {bist_start}                           {capture}
+    bist_start       in  test_clk bist_*    {bist_start}                           {shift capture}
     bist_result      out test_clk bist_*    {bist_done bist_fail}                  {shift capture}
     core_reset       in  test_clk *_rst_n   {core_rst_n}                           {shift capture}
-    bus_reset        in  test_clk *_rst_n   {bus_rst_n}                            {capture}
-    bus_in           in  test_clk bus_in_*  {bus_in_*}                             {capture}
+    bus_reset        in  test_clk *_rst_n   {bus_rst_n}                            {shift capture}
+    bus_in           in  test_clk bus_in_*  {bus_in_*}                             {shift capture}
     bus_out          out test_clk bus_out_* {bus_out_*}                            {shift capture}
-    stream_in        in  test_clk s_axis_*  {s_axis_tdata* s_axis_tvalid s_axis_tlast} {capture}
+    stream_in        in  test_clk s_axis_*  {s_axis_tdata* s_axis_tvalid s_axis_tlast} {shift capture}
     stream_in_ready  out test_clk s_axis_*  {s_axis_tready}                        {shift capture}
     stream_out       out test_clk m_axis_*  {m_axis_tdata* m_axis_tvalid m_axis_tlast} {shift capture}
-    stream_out_ready in  test_clk m_axis_*  {m_axis_tready}                        {capture}
+    stream_out_ready in  test_clk m_axis_*  {m_axis_tready}                        {shift capture}
 }
 set groups [concat {*}[lmap {name direction clock limit ports modes} $groups {
     expr {$mode in $modes ? [list $name $direction $clock $limit $ports] : [continue]}
 }]]
 if {[llength $groups] == 0} {
     error "no port group is timed in $mode"
+}
+
+# the checks of a group: setup alone where a delay bound stands in for a budget
+proc group_checks {limit} {
+    return [expr {$limit eq "-" ? {setup} : {setup hold}}]
 }
 
 # The model may read at most this much more slack than the block, in ns,
@@ -63,10 +75,31 @@ proc port_figures {} {
     global groups
     set figures {}
     foreach {name direction clock limit ports} $groups {
-        dict set figures $name setup [worst_slack $direction $ports max]
-        dict set figures $name hold [worst_slack $direction $ports min]
+        foreach check [group_checks $limit] {
+            dict set figures $name $check [worst_slack $direction $ports [expr {$check eq "setup" ? "max" : "min"}]]
+        }
     }
     return $figures
+}
+
+# Each port's worst slack for a check, from the slack at its own vertex,
+# for the ports that a path reaches.
+proc port_slacks {ports check} {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set slacks {}
+    foreach port [get_ports $ports] {
+        set worst ""
+        foreach rf {rise fall} {
+            set slack [get_property $port slack_${delay}_$rf]
+            if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        if {$worst ne ""} {
+            dict set slacks [get_full_name $port] $worst
+        }
+    }
+    return $slacks
 }
 
 proc remove_derates {} {
@@ -91,12 +124,15 @@ if {$side eq "block"} {
     set figures [port_figures]
     set channel [open $block_figures w]
     foreach {name direction clock limit ports} $groups {
-        foreach check {setup hold} {
+        foreach check [group_checks $limit] {
             set slack [dict get $figures $name $check]
             if {$slack eq ""} {
                 error "no $check path at $name in $mode at the $corner corner"
             }
-            puts $channel [list $name $check $slack]
+            puts $channel [list group $name $check $slack]
+            dict for {port value} [port_slacks $ports $check] {
+                puts $channel [list port $name $check $port $value]
+            }
             puts [format "block %s %s: %-16s %-5s %8.3f ns" $corner $mode $name $check $slack]
         }
     }
@@ -123,8 +159,16 @@ if {![file exists $block_figures]} {
 }
 set channel [open $block_figures]
 set block {}
-foreach {name check slack} [read $channel] {
-    dict set block $name $check $slack
+set block_ports {}
+foreach line [split [read $channel] \n] {
+    switch -- [lindex $line 0] {
+        group {
+            dict set block [lindex $line 1] [lindex $line 2] [lindex $line 3]
+        }
+        port {
+            dict set block_ports [lindex $line 1] [lindex $line 2] [lindex $line 3] [lindex $line 4]
+        }
+    }
 }
 close $channel
 
@@ -338,6 +382,9 @@ lassign [port_budgets $sources $mode] periods budgets
 # Time the ports at the specification's budgets, counted from the mean
 # arrival that the hand-off constraints give for this corner.
 foreach {name direction clock limit ports} $groups {
+    if {$limit eq "-"} {
+        continue
+    }
     set key [expr {$direction eq "in" ? "input" : "output"}]
     if {![dict exists $budgets $limit $key]} {
         error "[join $sources { and }] give no $key budget for $limit in $mode"
@@ -359,27 +406,62 @@ foreach {name direction clock limit ports} $groups {
 }
 set derated [port_figures]
 
-# Compare each group with the block. The model must read no more slack
-# than the block, and its pessimism must stay below the block's own
-# slack there, or a chip closed on the model would be held to less than
-# the block can give.
+# Compare each port with the block's own, then each group. The model
+# must read no more slack than the block at any port, and its pessimism
+# must stay below the block's own slack there, or a chip closed on the
+# model would be held to less than the block can give.
 foreach {name direction clock limit ports} $groups {
-    foreach check {setup hold} {
+    foreach check [group_checks $limit] {
         set slack [dict get $derated $name $check]
-        if {$slack eq "" || ![dict exists $block $name $check]} {
+        if {$slack eq "" || ![dict exists $block $name $check] || ![dict exists $block_ports $name $check]} {
             verdict 0 [format "%-16s %-5s no path in the model or no block figure" $name $check]
             continue
         }
-        verdict [expr {$slack >= 0}] [format "%-16s %-5s slack %7.3f ns at the specification's budget" \
-            $name $check $slack]
+        set against [expr {$limit eq "-" ? "its delay bound" : "the specification's budget"}]
+        verdict [expr {$slack >= 0}] [format "%-16s %-5s slack %7.3f ns at %s" $name $check $slack $against]
         set difference [expr {$slack - [dict get $handoff_figures $name $check]}]
         verdict [expr {abs($difference) <= 0.001}] [format "%-16s %-5s hand-off constraints differ from the budget by %.3f ns" \
             $name $check $difference]
+
+        # port by port
+        set model_ports [port_slacks $ports $check]
+        set optimistic {}
+        set overdone {}
+        set most_optimism 0.0
+        set most_pessimism 0.0
+        dict for {port own} [dict get $block_ports $name $check] {
+            if {![dict exists $model_ports $port]} {
+                lappend optimistic "$port (no path)"
+                continue
+            }
+            set pessimism [expr {$own - [dict get $model_ports $port]}]
+            set most_optimism [expr {max($most_optimism, -$pessimism)}]
+            set most_pessimism [expr {max($most_pessimism, $pessimism)}]
+            if {$pessimism < -$tolerance} {
+                lappend optimistic [format "%s (%+.4f)" $port [expr {-$pessimism}]]
+            } elseif {$pessimism >= $own} {
+                lappend overdone [format "%s (%+.4f against %.3f)" $port $pessimism $own]
+            }
+        }
+        foreach port [dict keys $model_ports] {
+            if {![dict exists $block_ports $name $check $port]} {
+                lappend optimistic "$port (no block figure)"
+            }
+        }
+        set count [dict size [dict get $block_ports $name $check]]
+        verdict [expr {[llength $optimistic] == 0}] [format \
+            "%-16s %-5s model over the block at %d of %d ports by at most %.4f ns (allowed %.4f)%s" \
+            $name $check [llength $optimistic] $count $most_optimism $tolerance \
+            [expr {[llength $optimistic] ? ": [join [lrange $optimistic 0 4] {, }]" : ""}]]
+        verdict [expr {[llength $overdone] == 0}] [format \
+            "%-16s %-5s model under the block by at most %.4f ns, below the block's own slack at every port%s" \
+            $name $check $most_pessimism [expr {[llength $overdone] ? ", but not at [join [lrange $overdone 0 4] {, }]" : ""}]]
+
+        # the group's worst
         set own [dict get $block $name $check]
         set pessimism [expr {$own - $slack}]
         verdict [expr {$pessimism >= -$tolerance && $pessimism < $own}] [format \
-            "%-16s %-5s model %7.3f ns, block %7.3f ns: pessimism %+.4f ns (at least %.4f, below the block's %.3f)" \
-            $name $check $slack $own $pessimism [expr {-$tolerance}] $own]
+            "%-16s %-5s worst: model %7.3f ns, block %7.3f ns, pessimism %+.4f ns" $name $check $slack $own $pessimism]
         puts [format "FIGURE %s %s %-16s %-5s block %7.3f model %7.3f pessimism %+.4f" \
             $corner $mode $name $check $own $slack $pessimism]
     }
@@ -428,7 +510,7 @@ close $channel
 # port with the widest spread in each output group is taken.
 remove_derates
 foreach {name direction clock limit ports} $groups {
-    if {$direction ne "out"} {
+    if {$direction ne "out" || $limit eq "-"} {
         continue
     }
     set widest ""
