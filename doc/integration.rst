@@ -98,9 +98,10 @@ so that this mean arrival coincides with the clock at your registers at the othe
 the block's clock pin as a sink with the mean insertion delay of the table. The skew that your tree leaves between the
 two is outside the block's budgets and must come out of your own side.
 
-The block's timing model contains its clock trees in its arcs, but no clock uncertainty. When you time the paths
-through the block's ports with it, add the setup and hold uncertainty of the first table to each clock, and your own
-derate. The insertion delays assume a clock pin driven as by a sg13g2_buf_4, like every other input.
+The block's timing models contain its clock trees in their arcs, but no clock uncertainty. When you time the paths
+through the block's ports with them, add the setup and hold uncertainty of the first table to each clock, and the
+constraints' derates (see Timing models). The insertion delays assume a clock pin driven as by a sg13g2_buf_4, like
+every other input.
 
 Your clock controller must be able to stop all three clocks low, because scan mode is entered and left with the clocks
 stopped (Gadulka-FTE interface, section Test modes). ``scan_mode`` must be static while any clock runs, because it
@@ -241,16 +242,18 @@ BIST description       The Gadulka-FTE interface, section Memory BIST
 Timing models
 ~~~~~~~~~~~~~
 
-Each timing model times one mode of the block at one corner. Use the model of the chip mode that you time:
+Each timing model times one mode of the block at one corner. Until ``make handoff`` runs on a routed layout with
+this method, ``handoff/`` holds release 1.0's functional models (``fte_top_CORNER.lib``), which hold no on-chip
+variation and only the latest clock-to-output. Use the model of the chip mode that you time:
 
-==============  =========================  ===============================
-Chip mode       Block mode                 Model and constraints
-==============  =========================  ===============================
-Functional      ``func``                   ``fte_top_func_CORNER.lib``, ``fte_top_func.sdc``
-Memory BIST     ``bist``                   ``fte_top_func_CORNER.lib``, ``fte_top_bist.sdc``
-Scan shift      ``shift``                  ``fte_top_shift_CORNER.lib``, ``fte_top_shift.sdc``
-Scan capture    ``capture``                ``fte_top_capture_CORNER.lib``, ``fte_top_capture.sdc``
-==============  =========================  ===============================
+============  ===========  =======================================================
+Chip mode     Block mode   Model and constraints
+============  ===========  =======================================================
+Functional    ``func``     ``fte_top_func_CORNER.lib``, ``fte_top_func.sdc``
+Memory BIST   ``bist``     ``fte_top_func_CORNER.lib``, ``fte_top_bist.sdc``
+Scan shift    ``shift``    ``fte_top_shift_CORNER.lib``, ``fte_top_shift.sdc``
+Scan capture  ``capture``  ``fte_top_capture_CORNER.lib``, ``fte_top_capture.sdc``
+============  ===========  =======================================================
 
 ``bist`` has the clocks, case analysis and port budgets of ``func``, so the functional model serves it. The shift
 model holds ``scan_mode`` and ``scan_en`` high and the capture model ``scan_mode`` alone, so hold these pins in your
@@ -272,18 +275,50 @@ OpenSTA keeps just the last of two groups alike and would otherwise time hold at
 
 Every arc was fitted at the specification's environment, each input driven by a ``sg13g2_buf_4`` and each output
 loaded with 20 fF, so that a chip session reads the block's own slack at every port. The fit takes up the difference
-between the driver's delay into the model pin, seen as one lumped load, and into the block's extracted port net. Its
-share is given below with the derates' share and the outputs' launch spread. The setup and hold times are single
-values at the slew that a ``sg13g2_buf_4`` gives each pin, and a different driver or load moves the clock-to-output
-along the model's load table only.
+between the driver's delay into the model pin, seen as one lumped load, and into the block's extracted port net.
+``make model-tables`` writes its share, the derates' share and the outputs' launch spread for each port, with each
+group's slack on the block and on the model, into ``doc/integration/models.rst`` from the logs of ``make handoff``
+and ``make handoff-timing``. It has not yet been run on a routed layout. The setup and hold times are single values
+at the slew that a ``sg13g2_buf_4`` gives each pin, and a different driver or load moves the clock-to-output along
+the model's load table only.
 
-.. include:: integration/models.rst
+The pessimism of each port group, the block's slack less the model's, is as follows. A rehearsal of every model on
+the placed database of a build of 04cad1e, with estimated parasitics, read the figures below (run handoff-2). They
+have not yet been measured on a routed layout.
+
+====================================================  ===========  =================================================
+Port groups                                           Pessimism    Reason
+====================================================  ===========  =================================================
+Inputs with a budget: ``bus_in_*``, ``bus_rst_n``,    none above   Each setup and hold time holds the block's own
+``s_axis_tdata``, ``s_axis_tvalid``,                  0.1 ps       margin at the port with the derates in, and is
+``s_axis_tlast``, ``m_axis_tready``, and in                        moved by the port net's share that the stand-in
+``shift`` and ``capture`` also ``scan_in``,                        reads
+``scan_en``, ``bist_start`` and ``core_rst_n``
+Outputs with a budget: ``bus_out_*``,                 none above   The earliest clock-to-output serves hold and the
+``s_axis_tready``, ``m_axis_tdata``,                  0.1 ps       latest setup, each moved by the port's share, and
+``m_axis_tvalid``, ``m_axis_tlast``, and in                        the chip's derate on them equals the block's on
+``shift`` and ``capture`` also ``scan_out``,                       its launch path
+``scan_phase``, ``bist_done`` and ``bist_fail``
+Delay-bounded pins in ``func``                        none above   The arcs are moved by the clock latency that the
+                                                      0.1 ps       bound leaves out, so they hold only with the
+                                                                   hand-off constraints
+====================================================  ===========  =================================================
+
+Every figure rests on the specification's driver and load. The models do not bound the block for a weaker driver, a
+larger load or a constraint that the hand-off constraints do not hold, and the rounding of their values to 0.01 ps
+is their only margin.
 
 ``make handoff-timing`` checks the committed models in every modelled mode at every corner. It times a chip stand-in
 that reads only the abstract and the models, with the specification's budgets, and the block on its own layout under
-the same constraints, and fails where a model reads more slack than the block by over 0.5 ps or less slack than the
-block by as much as the block's own slack. It also checks that OpenSTA reads hold at the earliest clock-to-output and
-setup at the latest.
+the same constraints, and it compares them port by port. It fails where a model reads more slack than the block by
+over 0.5 ps, or less slack by as much as the block's own slack, and it checks that OpenSTA reads hold at the earliest
+clock-to-output and setup at the latest. Because the fit uses the same stand-in, the check shows that the models bound
+the block in the specification's environment. They do not bound it for another driver or load.
+
+In ``func`` the asynchronous and idle pins (``core_rst_n``, ``bist_start``, ``scan_in``, ``scan_out``,
+``scan_phase``, ``bist_done`` and ``bist_fail``) are bounded by a delay that leaves out the clock latency. A model
+cannot leave out a latency that its arcs contain, so the fit moves these pins' arcs by that latency, and they give
+the block's slack only under ``set_max_delay -ignore_clock_latency`` as the constraints write it.
 
 To read the memory BIST result, run BIST in ``func`` and wait for ``bist_done``. Then enter scan mode with the
 sequence of the Gadulka-FTE interface, section Test modes, without a reset, and shift the 14-bit fail register out of

@@ -200,6 +200,11 @@ signoff-4    8b5f2f2   sign-off on     +0.703    0          +0.054     not run  
 release-1    c8c64ee   sign-off on     +0.703    0          +0.054     not run   clean  SIGNOFF PASS in both variants
                        route-6's                                                        with the release bars, 32
                        layout                                                           checks each
+handoff-2    45bb78b   hand-off        not run   not run    not run    not run   not    placed database of a build of
+                       views on a                                                run    04cad1e, estimated parasitics:
+                       placed                                                           nine fitted models read the
+                       database                                                         block's slack at every port
+                                                                                        to 0.1 ps; not yet routed
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -264,3 +269,5 @@ Records:
   balanced on a global route, tried up to global route.
 - ``signoff-4.rst``: the whole sign-off run on route-6, and the diode names that stopped its netlist checks.
 - ``release-1.rst``: release 1.0, its verdicts, times and files.
+- ``handoff-2.rst``: how OpenSTA derates a model's arcs and what ``write_timing_model`` writes, the fitted models of
+  ``func``, ``shift`` and ``capture``, and their rehearsal on a placed database.
