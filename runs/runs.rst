@@ -211,6 +211,11 @@ spare-1      7a2004f   clock tree      +0.186    0          +0.050     not run  
                                                                                         948,819 um2 of cells after the
                                                                                         tree; 6 of 6 netlist checks
                                                                                         pass
+handoff-2    45bb78b   hand-off        not run   not run    not run    not run   not    placed database of a build of
+                       views on a                                                run    04cad1e, estimated parasitics:
+                       placed                                                           nine fitted models read the
+                       database                                                         block's slack at every port
+                                                                                        to 0.1 ps; not yet routed
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -278,3 +283,5 @@ Records:
 - ``signoff-4.rst``: the whole sign-off run on route-6, and the diode names that stopped its netlist checks.
 - ``release-1.rst``: release 1.0, its verdicts, times and files.
 - ``spare-1.rst``: spare cells placed after global placement, built to the clock tree with and without them.
+- ``handoff-2.rst``: how OpenSTA derates a model's arcs and what ``write_timing_model`` writes, the fitted models of
+  ``func``, ``shift`` and ``capture``, and their rehearsal on a placed database.
