@@ -10,7 +10,7 @@ flow, worked on the plan, the interface and the requirements alone. Rows R23 to 
 same three documents, of the stream pins in the middle channel and the LK solver's copy of its step-0
 flag. Rows R29 to R33 are from a fifth review on the same documents, of the strong buffers in the reset trees and the
 divider's steps as a module of their own. Rows R34 to R39 are from a sixth review on the same documents, of the merger's
-ownership check reading its owner a cycle ahead. In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
+ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seventh review, of the plan for the second release (spare cells, a repeatable build, the release's record and the timing models), worked on that plan, the flow and the release record of 1.0. In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +335,46 @@ ownership check reading its owner a cycle ahead. In the last column, a bench run
      - None needed. The sustained workload converges in fewer than five iterations on most levels, so it is not
        the worst frame, whose estimate of about 152,000 cycles assumes 576 cycles a track.
      - Bench run ``workload`` (``FIGURE frame_cycles`` against 239,583)
+   * - R40
+     - serious
+     - Spare scan flip-flops left off the chains with their clock pins tied would fail the scan description ("scan
+       flops on no chain") and the floorplan check's chain and group counts, and would leave register clock pins
+       without a clock.
+     - The spare registers are non-scan flip-flops with a constant D, clocked from their region's group, so that the
+       tree builder puts them on a leaf net of that group and balances them. The scan description lists them as
+       unscanned and no group counts them.
+     - Run spare-1: the scan description lists 52 unscanned flops, 50 of them spares; ``make check-floorplan``
+       passes with the groups' counts unchanged; every spare flop's clock traces to its group gate through a leaf
+       net, and the tree stage's clock check passes
+   * - R41
+     - moderate
+     - Spare inputs hung on the ties that placement has already shared would push tie nets over the fanout limit of
+       8, and the electrical check would fail.
+     - The spares are placed after global placement and before tie sharing, with one tie an input, so that the
+       sharing step groups their pins within its fanout and distance limits.
+     - Run spare-1: 1,093 ties after sharing, none over a fanout of 8 on the tree stage's database
+   * - R42
+     - serious
+     - A release run with ``RECORD=1`` renews the record that it is judged against, so it judges itself, and a run
+       without it fails ``record`` on any changed figure (1.0's rebuild: 288 excepted endpoints against 284).
+     - The candidate is recorded first and its record committed, then released from a fresh clone at that commit
+       with an empty build folder. ``make signoff`` refuses ``RECORD=1`` with ``RELEASE=1``.
+     - ``make signoff RECORD=1 RELEASE=1`` stops at once with exit status 2; the two-step release itself is not yet
+       run
+   * - R43
+     - serious
+     - A repeat shown at one thread count says nothing of a release built at another, if a stage's result depends
+       on the count.
+     - The release's thread count is fixed in the flow's default, and a third build at another count is compared
+       stage by stage with the two at the release's count.
+     - Run repeat-1: two builds at six threads and one at ten from empty folders, compared stage by stage
+   * - R44
+     - serious
+     - On-chip variation built into a timing model's delay arcs counts twice, because the chip's session derates the
+       model's arcs again, which uses up the 0.04 ns of fast-corner hold at the bus ports. A single clock-to-output
+       arc at the latest launch reads output hold optimistically.
+     - The models carry the block's variation in their setup and hold constraints only, which a timer does not
+       derate, and each output has its earliest and its latest clock-to-output as separate arcs. The check compares
+       the chip's slack on the model with the block's own under the same derated constraints.
+     - ``make handoff-timing`` in every modelled mode at every corner, and ``make handoff-timing-bad``, whose cases
+       include release 1.0's optimistic model, run on a placed database (run handoff-2) and not yet on a routed one
