@@ -216,6 +216,11 @@ handoff-2    45bb78b   hand-off        not run   not run    not run    not run  
                        placed                                                           nine fitted models read the
                        database                                                         block's slack at every port
                                                                                         to 0.1 ps; not yet routed
+repeat-1     9afb116   global route    +0.163    0          +0.050     0         not    three builds from empty
+                       in three                                                  run    folders, two at six threads
+                       builds                                                           and one at ten: the same DEF
+                                                                                        at every stage to global
+                                                                                        route; 960 hold buffers
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -285,3 +290,5 @@ Records:
 - ``spare-1.rst``: spare cells placed after global placement, built to the clock tree with and without them.
 - ``handoff-2.rst``: how OpenSTA derates a model's arcs and what ``write_timing_model`` writes, the fitted models of
   ``func``, ``shift`` and ``capture``, and their rehearsal on a placed database.
+- ``repeat-1.rst``: why two builds of one commit differed from global placement on (the bus registers ordered by
+  their handles), the fix, and three builds from empty folders compared stage by stage to global route.

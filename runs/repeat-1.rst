@@ -1,0 +1,78 @@
+Repeat-1: two builds of one commit from empty folders
+=====================================================
+
+Run repeat-1 builds the flow from empty folders several times and compares each stage's DEF. It began with two clones
+of 04cad1e side by side at seven threads each, and each stage's database was written as DEF and compared.
+
+Cause
+-----
+
+The first stage that differed was global placement (``5_1_gplace``). Synthesis, floorplan, scan replacement and the
+power grid gave the same databases byte for byte, and the two placement logs parted at the first Nesterov iteration::
+
+    first:      0 |   0.9723 |  3.774318e+06 |   +0.00% |  1.51e-15 |
+    second:     0 |   0.9723 |  3.775502e+06 |   +0.00% |  1.51e-15 |
+
+The initial placement alone (``global_placement -skip_nesterov_place``) differed between two runs at seven threads and
+between two runs at one thread, so the thread count was not the cause. The DEFs differed only in the bus stages'
+registers, which the stage places in the margin rows itself before the placer runs. It ordered them with
+``lsort -dictionary`` over the instance handles, whose text holds the object's address, so the order, and with it
+every register's row, changed from run to run with the process's memory layout. Every later stage inherited the
+difference, which explains a release that its commit did not rebuild.
+
+Fix
+---
+
+The registers are now sorted by name (0a71b59). Two initial placements at seven threads then gave the same DEF, and
+the stage's first full global placement gave the same DEF at two, six and eleven threads. Each stage now writes the
+digest of its DEF beside its database (``STAGE.def.md5``) and prints it in its log, and ``scripts/compare_builds.sh``
+names the first stage in which two builds differ. No other script sorts handles: the remaining sorts are by
+coordinate, name or delay, and the loops walk the database in its own order.
+
+Repeat at six threads and at ten
+--------------------------------
+
+Three clones of 9afb116 were then built with ``make final`` from empty folders on one machine, two side by side at
+six threads, the count that the flow now takes by default, and a third at ten threads, started 25 minutes later. The
+table gives the digest of each stage's DEF (synthesis: of its netlist), as ``scripts/compare_builds.sh`` prints them.
+The three builds agree at every stage that all of them reached:
+
+==============  ================================  ===================  ===================
+Stage           DEF digest                        Second build, six    Build at ten threads
+==============  ================================  ===================  ===================
+synthesis       bd28b482ef721692d5b6f89f4c7c8212  same                 same
+2_floorplan     e1a4fca84114ef6a146f79cae5233293  same                 same
+3_scan          e900a4ff6b967806fa637aedd358f981  same                 same
+4_pdn           232a0e85c251b94ba44ed6c0e6309d81  same                 same
+5_1_gplace      3ae2748d14efd45a0e8961acf3f594e9  same                 same
+5_place         a16bc4b8bc072c4d00d5178936003489  same                 same
+6_1_cts         b470a234f213b0453b95ca29cb167d48  same                 same
+6_2_func        5adbfae76a63a24cbdac41f367b377a5  same                 same
+6_3_shift       9efd16adfb88aea41d7af0ece2dcb207  same                 same
+6_4_capture     ad44772e760b7ace8262e76d667d91b7  same                 same
+6_cts           c128022daed3c4e4a7b082cb63029c58  same                 same
+7_0_balance     10aabc1eb709ff4551d425634615b2a6  same                 same
+7_1_grt         b9f1a3cf437ac5310feb3826c27ed8cc  same                 same
+7_2_shift       309c07149297e06367dc411d8ea5f8f3  same                 same
+7_3_capture     309c07149297e06367dc411d8ea5f8f3  same                 same
+7_4_func        776e45b2ac865eb581afe77cd0e73275  same                 same
+7_grt           836cbb1f840db6ec96a3ec26de469f17  same                 same
+==============  ================================  ===================  ===================
+
+The capture session of the global-route stage found nothing to repair, so ``7_3_capture`` equals ``7_2_shift``.
+Placement, the tree stage and the global-route stage with its four repair sessions thus give the same result at six
+and at ten threads, and global placement alone gave the same DEF at two and eleven threads as well, so no stage up to
+global route needs its thread count pinned. On a machine shared with other builds the stages to global route took
+118 minutes at six threads and 108 at ten.
+
+What was not compared
+---------------------
+
+The routing stage, the ECO stage, the final stage and the hand-off views were not compared. The machine ran four
+detailed routes side by side, and the two six-thread builds were still in the first pass of detailed routing when the
+run was recorded, so the build at ten threads was stopped in that pass to give them the cores. Up to then the three
+logs of the routing stage were the same line for line, apart from run times: the same global route, 2,684 credit
+diodes with 21 over 50 um from their pin, the same diodes from antenna repair, and the same violation counts at each
+tenth of the first pass (6,095 at 40%, 13,052 at 60%). Whether detailed routing repeats, and whether it depends on its
+thread count, is therefore not shown. The release build from an empty folder at six threads, compared stage by stage
+with its candidate, is the next test of it.

@@ -18,10 +18,13 @@ spots over the merger and over the LK unit. The core is 2,978.88 x 1,489.32 um (
 placed (run grt-11, 02e7cf7).
 
 The design has two pixel lanes, the number nearest the planned size, and registers at every crossing between units.
-The RTL is frozen at 02e7cf7. Its layout route-6 is built by `make final` from an empty build folder: the routing
+The RTL is frozen at 02e7cf7. Its layout route-6 was built by `make final` from an empty build folder: the routing
 stage puts a diode at each gate pin whose antenna ratio relies on the driver's diffusion, and the ECO stage mends what
 is left on the extracted routes (one round: 18 antenna nets). Release 1.0 is that layout, signed off at c8c64ee (see
-Release 1.0 below).
+Release 1.0 below). Its flow placed the bus stages' registers in an order that changed from run to run, so another
+build of its commit gave another layout. The flow now repeats, stage by stage, from an empty folder (run repeat-1),
+and it places 500 spare cells for metal-only changes (run spare-1) and splits clock nets at the memory rows (run
+skew-2). No layout of the present flow has been routed yet.
 
 ## Targets and results
 
