@@ -22,9 +22,10 @@ The RTL is frozen at 02e7cf7. Its layout route-6 was built by `make final` from 
 stage puts a diode at each gate pin whose antenna ratio relies on the driver's diffusion, and the ECO stage mends what
 is left on the extracted routes (one round: 18 antenna nets). Release 1.0 is that layout, signed off at c8c64ee (see
 Release 1.0 below). Its flow placed the bus stages' registers in an order that changed from run to run, so another
-build of its commit gave another layout. The flow now repeats, stage by stage, from an empty folder (run repeat-1),
-and it places 500 spare cells for metal-only changes (run spare-1) and splits clock nets at the memory rows (run
-skew-2). No layout of the present flow has been routed yet.
+build of its commit gave another layout. With that fixed, three builds from empty folders gave the same database
+at every stage to global route, at six and at ten threads (run repeat-1, where the later stages were not compared).
+The flow now also places 500 spare cells for metal-only changes (run spare-1) and gives each side of a memory row its
+own clock driver (run skew-2). No layout of the present flow has been routed yet.
 
 ## Targets and results
 
