@@ -250,6 +250,9 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make integration-tables` | the integration guide's tables in `doc/integration/`: pins and supply taps from `INTEGRATION_DB` (default `build/flow/final.odb`), clock insertion delays and the bus pins' timing from an extraction of it at each corner, and power from the sign-off reports; `LAYOUT_RUN` and `SIGNOFF_RUN` name the runs in the tables |
 | `make eco` | the ECO stage, `9_eco.odb` from `8_route.odb`: each mode measured on the extracted routes, then hold repaired, shorted nets routed again and diodes put at the antenna gates, in rounds until none is left (`flow/eco.sh`); `make final` reads its database |
 | `make picture` | the picture of the routed GDS in `runs/routed.png` |
+| `make spare-list` | every spare cell of `SPARE_DB` (default `build/flow/final.odb`) with its place, whether it is free and held, and a spare flop's clock net, in `build/flow/reports/spare_cells_list.txt`; with `SPARE_NET=NAME` also the free spares of each kind nearest that net |
+| `make model-tables` | the table of the timing models against the block in `doc/integration/models.rst`, from the hand-off logs |
+| `bash scripts/compare_builds.sh A B` | the DEF digest of every stage in two build folders side by side, and the first stage in which they differ |
 | `make signoff` | everything from a clean checkout to GDS, the sign-off command in both power variants (`func`, `shift`) and every check below with its bad case, with one verdict a step (hours; outside CI). `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the cores of each sign-off run; `RECORD=1` renews `runs/signoff.csv`, the committed hand-off views and `doc/scan_chains.txt` from the build, and `RELEASE=1` applies the release bars (the two can't be combined). It exits 1 when a step fails or a variant doesn't end in SIGNOFF PASS; without `RELEASE=1` a step whose misses are all listed in `signoff/pending` counts as open, as SIGNOFF OPEN does, and the table says which |
 | `make check-clock-tree` | skew in and between groups, clock-pin slew and port-register arrivals per clock, in func and shift at slow, fast and typ, on the final database with its extraction (`CLOCK_TREE_STAGE=6_cts` for the tree stage's). `CHECK_GLOBAL_ROUTE=1` reads the stage on a fresh global route with the routing stages' layer adjustments and clock rules, so that you can judge a stage before detailed routing, and `CHECK_PLACEMENT=1` on the placement estimate |
 | `make check-hold-buffers` | hold-buffer area across all modes against 10% of cell area, with the share at the macro inputs |
