@@ -182,3 +182,26 @@ not reached in groups 1 and 2. The incremental route of the tree stage (985da96)
 through the repair sessions and the global-route stage. The ``capture`` and ``bist`` modes' skew and the sign-off command
 were not run. With ``CHECK_GLOBAL_ROUTE=1`` and a skew limit of
 10 ps, the clock tree check failed on this build's ``6_cts``, as it must.
+
+On the repeatable placement with spare cells
+--------------------------------------------
+
+The fixes were then built from synthesis with the rest of the present flow: the bus registers ordered by name (run
+repeat-1) and the 500 spare cells of run spare-1, whose 50 flops the tree balances with the registers, at 9121901
+with six threads. The tree stage split four leaf nets at the memory rows with five buffers, gave no EST-0026 warning,
+and ended with no clock net across a row. The same check on a fresh global route read, at the slow corner in
+``func`` (ns):
+
+=====================  ======  ======  ======  ======  ======
+Stage                  Group0  Group1  Group2  Group3  Bus
+=====================  ======  ======  ======  ======  ======
+``6_cts``              0.455   0.306   0.294   0.297   0.108
+``7_1_grt``            0.302   0.227   0.215   0.308   0.152
+=====================  ======  ======  ======  ======  ======
+
+At the tree stage group 0's latest registers are the loader's frame number (``u_loader.frame_id_q``, 4.676 ns, against
+a balance target of 4.525 ns on the stage's own route), so the fresh route lays that branch longer than the
+incremental route that the balance read. The routed balance at the start of the global-route stage brings group 0 to
+0.302 ns, and groups 0 and 3 stay at about 0.30 ns, so on this placement the fix does not reach the aim of 0.20 ns and
+leaves no room for extraction. The typical corner reads 0.152 to 0.186 ns and ``shift`` within 0.011 ns of ``func``.
+The global-route stage's fourth session (``7_4_func``) ended at setup +0.047 ns and hold +0.050 ns with 1,256 hold buffers (2.07%), and the fifth read -2.495 ns on its fresh route before repair. That session had not finished when this was recorded, and the layout was not routed.
