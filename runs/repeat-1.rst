@@ -73,6 +73,6 @@ detailed routes side by side, and the two six-thread builds were still in the fi
 run was recorded, so the build at ten threads was stopped in that pass to give them the cores. Up to then the three
 logs of the routing stage were the same line for line, apart from run times: the same global route, 2,684 credit
 diodes with 21 over 50 um from their pin, the same diodes from antenna repair, and the same violation counts at each
-tenth of the first pass (6,095 at 40%, 13,052 at 60%). Whether detailed routing repeats, and whether it depends on its
+tenth of the first pass (6,095 at 40%, 13,052 at 60%). The two six-thread builds went on alone. When this was recorded they were in the third pass of detailed routing, and their logs still agreed line for line (35,531 violations after the first pass and 14,343 after the second, in both). Whether detailed routing repeats to its end, and whether it depends on its
 thread count, is therefore not shown. The release build from an empty folder at six threads, compared stage by stage
 with its candidate, is the next test of it.
