@@ -197,11 +197,15 @@ Stage                  Group0  Group1  Group2  Group3  Bus
 =====================  ======  ======  ======  ======  ======
 ``6_cts``              0.455   0.306   0.294   0.297   0.108
 ``7_1_grt``            0.302   0.227   0.215   0.308   0.152
+``7_4_func``           0.308   0.299   0.217   0.348   0.159
 =====================  ======  ======  ======  ======  ======
 
 At the tree stage group 0's latest registers are the loader's frame number (``u_loader.frame_id_q``, 4.676 ns, against
 a balance target of 4.525 ns on the stage's own route), so the fresh route lays that branch longer than the
 incremental route that the balance read. The routed balance at the start of the global-route stage brings group 0 to
-0.302 ns, and groups 0 and 3 stay at about 0.30 ns, so on this placement the fix does not reach the aim of 0.20 ns and
-leaves no room for extraction. The typical corner reads 0.152 to 0.186 ns and ``shift`` within 0.011 ns of ``func``.
-The global-route stage's fourth session (``7_4_func``) ended at setup +0.047 ns and hold +0.050 ns with 1,256 hold buffers (2.07%), and the fifth read -2.495 ns on its fresh route before repair. That session had not finished when this was recorded, and the layout was not routed.
+0.302 ns, and groups 0 and 3 stay at about 0.30 ns. The repair sessions after it route the design afresh each time,
+and by the fourth group 3 reads 0.348 ns, over the limit, with no balance after the first route to take it back. On
+this placement the fix therefore does not reach the aim of 0.20 ns, and groups 0, 1 and 3 leave no room for
+extraction. At ``7_1_grt`` the typical corner reads 0.152 to 0.186 ns and ``shift`` within 0.011 ns of ``func``.
+The global-route stage ended at setup +0.048 ns and hold +0.050 ns with 1,261 hold buffers (2.08%), after its last
+session had read -2.495 ns on its fresh route before repair. The layout was not routed.

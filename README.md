@@ -41,7 +41,7 @@ own clock driver (run skew-2). No layout of the present flow has been routed yet
 | Die area | 4,540,000 to 4,650,000 um² | 4,633,506 um² (3,019.20 x 1,534.68 um) | 02e7cf7, grt-11 |
 | Timing in every mode at both corners | met | met in every mode at the slow, typical and fast corners: setup +0.703 ns (slow, func and bist), +1.245 ns capture, +2.345 ns shift; hold +0.054 ns at the fast corner in every mode; recovery and removal met | c8c64ee, release-1 (route-6) |
 | Setup at global route after repair | within 0.1 ns of met | on a fresh global route: func and bist +0.165 ns, shift +2.256 ns, capture +0.103 ns; hold at least +0.194 ns slow, +0.049 ns fast, every mode; no slew or load miss | 1d3e339, grt-13 |
-| Clock tree, register skew in a group | at most 0.30 ns | routed: 0.295, 0.409, 0.242 and 0.378 ns in groups 0 to 3 at the slow corner, 0.106 to 0.216 ns fast (open, `signoff/pending`: two clock nets run round a memory column's end, run skew-1; the present flow reads 0.215 to 0.308 ns at the slow corner on a fresh global route after the routed balance, not yet routed, run skew-2); group means within 0.084 ns; clock-pin slew at most 0.115 ns (typical); port registers within their limits of the mean for every clock, and sign-off's clocks check passes | 8b5f2f2, route-6; c8c64ee, release-1; 9121901, skew-2 |
+| Clock tree, register skew in a group | at most 0.30 ns | routed: 0.295, 0.409, 0.242 and 0.378 ns in groups 0 to 3 at the slow corner, 0.106 to 0.216 ns fast (open, `signoff/pending`: two clock nets run round a memory column's end, run skew-1; the present flow reads 0.215 to 0.308 ns at the slow corner on a fresh global route after the routed balance and up to 0.348 ns after the global-route stage's repair sessions, not yet routed, run skew-2); group means within 0.084 ns; clock-pin slew at most 0.115 ns (typical); port registers within their limits of the mean for every clock, and sign-off's clocks check passes | 8b5f2f2, route-6; c8c64ee, release-1; 9121901, skew-2 |
 | Static IR drop, each rail | 1.6% at measured power | 0.251% in func (53.5 mW) and 0.137% in shift (27.2 mW, the shift alone), worse rail, fed at the five taps only | c8c64ee, release-1 (route-6) |
 | Grid current density | under 56% of DCCURRENTDENSITY | 21.42% func, 12.25% shift (VDD, the worse rail) | c8c64ee, release-1 (route-6) |
 | Hold buffers | under 10% of cell area | 1.62% (962 `hold*` cells, 0.25% at macro inputs, none added by the ECO stage); `make check-hold-buffers` reads 3.43% because it also counts the clock tree's delay cells | 8b5f2f2, route-6 |
@@ -223,7 +223,7 @@ Open, listed in `signoff/pending` with their figures and causes:
 
 | Row | Figure | Cause |
 |---|---|---|
-| clock_tree | register skew 0.409 ns in group 1 and 0.378 ns in group 3 at the slow corner, against the plan's 0.30 ns | two clock nets cannot cross a memory column on the vertical layers and run round its end, which the tree stage's placement estimate does not see; a tree stage that gives each side of a memory row its own leaf driver and balances on a global route reads every group at 0.250 ns or less on a fresh route at the end of the global-route stage (run skew-2) and is not yet routed; on the repeatable placement with spare cells it reads 0.302 and 0.308 ns in groups 0 and 3 after the routed balance |
+| clock_tree | register skew 0.409 ns in group 1 and 0.378 ns in group 3 at the slow corner, against the plan's 0.30 ns | two clock nets cannot cross a memory column on the vertical layers and run round its end, which the tree stage's placement estimate does not see; a tree stage that gives each side of a memory row its own leaf driver and balances on a global route reads every group at 0.250 ns or less on a fresh route at the end of the global-route stage (run skew-2) and is not yet routed; on the repeatable placement with spare cells it reads 0.302 and 0.308 ns in groups 0 and 3 after the routed balance and 0.348 ns in group 3 after the stage's repair sessions |
 | handoff_timing | release 1.0's models read input setup up to 0.346 ns and output hold up to 0.104 ns above the block's own (slow corner, route-6) | they hold no on-chip variation and one clock-to-output an output; the fitted models that replace them (Hand-off views) are not yet built from a routed database |
 | rebuilt | the fitted models named in `signoff/fte.toml` are not committed yet | `handoff/` holds release 1.0's models until `make handoff` runs on a routed database with the fitted method |
 | cell_count | 48,891 synthesized cells against the plan's estimate of about 31,000 | two pixel lanes, the least-delay mapping of the MAC and divider, the merger's second ownership read and one tie a constant bit before placement |
