@@ -39,7 +39,7 @@ INPUTS_place     := flow/detail_place.tcl flow/rebuffer_chains.tcl $(FUNC_SDC) $
 INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_sides.tcl flow/rebuffer_chains.tcl $(CONSTRAINTS) $(SETTINGS)
 INPUTS_grt       := flow/grt_balance.tcl flow/clock_balance.tcl flow/global_route.tcl flow/grt_repair.tcl flow/clock_routing.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_route     := flow/detail_route.tcl flow/clock_routing.tcl $(SETTINGS)
-INPUTS_eco       := flow/eco.sh flow/eco.tcl flow/clock_routing.tcl $(CONSTRAINTS) $(SETTINGS)
+INPUTS_eco       := flow/eco.sh flow/eco.tcl flow/eco_balance.tcl flow/clock_routing.tcl $(CONSTRAINTS) $(SETTINGS)
 INPUTS_final     := flow/final.tcl flow/stream_gds.py $(SETTINGS)
 
 # Repair sessions after the first global route, each on a fresh global
@@ -119,10 +119,13 @@ $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(BUILD)/inputs/route.md5
 # build when its last round leaves a hold miss, a routing violation or an
 # antenna net.
 ECO_SESSIONS := 9_1_func:func 9_2_bist:bist 9_3_shift:shift 9_4_capture:capture 9_eco:func
-OPTIONS_eco := $(ECO_SESSIONS)
+# Before them one session balances the groups' clock trees on the
+# extraction of the detailed routes (flow/eco_balance.tcl).
+ECO_BALANCE := 9_0_skew
+OPTIONS_eco := $(ECO_BALANCE) $(ECO_SESSIONS)
 
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/inputs/eco.md5
-	ECO_SESSIONS="$(ECO_SESSIONS)" OPENROAD="$(OPENROAD)" bash flow/eco.sh 2>&1 | tee $(BUILD)/logs/9_eco.log
+	ECO_BALANCE="$(ECO_BALANCE)" ECO_SESSIONS="$(ECO_SESSIONS)" OPENROAD="$(OPENROAD)" bash flow/eco.sh 2>&1 | tee $(BUILD)/logs/9_eco.log
 
 # final database, DEF, netlist and parasitics, then the GDS from the DEF
 $(BUILD)/final.odb: $(BUILD)/9_eco.odb $(BUILD)/inputs/final.md5

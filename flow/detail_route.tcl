@@ -62,7 +62,6 @@ proc pin_centre {iterm} {
     set pin [$iterm getBBox]
     return [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
 }
-global_route -start_incremental -allow_congestion
 set count 0
 set diodes {}
 foreach pin $gates {
@@ -90,8 +89,16 @@ foreach pin $gates {
     incr count
 }
 detailed_placement
-global_route -end_incremental -allow_congestion
 puts "diodes beside gates that counted on the driver's diffusion: $count"
+
+# Route every net again with the diodes in place. An incremental route of
+# the nets that legalization moved left congestion on the repeatable
+# placement with spare cells (9121901), where the full route had needed
+# over 100 extra iterations to clear its overflow; the antenna repair's
+# own reroute then marked the guides congested and detailed routing
+# stopped with DRT-0352. A full route spreads the nets again.
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/8_grt_diodes_congestion.rpt
 
 # how far legalization left each diode from its gate pin
 set farthest 0
@@ -114,7 +121,11 @@ puts [format "credit diodes over 50 um from their gate pin: %d; farthest %.1f um
 
 # Repair the rest with diodes alone. A jumper lives only in the guides,
 # and the detailed router need not keep it.
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -diode_only
+# Its reroute allows congestion, as every global route of the flow does:
+# without it, any overflow that it leaves marks the guides congested and
+# detailed routing refuses them (DRT-0352), where the router itself can
+# clear a few.
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 check_antennas -report_file $build/reports/8_grt_antennas.txt
 
 # Fill the rows before routing, so that the router sees every cell. Decap

@@ -11,6 +11,20 @@ rm -f "$BUILD"/9_*.odb "$BUILD"/9_*.def.md5 "$BUILD"/9_*.spef "$BUILD"/8_route_*
 # left; a session that still has a miss after its last round stops the
 # build.
 previous=8_route
+
+# Balance the groups' clock trees once on the routed database's
+# extraction (flow/eco_balance.tcl), before the hold sessions: measure
+# the routed database in func, then lift the early branches and route.
+if [ -n "${ECO_BALANCE:-}" ]; then
+    start=$SECONDS
+    ECO_STEP=measure ECO_FROM=$previous ECO_MODE=func $OPENROAD flow/eco.tcl 2>&1 \
+        | tee "$BUILD/logs/${previous}_func_measure.log" || exit 1
+    ECO_STEP=balance ECO_FROM=$previous ECO_TO=$ECO_BALANCE ECO_MODE=func $OPENROAD flow/eco.tcl 2>&1 \
+        | tee "$BUILD/logs/$ECO_BALANCE.log" || exit 1
+    echo "balanced the clock tree and routed $ECO_BALANCE in $(((SECONDS - start) / 60)) minutes with $THREADS threads"
+    previous=$ECO_BALANCE
+fi
+
 for session in $ECO_SESSIONS; do
     stage=${session%%:*}
     mode=${session##*:}

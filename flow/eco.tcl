@@ -69,6 +69,28 @@ proc shorted_nets {report_file} {
     return $shorted
 }
 
+# Extract at nominal and scale each corner's copy, as the final stage
+# does, once a database: the parasitics do not depend on the mode.
+proc extract_corners {from} {
+    global build rcx_rules wire_capacitance_scale
+    if {![file exists $build/${from}_fast.spef]} {
+        set_cut_resistance
+        define_process_corner -ext_model_index 0 nominal
+        extract_parasitics -ext_model_file $rcx_rules
+        foreach corner {slow fast} {
+            set scale [dict get $wire_capacitance_scale $corner]
+            adjust_rc -cc_factor $scale -gndc_factor $scale
+            write_spef $build/${from}_$corner.spef
+        }
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${from}_$corner.spef
+    }
+}
+
+# the group skew balance, and each group's registers in every measure
+source flow/eco_balance.tcl
+
 if {$step eq "measure"} {
     # Check antennas and count the router's violations on the wires as
     # routed. Extraction comes last, because it rewrites the wires at the
@@ -84,22 +106,9 @@ if {$step eq "measure"} {
     }
     close $report
 
-    # Extract at nominal and scale each corner's copy, as the final stage
-    # does, once a database: the parasitics do not depend on the mode.
-    if {![file exists $build/${from}_fast.spef]} {
-        set_cut_resistance
-        define_process_corner -ext_model_index 0 nominal
-        extract_parasitics -ext_model_file $rcx_rules
-        foreach corner {slow fast} {
-            set scale [dict get $wire_capacitance_scale $corner]
-            adjust_rc -cc_factor $scale -gndc_factor $scale
-            write_spef $build/${from}_$corner.spef
-        }
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/${from}_$corner.spef
-    }
+    extract_corners $from
     set hold [worst_hold]
+    eco_report_groups $from
 
     # Count each driver's loads without the antenna diodes, as sign-off
     # does. The timer counts a diode as a load: place13550 drove eight
@@ -136,13 +145,12 @@ if {$step eq "measure"} {
     exit
 }
 
-# Repair from the measure step's figures and parasitics.
+# Repair from the measure step's figures and parasitics, or balance the
+# groups' clock trees on them (step balance).
 set stage $::env(ECO_TO)
 set start [clock seconds]
 set status [read [open $build/reports/${from}_${mode}_status.txt]]
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/${from}_$corner.spef
-}
+extract_corners $from
 
 # Note where every cell stands. Only new and resized cells move.
 remove_fillers
@@ -152,13 +160,23 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental -allow_congestion
 
-# buffer a driver over the fanout limit
-if {[dict get $status fanout] > 0} {
-    repair_design -slew_margin 0 -cap_margin 0
-}
-if {[dict get $status hold] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
-        -max_buffer_percent $hold_buffer_percent
+if {$step eq "balance"} {
+    # The legalizer runs once before insert_buffer legalizes the new
+    # cells, which otherwise stops the session with a floating-point
+    # exception in Opendp::pointOffMacro, as in the tree stage. The
+    # database is legal, so nothing moves; a cell that does is routed
+    # again below.
+    detailed_placement
+    eco_balance_groups $stage $eco_skew_window
+} else {
+    # buffer a driver over the fanout limit
+    if {[dict get $status fanout] > 0} {
+        repair_design -slew_margin 0 -cap_margin 0
+    }
+    if {[dict get $status hold] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+            -max_buffer_percent $hold_buffer_percent
+    }
 }
 # Put a diode at the middle of the longest wire on each layer where a net
 # breaks the rule on the routes as they stand. The repair below puts its
@@ -295,7 +313,7 @@ global_route -end_incremental -allow_congestion
 # Put diodes beside the gates that break the rule on the routes as they
 # stand. Jumpers change only the guides of nets that keep their wires,
 # so diodes alone are used.
-repair_antennas $diode_cell -iterations 1 -ratio_margin $eco_antenna_margin -diode_only
+repair_antennas $diode_cell -iterations 1 -ratio_margin $eco_antenna_margin -diode_only -allow_congestion
 
 # The antenna check gives a net without wires the wires of its global
 # route and leaves them, so every touched net, the diodes' among them,
