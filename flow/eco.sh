@@ -40,11 +40,16 @@ for session in $ECO_SESSIONS; do
         [ "$round" -eq 1 ] && cp "$BUILD/reports/${from}_${mode}_summary.txt" \
             "$BUILD/reports/${stage}_before_repair_summary.txt"
         cp "$BUILD/reports/${from}_${mode}_summary.txt" "$BUILD/reports/${stage}_summary.txt"
-        read -r _ hold _ routing _ antennas _ fanout < "$BUILD/reports/${from}_${mode}_status.txt"
-        echo "$stage round $round, $mode: hold $hold ns, $routing routing violations, $antennas antenna nets,"\
-            "$fanout pins over the fanout limit"
+        read -r _ hold _ routing _ antennas _ fanout _ setup < "$BUILD/reports/${from}_${mode}_status.txt"
+        echo "$stage round $round, $mode: hold $hold ns, setup $setup ns, $routing routing violations,"\
+            "$antennas antenna nets, $fanout pins over the fanout limit"
+        # setup counts in the modes that time the functional clocks
+        setup_met=1
+        case $mode in
+            func|bist) awk -v s="$setup" 'BEGIN { exit !(s < 0) }' && setup_met=0 ;;
+        esac
         if awk -v h="$hold" -v m="$hold_margin" 'BEGIN { exit !(h >= m) }' \
-            && [ "$routing" -eq 0 ] && [ "$antennas" -eq 0 ]; then
+            && [ "$routing" -eq 0 ] && [ "$antennas" -eq 0 ] && [ "$setup_met" -eq 1 ]; then
             break
         fi
         if [ "$round" -gt "$rounds" ]; then
@@ -56,6 +61,9 @@ for session in $ECO_SESSIONS; do
                 echo "ERROR $stage: after $rounds rounds: ${open[*]}"
                 exit 1
             fi
+            # A setup miss that sizing leaves does not stop the build; sign-off
+            # times it and the session's summary shows it.
+            [ "$setup_met" -eq 1 ] || echo "WARNING $stage: setup $setup ns in $mode after $rounds rounds"
             echo "$stage: hold met within its margin, no routing violation and no antenna net"
             break
         fi

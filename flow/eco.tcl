@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 # flow's extraction read route-4's worst hold 0.017 ns below sign-off's
 # (-0.037 against -0.020 ns), so met here is met there.
 set eco_hold_margin 0.02
+set eco_setup_margin 0.05
 set eco_antenna_margin 10
 
 # Rename each cell that is named like a net. insert_buffer numbers a
@@ -36,6 +37,16 @@ proc worst_hold {} {
     set worst 1e9
     foreach corner [sta::scenes] {
         set slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+# worst setup slack over both corners, in ns
+proc worst_setup {} {
+    set worst 1e9
+    foreach corner [sta::scenes] {
+        set slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]
         set worst [expr {min($worst, $slack)}]
     }
     return $worst
@@ -108,6 +119,7 @@ if {$step eq "measure"} {
 
     extract_corners $from
     set hold [worst_hold]
+    set setup [worst_setup]
     eco_report_groups $from
 
     # Count each driver's loads without the antenna diodes, as sign-off
@@ -138,10 +150,10 @@ if {$step eq "measure"} {
     report_stage ${from}_$mode $mode
 
     set status [open $build/reports/${from}_${mode}_status.txt w]
-    puts $status [list hold $hold routing $route_count antennas $antenna_nets fanout $fanout_pins]
+    puts $status [list hold $hold routing $route_count antennas $antenna_nets fanout $fanout_pins setup $setup]
     close $status
-    puts [format "%s in %s: hold WNS %.3f ns, %d routing violations, %d antenna nets, %d pins over the fanout limit" \
-        $from $mode $hold $route_count $antenna_nets $fanout_pins]
+    puts [format "%s in %s: hold WNS %.3f ns, setup WNS %.3f ns, %d routing violations, %d antenna nets, %d pins over the fanout limit" \
+        $from $mode $hold $setup $route_count $antenna_nets $fanout_pins]
     exit
 }
 
@@ -172,6 +184,14 @@ if {$step eq "balance"} {
     # buffer a driver over the fanout limit
     if {[dict get $status fanout] > 0} {
         repair_design -slew_margin 0 -cap_margin 0
+    }
+    # Setup on the extracted routes is repaired by sizing alone in the
+    # modes that time the functional clocks, so that no new wire is
+    # strung: on the repeatable placement with spare cells (9121901) a
+    # fresh global route of the global-route stage's database read setup
+    # at -0.55 ns where the stage's own routes read +0.048 ns.
+    if {[dict get $status setup] < 0 && $mode in {func bist}} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffering
     }
     if {[dict get $status hold] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
