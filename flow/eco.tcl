@@ -181,8 +181,11 @@ if {$step eq "balance"} {
     detailed_placement
     eco_balance_groups $stage $eco_skew_window
 } else {
-    # buffer a driver over the fanout limit
-    if {[dict get $status fanout] > 0} {
+    # Buffer a driver over the fanout limit, and in func every slew and
+    # load miss: the setup misses on the candidate's fresh route (9121901)
+    # ended at a gate driving 0.139 pF with a 2.07 ns slew, where the
+    # clock gate's setup time grows with the slew.
+    if {[dict get $status fanout] > 0 || $mode eq "func"} {
         repair_design -slew_margin 0 -cap_margin 0
     }
     # Setup on the extracted routes is repaired by sizing alone in the
