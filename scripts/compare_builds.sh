@@ -9,7 +9,7 @@ fi
 first=$1
 second=$2
 stages=(synth 2_floorplan 3_scan 4_pdn 5_1_gplace 5_place 6_1_cts 6_2_func 6_3_shift 6_4_capture 6_cts
-    7_0_balance 7_1_grt 7_2_shift 7_3_capture 7_4_func 7_grt 8_route 9_1_func 9_2_bist 9_3_shift 9_4_capture 9_eco
+    7_0_balance 7_1_grt 7_2_shift 7_3_capture 7_4_func 7_grt 8_route 9_0_skew 9_1_func 9_2_bist 9_3_shift 9_4_capture 9_eco
     final)
 
 # read a stage's digest, the netlist's for synthesis
