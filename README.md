@@ -248,7 +248,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `make handoff-copy` | copies the built abstract, timing models and constraints into `handoff/`, where they are committed |
 | `make handoff-timing`, `make handoff-timing-bad` | the integrator's timing session at each corner in each modelled mode on the committed views, port by port against the block, and its bad cases in `tests/cases` |
 | `make integration-tables` | the integration guide's tables in `doc/integration/`: pins and supply taps from `INTEGRATION_DB` (default `build/flow/final.odb`), clock insertion delays and the bus pins' timing from an extraction of it at each corner, and power from the sign-off reports; `LAYOUT_RUN` and `SIGNOFF_RUN` name the runs in the tables |
-| `make eco` | the ECO stage, `9_eco.odb` from `8_route.odb`: each mode measured on the extracted routes, then hold repaired, shorted nets routed again and diodes put at the antenna gates, in rounds until none is left (`flow/eco.sh`); `make final` reads its database |
+| `make eco` | the ECO stage, `9_eco.odb` from `8_route.odb`: first each group's clock tree balanced on the extracted routes (`flow/eco_balance.tcl`, session `9_0_skew`), then each mode measured on the extracted routes, setup repaired by sizing and slew by buffering in func, hold repaired, shorted nets routed again and diodes put at the antenna gates, in rounds until none is left (`flow/eco.sh`); `make final` reads its database |
 | `make picture` | the picture of the routed GDS in `runs/routed.png` |
 | `make spare-list` | every spare cell of `SPARE_DB` (default `build/flow/final.odb`) with its place, whether it is free and held, and a spare flop's clock net, in `build/flow/reports/spare_cells_list.txt`; with `SPARE_NET=NAME` also the free spares of each kind nearest that net |
 | `make model-tables` | the table of the timing models against the block in `doc/integration/models.rst`, from the hand-off logs |
