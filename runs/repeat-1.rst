@@ -76,3 +76,40 @@ diodes with 21 over 50 um from their pin, the same diodes from antenna repair, a
 tenth of the first pass (6,095 at 40%, 13,052 at 60%). The two six-thread builds went on alone. When this was recorded they were in the third pass of detailed routing, and their logs still agreed line for line (35,531 violations after the first pass and 14,343 after the second, in both). Whether detailed routing repeats to its end, and whether it depends on its
 thread count, is therefore not shown. The release build from an empty folder at six threads, compared stage by stage
 with its candidate, is the next test of it.
+
+Repeat of the flow with spare cells
+-----------------------------------
+
+Two more clones were built from empty folders at six threads with ``make final``: one of 9121901 (the flow with spare
+cells and the group skew fix, the candidate of run route-7) and, a day later, one of 12a1a68, whose stage inputs up to
+global route are 9121901's. Before the second build reached the routing stage its checkout was moved to 5fe52e8, which
+changes the routing and ECO stages only, and it was stopped when detailed routing began, to give the cores to the
+candidate. The two builds agree at every stage up to global route (``scripts/compare_builds.sh``)::
+
+    synthesis       bd28b482ef721692d5b6f89f4c7c8212  same
+    2_floorplan     e1a4fca84114ef6a146f79cae5233293  same
+    3_scan          e900a4ff6b967806fa637aedd358f981  same
+    4_pdn           232a0e85c251b94ba44ed6c0e6309d81  same
+    5_1_gplace      d2bb1c0c2cc86a8c29672442875f9c93  same
+    5_place         bd9226ab84d611da68c1e84a06921e9b  same
+    6_1_cts         f4adef3300970e51c9faeb3ed1efc219  same
+    6_2_func        a75885c08ee11928d5f1c4a36c6e4f7c  same
+    6_3_shift       b9ab1e25f2d63e4d42ac1f327d19324e  same
+    6_4_capture     3c08f194525c46d6cfa391b553d81b8a  same
+    6_cts           82962c2682e5b22c9a05c6784699a7ea  same
+    7_0_balance     5d31ce115b8d9fcff70eead698d0937b  same
+    7_1_grt         5e3e9c387cdfec8cef18a430e1ca0793  same
+    7_2_shift       8445a222d5bbb47f8f59d8aae7e8d172  same
+    7_3_capture     8445a222d5bbb47f8f59d8aae7e8d172  same
+    7_4_func        22f2e2336cc2062d4d66d178b0e8a702  same
+    7_grt           08fca6806415a72f23ea7af83cee2f64  same
+    PASS compare-builds: every stage that both builds hold has the same DEF
+
+The second build took 2 h 42 min from its start to ``7_grt`` beside the candidate's detailed routing: 33 minutes to
+the tree stage's ``6_cts``, 63 minutes for the first global route and its repair (``7_1_grt``), and 62 minutes for
+the four repair sessions. Detailed routing of this flow takes longer than three hours at six threads (run route-7), so
+a build from an empty folder to sign-off takes longer than eight hours on this machine at that count.
+
+On detailed routing's thread count there is one observation and no proof: in the build of 9afb116 at ten threads the
+router's progress lines were those of the six-thread builds line for line up to 70% of its first pass, where it was
+stopped.
