@@ -221,6 +221,12 @@ repeat-1     9afb116   global route    +0.163    0          +0.050     0        
                        builds                                                           and one at ten: the same DEF
                                                                                         at every stage to global
                                                                                         route; 960 hold buffers
+route-7      4a49571   routing         +0.048    0          +0.050     0         not    candidate of release 1.1
+                       stage (in                                                 run    with spares: detailed
+                       progress)                                                        routing stopped on congested
+                                                                                        guides at 12a1a68, routed
+                                                                                        again after the diodes;
+                                                                                        fresh route setup -0.552 ns
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -292,3 +298,5 @@ Records:
   ``func``, ``shift`` and ``capture``, and their rehearsal on a placed database.
 - ``repeat-1.rst``: why two builds of one commit differed from global placement on (the bus registers ordered by
   their handles), the fix, and three builds from empty folders compared stage by stage to global route.
+- ``route-7.rst``: the candidate of release 1.1 with spare cells, the congested guides that stopped its detailed
+  routing and the routing stage's full route after the diodes, and the ECO stage's clock balance and setup repair.
