@@ -10,7 +10,7 @@ flow, worked on the plan, the interface and the requirements alone. Rows R23 to 
 same three documents, of the stream pins in the middle channel and the LK solver's copy of its step-0
 flag. Rows R29 to R33 are from a fifth review on the same documents, of the strong buffers in the reset trees and the
 divider's steps as a module of their own. Rows R34 to R39 are from a sixth review on the same documents, of the merger's
-ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seventh review, of the plan for the second release (spare cells, a repeatable build, the release's record and the timing models), worked on that plan, the flow and the release record of 1.0. In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
+ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seventh review, of the plan for the second release (spare cells, a repeatable build, the release's record and the timing models), worked on that plan, the flow and the release record of 1.0. Rows R45 to R47 are from the logs of the candidate build of release 1.1 (run route-7). In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +378,29 @@ ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seve
        the chip's slack on the model with the block's own under the same derated constraints.
      - ``make handoff-timing`` in every modelled mode at every corner, and ``make handoff-timing-bad``, whose cases
        include release 1.0's optimistic model, run on a placed database (run handoff-2) and not yet on a routed one
+   * - R45
+     - serious
+     - A tree balanced on global routes is changed again by the repair sessions after the balance and by detailed
+       routing, so a group can leave its limit after the last balance: 0.348 ns in group 3 after the global-route
+       stage's fourth repair session (run skew-2), and 0.323 and 0.383 ns in groups 0 and 3 on a fresh route of
+       that stage's last database (run route-7).
+     - The ECO stage balances each group once more on the extraction of the detailed routes, before the hold
+       sessions, lifting every branch whose registers all arrive more than 0.20 ns before the group's latest into
+       that window.
+     - ``make check-clock-tree`` on the final database; the ECO stage of route-7 had not run when this was written
+   * - R46
+     - serious
+     - Credit diodes legalized beside their gates move other cells, and an incremental route of the moved nets can
+       leave congestion that a full route would clear. An antenna repair that does not allow congestion then marks
+       the guides as congested, and detailed routing refuses them (DRT-0352, run route-7 at 12a1a68).
+     - The routing stage routes every net again after the credit diodes, and its antenna repair allows congestion
+       as every other global route of the flow does.
+     - Run route-7 at 5fe52e8: the second full route ends with no overflow and detailed routing runs
+   * - R47
+     - moderate
+     - The ECO stage repaired hold only, so a setup miss that the detailed routes bring, as a detour does, reached
+       sign-off unrepaired: a fresh route of route-7's global-route stage read -0.552 ns at a clock gate's enable
+       driven with a 2.07 ns slew.
+     - Each func and bist round of the ECO stage repairs setup by sizing, and each func round repairs slew and load,
+       on the extracted routes.
+     - The ECO stage's measure of each round prints the worst setup slack; not yet run on a routed database
