@@ -25,7 +25,10 @@ Release 1.0 below). Its flow placed the bus stages' registers in an order that c
 build of its commit gave another layout. With that fixed, three builds from empty folders gave the same database
 at every stage to global route, at six and at ten threads (run repeat-1, where the later stages were not compared).
 The flow now also places 500 spare cells for metal-only changes (run spare-1) and gives each side of a memory row its
-own clock driver (run skew-2). No layout of the present flow has been routed yet.
+own clock driver (run skew-2). No layout of the present flow has been routed to its end yet: the candidate of release
+1.1 stopped in detailed routing on congested guides, and its routing stage now routes every net again after the
+credit diodes, with the ECO stage balancing the groups' clock trees and repairing setup on the extracted routes
+(run route-7, in detailed routing when this was written).
 
 ## Targets and results
 
@@ -41,7 +44,7 @@ own clock driver (run skew-2). No layout of the present flow has been routed yet
 | Die area | 4,540,000 to 4,650,000 um² | 4,633,506 um² (3,019.20 x 1,534.68 um) | 02e7cf7, grt-11 |
 | Timing in every mode at both corners | met | met in every mode at the slow, typical and fast corners: setup +0.703 ns (slow, func and bist), +1.245 ns capture, +2.345 ns shift; hold +0.054 ns at the fast corner in every mode; recovery and removal met | c8c64ee, release-1 (route-6) |
 | Setup at global route after repair | within 0.1 ns of met | on a fresh global route: func and bist +0.165 ns, shift +2.256 ns, capture +0.103 ns; hold at least +0.194 ns slow, +0.049 ns fast, every mode; no slew or load miss | 1d3e339, grt-13 |
-| Clock tree, register skew in a group | at most 0.30 ns | routed: 0.295, 0.409, 0.242 and 0.378 ns in groups 0 to 3 at the slow corner, 0.106 to 0.216 ns fast (open, `signoff/pending`: two clock nets run round a memory column's end, run skew-1; the present flow reads 0.215 to 0.308 ns at the slow corner on a fresh global route after the routed balance and up to 0.348 ns after the global-route stage's repair sessions, not yet routed, run skew-2); group means within 0.084 ns; clock-pin slew at most 0.115 ns (typical); port registers within their limits of the mean for every clock, and sign-off's clocks check passes | 8b5f2f2, route-6; c8c64ee, release-1; 9121901, skew-2 |
+| Clock tree, register skew in a group | at most 0.30 ns | routed: 0.295, 0.409, 0.242 and 0.378 ns in groups 0 to 3 at the slow corner, 0.106 to 0.216 ns fast (open, `signoff/pending`: two clock nets run round a memory column's end, run skew-1; the present flow reads 0.215 to 0.308 ns at the slow corner on a fresh global route after the routed balance and up to 0.348 ns after the global-route stage's repair sessions, not yet routed, run skew-2; 0.323, 0.239, 0.216 and 0.383 ns on a fresh route of the candidate's global-route stage, run route-7); group means within 0.084 ns; clock-pin slew at most 0.115 ns (typical); port registers within their limits of the mean for every clock, and sign-off's clocks check passes | 8b5f2f2, route-6; c8c64ee, release-1; 9121901, skew-2 and route-7 |
 | Static IR drop, each rail | 1.6% at measured power | 0.251% in func (53.5 mW) and 0.137% in shift (27.2 mW, the shift alone), worse rail, fed at the five taps only | c8c64ee, release-1 (route-6) |
 | Grid current density | under 56% of DCCURRENTDENSITY | 21.42% func, 12.25% shift (VDD, the worse rail) | c8c64ee, release-1 (route-6) |
 | Hold buffers | under 10% of cell area | 1.62% (962 `hold*` cells, 0.25% at macro inputs, none added by the ECO stage); `make check-hold-buffers` reads 3.43% because it also counts the clock tree's delay cells | 8b5f2f2, route-6 |
