@@ -66,14 +66,32 @@ antenna repair allows congestion as every other global route of the flow does. T
 17 min 9 s and ended with no overflow at 19.89% of the tracks. Antenna repair left one violation after its five
 iterations (88, 19, 1, 1, 1), for the ECO stage. Detailed routing then started at six threads:
 
-======  ===========  ========
-Pass    Violations   Minutes
-======  ===========  ========
-0       39,300       55
-1       15,044       about 40
-======  ===========  ========
+======  ===========
+Pass    Violations
+======  ===========
+0       39,300
+1       15,044
+2       14,441
+3       1,511
+4       883
+5       767
+6       732
+7       691
+8       676
+======  ===========
 
-(9afb116 without spares: 35,531 and 14,343.)
+The first pass took 55 minutes and the second and third about 40 each (9afb116 without spares: 35,531 and 14,343
+after the first two). From the sixth pass on, the count falls by 15 to 40 a pass, in passes of about ten minutes, and
+the router's limit is 64 passes. The build was stopped in the tenth pass, so the routing stage has no database yet
+and the ECO stage below has not run. The router writes its violations only at the end, so where the remaining ones
+lie is not known; the congestion report of the first full route spreads its 378 congested cells over the hub and
+the LK unit (the most, 21, in the 100 um square at (2,200, 700) um).
+
+A second detailed route of the second build's global-route database (equal to this one's, run repeat-1) was started
+at nine threads in a folder of its own, to see whether the router's result depends on its thread count. Its global
+routes and credit diodes were this build's (19.62% of the tracks, 5,513,688 um, 2,859 diodes, 50 of them over 50 um
+from their pin), and its progress lines were this build's line for line as far as it got in its first pass before it
+was stopped with the build. That is an observation over part of one pass, not a proof.
 
 The ECO stage at 4a49571
 ------------------------

@@ -221,11 +221,12 @@ repeat-1     9afb116   global route    +0.163    0          +0.050     0        
                        builds                                                           and one at ten: the same DEF
                                                                                         at every stage to global
                                                                                         route; 960 hold buffers
-route-7      4a49571   routing         +0.048    0          +0.050     0         not    candidate of release 1.1
-                       stage (in                                                 run    with spares: detailed
-                       progress)                                                        routing stopped on congested
-                                                                                        guides at 12a1a68, routed
-                                                                                        again after the diodes;
+route-7      4a49571   detailed        +0.048    0          +0.050     0         not    candidate of release 1.1
+                       routing,                                                  run    with spares: detailed
+                       stopped                                                          routing stopped on congested
+                                                                                        guides at 12a1a68; at
+                                                                                        5fe52e8 676 violations left
+                                                                                        after nine passes, stopped;
                                                                                         fresh route setup -0.552 ns
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
