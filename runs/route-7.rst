@@ -90,8 +90,9 @@ the LK unit (the most, 21, in the 100 um square at (2,200, 700) um).
 A second detailed route of the second build's global-route database (equal to this one's, run repeat-1) was started
 at nine threads in a folder of its own, to see whether the router's result depends on its thread count. Its global
 routes and credit diodes were this build's (19.62% of the tracks, 5,513,688 um, 2,859 diodes, 50 of them over 50 um
-from their pin), and its progress lines were this build's line for line as far as it got in its first pass before it
-was stopped with the build. That is an observation over part of one pass, not a proof.
+from their pin), and its progress lines were this build's line for line up to 60% of its first pass (14,742 violations), where it
+was stopped to give the cores to the continuous-integration run. That is an observation over part of one pass, not a
+proof.
 
 The ECO stage at 4a49571
 ------------------------
