@@ -134,9 +134,13 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The router's violations are also written every fifth pass, so that a
+# route that is stopped, or that stalls as route-7's did near 700
+# violations, shows where they lie.
 detailed_route \
     -droute_end_iter $route_iterations \
     -output_drc $build/reports/8_route_drc.rpt \
+    -drc_report_iter_step 5 \
     -verbose 1
 
 # antennas
