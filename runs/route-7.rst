@@ -78,11 +78,14 @@ Pass    Violations
 6       732
 7       691
 8       676
+9       667
+10      513
 ======  ===========
 
 The first pass took 55 minutes and the second and third about 40 each (9afb116 without spares: 35,531 and 14,343
-after the first two). From the sixth pass on, the count falls by 15 to 40 a pass, in passes of about ten minutes, and
-the router's limit is 64 passes. The build was stopped in the tenth pass, so the routing stage has no database yet
+after the first two). From the sixth pass on, the count fell by 9 to 40 a pass and then by 154 in the eleventh, in passes
+of ten to fifteen minutes, and the router's limit is 64 passes. The build was stopped in the twelfth pass (pass 11),
+so the routing stage has no database yet
 and the ECO stage below has not run. The router writes its violations only at the end, so where the remaining ones
 lie is not known; the congestion report of the first full route spreads its 378 congested cells over the hub and
 the LK unit (the most, 21, in the 100 um square at (2,200, 700) um).
@@ -107,3 +110,6 @@ Three changes to the ECO stage were made for this layout before it reached the s
   0.235 ns. That trial checks the mechanics only; the estimate is not the extraction.
 - Each measure records the worst setup slack, and func and bist rounds repair setup by sizing (margin 0.05 ns).
 - Every func round repairs slew and load, for the 2.07 ns slew above.
+
+The routing stage now also writes the router's violations every fifth pass (``-drc_report_iter_step 5``), so that
+the next route of this database shows where they lie even if it is stopped.

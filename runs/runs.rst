@@ -225,8 +225,8 @@ route-7      4a49571   detailed        +0.048    0          +0.050     0        
                        routing,                                                  run    with spares: detailed
                        stopped                                                          routing stopped on congested
                                                                                         guides at 12a1a68; at
-                                                                                        5fe52e8 676 violations left
-                                                                                        after nine passes, stopped;
+                                                                                        5fe52e8 513 violations left
+                                                                                        after 11 passes, stopped;
                                                                                         fresh route setup -0.552 ns
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 

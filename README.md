@@ -28,8 +28,8 @@ The flow now also places 500 spare cells for metal-only changes (run spare-1) an
 own clock driver (run skew-2). No layout of the present flow has been routed to its end yet: the candidate of release
 1.1 stopped in detailed routing on congested guides, and its routing stage now routes every net again after the
 credit diodes, with the ECO stage balancing the groups' clock trees and repairing setup on the extracted routes
-(run route-7). That candidate's detailed routing still had 676 violations after nine passes, falling by 15 to 40 a
-pass, when the build was stopped, so its ECO stage has not run.
+(run route-7). That candidate's detailed routing still had 513 violations after eleven passes when the build was stopped, so
+its ECO stage has not run.
 
 ## Targets and results
 
