@@ -108,8 +108,52 @@ after 41 minutes with 32,633 violations (route-7: 39,300 at six threads)::
     Recheck           1264      0   4770      0   2190      0    913      0    468
     Short             1941    265   8197    110   2634     11    276      8    176
 
-The first pass took as much processor time as route-7's (4 h 56 min against 4 h 43 min), so whether the later
-passes converge sooner, where route-7's stalled, is not yet known; this record was written in the second pass.
+That run was stopped in its second pass and started again from ``7_grt`` at eight threads (``make final``). The
+rerun's first pass ended with the same 32,633 violations, and detailed routing ended with none after 1 h 51 min
+(13 h 18 min of processor time); the whole routing stage took 2 h 01 min. Violations after each pass, against
+route-7's on the old power grid:
+
+=====  ========  ==========  ===============
+Pass   route-8   route-7     route-8 time
+=====  ========  ==========  ===============
+0      32,633    39,300      34 min
+1      11,799    15,044      33 min
+2      11,216    14,441      27 min
+3      389       1,511       12 min
+4      6         883         2 min
+5      11        767         under 1 min
+10     2         513         under 1 min
+27     0         (stopped)   under 1 min
+=====  ========  ==========  ===============
+
+From pass 6 on, the router's guide-tile and stubborn-tile passes turned over two to four violations (pass numbers are
+the router's own, which skip some): its report after pass 5 holds eleven entries, nine of them rechecks round one net (``_16626_``) on Metal1 and
+Metal2 near (2,850, 500) um and two Metal5 spacings of ``bus_clk`` at the west edge, and pass 27 cleared the last. The routed database
+(``8_route``, digest 85506f9b) read in the functional mode on its own extraction: setup +0.403 ns at the slow corner
+and hold +0.025 ns at the fast corner, no routing violation, 20 antenna nets (route-6: 18), and register skew of
+0.369, 0.360, 0.307 and 0.344 ns in groups 0 to 3 at the slow corner.
+
+The ECO stage's balance (``9_0_skew``, ``flow/eco_balance.tcl``) ran for the first time on a routed database. On
+that extraction it put 71 delay cells (``sg13g2_buf_2``, 0.120 ns each in its table) on the early branches of the
+four groups (15, 24, 7 and 25) and none in the bus stages, added 22 diodes where the new wires were long, and routed
+the 129 changed nets again in 34 minutes at eight threads. Register skew at the slow corner on the new routes'
+extraction, as the ECO stage reads it:
+
+=========  =============  =============
+Group      8_route        9_0_skew
+=========  =============  =============
+0          0.369 ns       0.205 ns
+1          0.360 ns       0.259 ns
+2          0.307 ns       0.198 ns
+3          0.344 ns       0.232 ns
+bus        0.174 ns       0.178 ns
+=========  =============  =============
+
+The balance lifted each group's earliest registers by 0.09 to 0.13 ns and left its latest in place (within
+0.03 ns). One cell to a branch was the most that the table's margin allowed, so the branches that started more than
+0.2 ns early stay early: group 1's earliest register is at 3.958 ns against 4.218 ns. Setup stayed at +0.398 ns,
+and hold at the fast corner fell to -0.010 ns, which the hold sessions that follow repair. Whether the skew holds on
+the final database at every corner is ``make check-clock-tree``'s to say.
 
 The same stages in three builds
 -------------------------------
@@ -142,5 +186,6 @@ Stage         H         J         K
 A continuous-integration run of 480c85d (``bash .ci/run`` in a fresh clone with an empty home folder, six passed of
 six, 25 minutes) gave the same ``5_1_gplace`` and ``5_place`` digests as well. Build K took 1 h 43 min from an empty
 folder to ``7_grt``, synthesis included, beside builds H and J and a
-continuous-integration run on the same machine. Whether the routing stage, the ECO stage and the final stage repeat
-is not shown yet: builds H and K both go on to detailed routing.
+continuous-integration run on the same machine. Builds H and K then ran the routing stage, H at eight threads and K at six: both gave
+the same violation counts after every detailed pass and the same routed DEF (``8_route`` 85506f9b), H in 2 h 01 min
+and K in 2 h 33 min. Whether the ECO stage and the final stage repeat is not shown yet.
