@@ -102,6 +102,31 @@ proc extract_corners {from} {
 # the group skew balance, and each group's registers in every measure
 source flow/eco_balance.tcl
 
+# The SDC's fanout limit, and a net's loads without the antenna diodes,
+# as sign-off counts them. The timer counts a diode as a load:
+# place13550 drove eight gates and two diodes after route-4, and read 10
+# against the SDC's 8 in the flow's report and 8 against the same 8 at
+# sign-off.
+set eco_fanout_limit 8
+proc gate_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+proc all_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 if {$step eq "measure"} {
     # Check antennas and count the router's violations on the wires as
     # routed. Extraction comes last, because it rewrites the wires at the
@@ -123,21 +148,14 @@ if {$step eq "measure"} {
     eco_report_groups $from
 
     # Count each driver's loads without the antenna diodes, as sign-off
-    # does. The timer counts a diode as a load: place13550 drove eight
-    # gates and two diodes after route-4, and read 10 against the SDC's 8
-    # in the flow's report and 8 against the same 8 at sign-off.
+    # does (gate_loads).
     set fanout_pins 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
         }
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-                incr loads
-            }
-        }
-        if {$loads > 8} {
+        set loads [gate_loads $net]
+        if {$loads > $eco_fanout_limit} {
             incr fanout_pins
             puts "over the fanout limit: [$net getName], $loads loads"
         }
@@ -163,6 +181,10 @@ set stage $::env(ECO_TO)
 set start [clock seconds]
 set status [read [open $build/reports/${from}_${mode}_status.txt]]
 extract_corners $from
+# The wire model times the nets of new cells until they are routed, and
+# repair_timing -setup needs it: without it the second round of route-8's
+# first session stopped with RSZ-0089.
+set_wire_model
 
 # Note where every cell stands. Only new and resized cells move.
 remove_fillers
@@ -185,8 +207,25 @@ if {$step eq "balance"} {
     # load miss: the setup misses on the candidate's fresh route (9121901)
     # ended at a gate driving 0.139 pF with a 2.07 ns slew, where the
     # clock gate's setup time grows with the slew.
+    # repair_design counts the diodes as loads, so the nets that only the
+    # diodes put over the limit are held while it runs: on the candidate
+    # of route-8 it split 22 nets of eight gates and one to three credit
+    # diodes with an sg13g2_buf_1 each, 0.5 to 0.6 ns on paths that then
+    # missed setup by up to 0.217 ns.
     if {[dict get $status fanout] > 0 || $mode eq "func"} {
+        set held {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && ![$net isDoNotTouch] && [all_loads $net] > $eco_fanout_limit
+                && [gate_loads $net] <= $eco_fanout_limit} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        }
+        puts "$stage: [llength $held] nets over the fanout limit by their diodes alone held from repair_design"
         repair_design -slew_margin 0 -cap_margin 0
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
     }
     # Setup on the extracted routes is repaired by sizing alone in the
     # modes that time the functional clocks, so that no new wire is
