@@ -127,13 +127,38 @@ proc all_loads {net} {
     return $loads
 }
 
+# Signal nets with two pins or more and no wire. A hold repair that
+# tries a buffer and takes it back can leave a net so: in route-8's first
+# func round, win_wdata[127] lost its wire with GRT-0304 ("Fail to restore
+# routing segments from guides"), the router left it open with no
+# violation, and its extraction without wire read the fast corner's hold
+# at u_win3.u_macro/A_DIN[31] 0.127 ns early (-0.113 ns).
+proc unwired_nets {} {
+    set unwired {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] >= 2} {
+            lappend unwired $net
+        }
+    }
+    return $unwired
+}
+
 if {$step eq "measure"} {
+    # Count the nets without wire as routing violations, before the
+    # antenna check gives them the wires of their global routes.
+    set unwired [unwired_nets]
+    foreach net $unwired {
+        puts "net without wire: [$net getName]"
+    }
     # Check antennas and count the router's violations on the wires as
     # routed. Extraction comes last, because it rewrites the wires at the
     # pins and the router then rejects them (DRT-1010).
     check_antennas -report_file $build/reports/${from}_antennas.txt
     set antenna_nets [ant::antenna_violation_count]
-    set route_count 0
+    set route_count [llength $unwired]
     set report [open $build/reports/${from}_drc.rpt]
     while {[gets $report line] >= 0} {
         if {[regexp {violation type:} $line]} {
@@ -365,7 +390,17 @@ proc unroute {nets} {
         }
     }
 }
+# The router's shorted nets, and every net that a repair left without
+# wire (unwired_nets), routed again from a new global route: connecting a
+# pin again puts the net on the incremental global route's list.
 set shorted [shorted_nets $build/reports/${from}_drc.rpt]
+foreach net [unwired_nets] {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend shorted $net
+    puts "$stage: [$net getName] has no wire and is routed again"
+}
 set touched [touched_nets $before $shorted]
 unroute $touched
 puts "$stage: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
