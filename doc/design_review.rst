@@ -10,7 +10,7 @@ flow, worked on the plan, the interface and the requirements alone. Rows R23 to 
 same three documents, of the stream pins in the middle channel and the LK solver's copy of its step-0
 flag. Rows R29 to R33 are from a fifth review on the same documents, of the strong buffers in the reset trees and the
 divider's steps as a module of their own. Rows R34 to R39 are from a sixth review on the same documents, of the merger's
-ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seventh review, of the plan for the second release (spare cells, a repeatable build, the release's record and the timing models), worked on that plan, the flow and the release record of 1.0. Rows R45 to R48 are from the logs and reports of the candidate build of release 1.1 (run route-7). In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
+ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seventh review, of the plan for the second release (spare cells, a repeatable build, the release's record and the timing models), worked on that plan, the flow and the release record of 1.0. Rows R45 to R48 are from the logs and reports of the candidate build of release 1.1 (run route-7), and R49 and R50 from those of its ECO stage (run route-8). In the last column, a bench run is a run of the top-level testbench with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +415,24 @@ ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seve
        -max_columns 5``), so the tap columns leave the vertical tracks open beside a 2 um stack.
      - A build of 2561e4c from the power grid on (run route-8); sign-off's drop and the project's current-density
        check measure the narrower stacks
+   * - R49
+     - serious
+     - The ECO stage's func rounds run repair_design, which counts antenna diodes as loads against the fanout limit
+       of 8, while sign-off and the stage's own measure do not. On the routed candidate it split 22 nets of eight
+       gates and one to three credit diodes with an ``sg13g2_buf_1`` each (0.5 to 0.6 ns), and setup fell from
+       +0.398 to -0.217 ns; the next round's setup repair then stopped with RSZ-0089, since the session had no
+       wire model (run route-8).
+     - The nets that only their diodes put over the limit are held (do-not-touch) while repair_design runs, and the
+       repair session sets the flow's wire model before it repairs.
+     - The ECO stage of route-8 at 0589bcf: repair_design found no fanout violation with 45 nets held; the whole
+       stage has not yet run to its end
+   * - R50
+     - serious
+     - A hold repair that tries a buffer and takes it back can leave the net without wire (GRT-0304, "Fail to
+       restore routing segments from guides"). The ECO stage routed only the nets whose cells it changed, so the
+       net stayed open; the router counts no violation for it, and its extraction without wire read hold 0.127 ns
+       early at ``u_win3.u_macro/A_DIN[31]`` (run route-8, net ``win_wdata[127]``).
+     - Each measure counts every signal net of two pins or more without wire as a routing violation, and each
+       repair routes such nets again from a new global route.
+     - The count on route-8's databases: none on ``8_route`` and ``9_0_skew``, ``win_wdata[127]`` on the first func
+       round's; sign-off's LVS would find such an open

@@ -153,7 +153,33 @@ The balance lifted each group's earliest registers by 0.09 to 0.13 ns and left i
 0.03 ns). One cell to a branch was the most that the table's margin allowed, so the branches that started more than
 0.2 ns early stay early: group 1's earliest register is at 3.958 ns against 4.218 ns. Setup stayed at +0.398 ns,
 and hold at the fast corner fell to -0.010 ns, which the hold sessions that follow repair. Whether the skew holds on
-the final database at every corner is ``make check-clock-tree``'s to say.
+the final database at every corner is ``make check-clock-tree``'s to say. Both builds H and K gave the same
+``9_0_skew`` (d87acd6b), and so did build H's run of the stage at 0589bcf.
+
+The ECO stage's first rounds
+----------------------------
+
+The ECO stage's first func round on the balanced database found two faults, each fixed where it starts (design
+review R49 and R50):
+
+- At 3c4254a, repair_design, which every func round runs, split 22 nets with an ``sg13g2_buf_1`` each: every one
+  drove eight gates and one to three of the routing stage's credit diodes, which repair_design counts as loads
+  against the fanout limit of 8 and the stage's measure and sign-off do not. The new buffers took 0.5 to 0.6 ns on
+  the paths through them, and setup fell from +0.398 to -0.217 ns (``u_merge.head[3]_reg`` to
+  ``u_merge.read_owner_q[1]_reg``, through ``fanout25104``). The second round's setup repair then stopped with
+  RSZ-0089, since the repair session had no wire model. At 0589bcf the nets that only their diodes put over the
+  limit (45) are held while repair_design runs, which then found nothing to repair, and the session sets the
+  flow's wire model first.
+- At 0589bcf, the first round's hold repair printed GRT-0304 for ``win_wdata[127]`` ("Fail to restore routing
+  segments from guides"). The net lost its wire, the stage did not route it again, since none of its cells had
+  changed, and the router reported no violation. The next measure extracted it without wire, so the register
+  ``u_lk.port_data_q[127]_reg`` drove no wire load and hold at ``u_win3.u_macro/A_DIN[31]`` read -0.113 ns against
+  +0.014 ns. At f691291 each measure counts a signal net of two pins or more without wire as a routing violation,
+  and each repair routes such nets again: on build H's databases the count is 0 on ``8_route`` and ``9_0_skew`` and
+  1 (``win_wdata[127]``) on that round's.
+
+Build H's ECO stage started again at f691291 at fourteen threads; one func round with a repair and its routing took
+18 minutes there, and the balance 22 minutes.
 
 The same stages in three builds
 -------------------------------
