@@ -231,11 +231,16 @@ route-7      4a49571   detailed        +0.048    0          +0.050     0        
                                                                                         its last violations lie at
                                                                                         the tap stripes' rail stacks
 route-8      3c4254a   detailed        +0.113    0          +0.050     0         not    5-cut rail stacks under the
-                       routing                                                   run    tap stripes and no mirroring
-                       started                                                          at placement: 1 h 39 min to
-                                                                                        global route, 6 extra
+             to        routing, ECO                                              run    tap stripes and no mirroring
+             f691291   stage                                                            at placement: 1 h 39 min to
+                       started                                                          global route, 6 extra
                                                                                         iterations, 1,104 hold
-                                                                                        buffers, 977,644 um² cells
+                                                                                        buffers, 977,644 um² cells;
+                                                                                        routed with no violation in
+                                                                                        27 passes, setup +0.403 ns,
+                                                                                        hold +0.025 ns; skew 0.198
+                                                                                        to 0.259 ns after the ECO
+                                                                                        balance; two ECO faults fixed
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -310,4 +315,5 @@ Records:
 - ``route-7.rst``: the candidate of release 1.1 with spare cells, the congested guides that stopped its detailed
   routing and the routing stage's full route after the diodes, and the ECO stage's clock balance and setup repair.
 - ``route-8.rst``: the rail stacks narrowed under the tap stripes, their drop and current density beside the old
-  ones, the placer's mirroring step that did not repeat, and the build of the candidate with both changes.
+  ones, the placer's mirroring step that did not repeat, the build of the candidate with both changes, its
+  detailed routing at eight and six threads, and the ECO stage's balance and the two faults of its first round.

@@ -34,8 +34,12 @@ stripe and closed the vertical tracks there; the power grid now gives those stac
 stripe (run route-7, design review R48). The placer's mirroring step gave one continuous-integration run another
 placement than two builds of the same commit, in two cells, so detailed placement now goes without it (run
 route-8). The new candidate reaches global route in 1 h 39 min at six threads with setup +0.113 ns and hold
-+0.050 ns there, and its routing stage's global route takes under a minute instead of fifteen; its detailed routing
-and ECO stage have not finished (run route-8).
++0.050 ns there, and its routing stage's global route takes under a minute instead of fifteen. Its detailed routing
+ends with no violation after 27 passes in 2 h 01 min at eight threads, with the same routed database at six
+threads, and reads setup +0.403 ns and hold +0.025 ns on its extraction. The ECO stage's balance takes the groups'
+register skew from 0.307 to 0.369 ns down to 0.198 to 0.259 ns at the slow corner there. Its first func round
+found two faults, fixed at 0589bcf and f691291 (design review R49 and R50); the stage has not yet run to its end,
+so no final database of the present flow exists (run route-8).
 
 ## Targets and results
 
@@ -51,7 +55,7 @@ and ECO stage have not finished (run route-8).
 | Die area | 4,540,000 to 4,650,000 um² | 4,633,506 um² (3,019.20 x 1,534.68 um) | 02e7cf7, grt-11 |
 | Timing in every mode at both corners | met | met in every mode at the slow, typical and fast corners: setup +0.703 ns (slow, func and bist), +1.245 ns capture, +2.345 ns shift; hold +0.054 ns at the fast corner in every mode; recovery and removal met | c8c64ee, release-1 (route-6) |
 | Setup at global route after repair | within 0.1 ns of met | on a fresh global route: func and bist +0.165 ns, shift +2.256 ns, capture +0.103 ns; hold at least +0.194 ns slow, +0.049 ns fast, every mode; no slew or load miss | 1d3e339, grt-13 |
-| Clock tree, register skew in a group | at most 0.30 ns | routed: 0.295, 0.409, 0.242 and 0.378 ns in groups 0 to 3 at the slow corner, 0.106 to 0.216 ns fast (open, `signoff/pending`: two clock nets run round a memory column's end, run skew-1; the present flow reads 0.215 to 0.308 ns at the slow corner on a fresh global route after the routed balance and up to 0.348 ns after the global-route stage's repair sessions, not yet routed, run skew-2; 0.323, 0.239, 0.216 and 0.383 ns on a fresh route of the candidate's global-route stage, run route-7); group means within 0.084 ns; clock-pin slew at most 0.115 ns (typical); port registers within their limits of the mean for every clock, and sign-off's clocks check passes | 8b5f2f2, route-6; c8c64ee, release-1; 9121901, skew-2 and route-7 |
+| Clock tree, register skew in a group | at most 0.30 ns | routed: 0.295, 0.409, 0.242 and 0.378 ns in groups 0 to 3 at the slow corner, 0.106 to 0.216 ns fast (open, `signoff/pending`: two clock nets run round a memory column's end, run skew-1; the present flow reads 0.215 to 0.308 ns at the slow corner on a fresh global route after the routed balance and up to 0.348 ns after the global-route stage's repair sessions, not yet routed, run skew-2; 0.323, 0.239, 0.216 and 0.383 ns on a fresh route of the candidate's global-route stage, run route-7; 0.205, 0.259, 0.198 and 0.232 ns on the routed candidate's extraction after the ECO stage's balance, before its hold rounds, run route-8); group means within 0.084 ns; clock-pin slew at most 0.115 ns (typical); port registers within their limits of the mean for every clock, and sign-off's clocks check passes | 8b5f2f2, route-6; c8c64ee, release-1; 9121901, skew-2 and route-7; 3c4254a, route-8 |
 | Static IR drop, each rail | 1.6% at measured power | 0.251% in func (53.5 mW) and 0.137% in shift (27.2 mW, the shift alone), worse rail, fed at the five taps only | c8c64ee, release-1 (route-6) |
 | Grid current density | under 56% of DCCURRENTDENSITY | 21.42% func, 12.25% shift (VDD, the worse rail) | c8c64ee, release-1 (route-6) |
 | Hold buffers | under 10% of cell area | 1.62% (962 `hold*` cells, 0.25% at macro inputs, none added by the ECO stage); `make check-hold-buffers` reads 3.43% because it also counts the clock tree's delay cells | 8b5f2f2, route-6 |
