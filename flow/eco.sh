@@ -52,18 +52,29 @@ for session in $ECO_SESSIONS; do
             && [ "$routing" -eq 0 ] && [ "$antennas" -eq 0 ] && [ "$setup_met" -eq 1 ]; then
             break
         fi
-        if [ "$round" -gt "$rounds" ]; then
+        # A repair round that added, moved and resized no cell leaves the
+        # next round as this one (route-8's func session read hold
+        # +0.012 ns after its second and third rounds, each with nothing
+        # to insert and 22 minutes of routing): with no routing violation
+        # and no antenna net left, it ends the session as its last round.
+        unchanged=0
+        if [ "$round" -gt 1 ] && [ "$(cat "$BUILD/reports/${from}_changed.txt")" -eq 0 ] \
+            && [ "$routing" -eq 0 ] && [ "$antennas" -eq 0 ]; then
+            unchanged=1
+            echo "$stage: round $((round - 1)) changed no cell"
+        fi
+        if [ "$round" -gt "$rounds" ] || [ "$unchanged" -eq 1 ]; then
             open=()
             awk -v h="$hold" 'BEGIN { exit !(h < 0) }' && open+=("hold $hold ns in $mode")
             [ "$routing" -gt 0 ] && open+=("$routing routing violations")
             [ "$antennas" -gt 0 ] && open+=("$antennas antenna nets")
             if [ ${#open[@]} -gt 0 ]; then
-                echo "ERROR $stage: after $rounds rounds: ${open[*]}"
+                echo "ERROR $stage: after $((round - 1)) rounds: ${open[*]}"
                 exit 1
             fi
             # A setup miss that sizing leaves does not stop the build; sign-off
             # times it and the session's summary shows it.
-            [ "$setup_met" -eq 1 ] || echo "WARNING $stage: setup $setup ns in $mode after $rounds rounds"
+            [ "$setup_met" -eq 1 ] || echo "WARNING $stage: setup $setup ns in $mode after $((round - 1)) rounds"
             echo "$stage: hold met within its margin, no routing violation and no antenna net"
             break
         fi

@@ -403,8 +403,21 @@ foreach net [unwired_nets] {
 }
 set touched [touched_nets $before $shorted]
 unroute $touched
-puts "$stage: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
-    [llength $touched] nets to route again"
+# Cells that the round added, moved or resized, for flow/eco.sh: a
+# round that changed none leaves the next measure as this one was.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed
+    }
+}
+set changes [open $build/reports/${stage}_changed.txt w]
+puts $changes $changed
+close $changes
+puts "$stage: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells added,\
+    moved or resized, [llength $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 
 # Put diodes beside the gates that break the rule on the routes as they
