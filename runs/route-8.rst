@@ -178,8 +178,15 @@ review R49 and R50):
   and each repair routes such nets again: on build H's databases the count is 0 on ``8_route`` and ``9_0_skew`` and
   1 (``win_wdata[127]``) on that round's.
 
-Build H's ECO stage started again at f691291 at fourteen threads; one func round with a repair and its routing took
-18 minutes there, and the balance 22 minutes.
+Build H's ECO stage started again at f691291 at fourteen threads. The balance took 24 minutes and gave the same
+``9_0_skew``. The func session's first repair inserted hold buffers and routed ``win_wdata[127]`` again: hold
++0.012 ns at the fast corner (``u_win3.u_macro/A_DIN[31]``, under the stage's margin of 0.02 ns) and setup
++0.399 ns. Its second repair found the one endpoint under the margin, inserted nothing, since a buffer there would
+break the setup margin, and left the same net without wire once more, which the round routed again (22 minutes):
+hold +0.013 ns. At fbaa2bd a session ends after a round that adds, moves and resizes no cell, as it then ends
+after its last round: with hold met, no routing violation and no antenna net, or with an error. The build was
+stopped in the func session's third repair, so no ECO stage of the present flow has run to its end, and the
+final stage, the hand-off views and sign-off have not run on this candidate.
 
 The same stages in three builds
 -------------------------------
