@@ -184,9 +184,10 @@ Build H's ECO stage started again at f691291 at fourteen threads. The balance to
 +0.399 ns. Its second repair found the one endpoint under the margin, inserted nothing, since a buffer there would
 break the setup margin, and left the same net without wire once more, which the round routed again (22 minutes):
 hold +0.013 ns. At fbaa2bd a session ends after a round that adds, moves and resizes no cell, as it then ends
-after its last round: with hold met, no routing violation and no antenna net, or with an error. This record
-was written while the build was in the func session's third repair; no ECO stage of the present flow has run to its
-end, and the final stage, the hand-off views and sign-off have not run on this candidate.
+after its last round: with hold met, no routing violation and no antenna net, or with an error. The third
+repair, with the flow of f691291, did the same, and the func session ended at hold +0.013 ns and setup +0.399 ns.
+This record was written when the build had gone on to the bist session; no ECO stage of the present flow has run to
+its end, and the final stage, the hand-off views and sign-off have not run on this candidate.
 
 The same stages in three builds
 -------------------------------
