@@ -460,8 +460,9 @@ picture: $(BUILD)/final.gds
 # measures its clocks' mean arrivals. The constraints are written from
 # those arrivals. Then each corner and modelled mode gets a timing model
 # in three sessions: write_timing_model, the block's own timing at its
-# ports, and the fit in the chip stand-in. The database is not rebuilt
-# here: make final first.
+# ports, and the fit in the chip stand-in. The corners' sessions run side
+# by side, and so do the models' (flow/handoff.sh). The database is not
+# rebuilt here: make final first.
 HANDOFF             := build/handoff
 HANDOFF_CORNERS     := slow typ fast
 HANDOFF_MODES       := func bist shift capture
@@ -475,23 +476,8 @@ HANDOFF_FILES       := fte_top.lef \
 handoff:
 	@test -f $(BUILD)/final.odb || { echo "no $(BUILD)/final.odb: run make final first"; exit 1; }
 	@mkdir -p $(HANDOFF)/work $(BUILD)/logs
-	@for corner in $(HANDOFF_CORNERS); do \
-	    for mode in $(HANDOFF_MODES); do \
-	        echo "=== hand-off session $$corner $$mode"; \
-	        HANDOFF=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff.tcl 2>&1 \
-	            | tee $(BUILD)/logs/handoff_$${corner}_$$mode.log || exit 1; \
-	    done; \
-	done
-	tclsh scripts/handoff_sdc.tcl constraints $(HANDOFF)/work $(HANDOFF) "$(HANDOFF_MODEL_MODES)"
-	@for corner in $(HANDOFF_CORNERS); do \
-	    for mode in $(HANDOFF_MODEL_MODES); do \
-	        for step in model block fit; do \
-	            echo "=== timing model $$corner $$mode: $$step"; \
-	            HANDOFF=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD) flow/handoff_$$step.tcl 2>&1 \
-	                | tee $(BUILD)/logs/handoff_$${step}_$${corner}_$$mode.log || exit 1; \
-	        done; \
-	    done; \
-	done
+	LOGS=$(BUILD)/logs HANDOFF=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
+	    HANDOFF_MODEL_MODES="$(HANDOFF_MODEL_MODES)" OPENROAD="$(OPENROAD)" bash flow/handoff.sh
 
 # Copy the built abstract, timing models and constraints into the
 # committed hand-off folder.
