@@ -537,7 +537,7 @@ handoff-timing-bad:
 
 # Everything from a clean checkout to GDS, the sign-off command in both
 # power variants and the project's own checks. It takes hours.
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_JOBS ?= 7
 signoff:
 	THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash scripts/signoff_all.sh
 

@@ -2,7 +2,9 @@
 
 DESIGN  := fte_top
 BUILD   := build/flow
-THREADS := 6
+# The release build's thread count (make THREADS=N overrides it). Run
+# repeat-1 records the stages compared at other counts.
+THREADS := 14
 
 # tools, from PATH
 YOSYS    := yosys
