@@ -127,3 +127,22 @@ threads gave the same DEF at every stage to global route (run route-8, section T
 The router's thread count: route-7's routing stage ran on one database at six threads and again at twelve, and the
 violation counts after each of passes 0 to 7 were the same (39,300, 15,044, 14,441, 1,511, 883, 767, 732 and 691).
 That is an observation over eight passes, not a proof that the routed database is the same.
+
+The exit status of ``make signoff`` on a failing run
+----------------------------------------------------
+
+``make signoff`` prints one verdict a step and exits non-zero when a step fails or a sign-off variant does not end in
+SIGNOFF PASS; without ``RELEASE=1`` a step whose every failing item is listed in ``signoff/pending`` counts as open, as
+SIGNOFF OPEN does. It was run once on a failing input: a clone of b7715b0 with an empty build folder and a search path
+without the tools (``env PATH=/usr/bin:/bin make signoff``), so that synthesis cannot start. The end of its output::
+
+    === flow: make final THREADS=14
+    === flow: FAIL in 0 s: /bin/bash: line 1: yosys: command not found
+    the flow gave no final database and GDS; nothing else can run
+
+    Verdicts (logs in build/signoff/logs):
+    flow                         FAIL  /bin/bash: line 1: yosys: command not found
+    make signoff: 0 passed, 0 open, 1 failed: exit 1
+    make: *** [Makefile:542: signoff] Error 1
+
+``make`` exited with status 2. An open step is shown by the candidate's record run (run record-1).
