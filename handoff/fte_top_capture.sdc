@@ -10,9 +10,9 @@ if {![info exists ::fte_corner] || $::fte_corner ni {slow typ fast}} {
     error "set fte_corner to slow, typ or fast before reading the Gadulka-FTE constraints"
 }
 array set fte_mean_arrival [dict get {
-    slow {test_clk 3.326}
-    typ {test_clk 2.053}
-    fast {test_clk 1.347}
+    slow {test_clk 3.985}
+    typ {test_clk 2.456}
+    fast {test_clk 1.612}
 } $::fte_corner]
 
 # Hold scan_mode high so that test_clk drives both trees through the muxes.

@@ -10,9 +10,9 @@ if {![info exists ::fte_corner] || $::fte_corner ni {slow typ fast}} {
     error "set fte_corner to slow, typ or fast before reading the Gadulka-FTE constraints"
 }
 array set fte_mean_arrival [dict get {
-    slow {bus_clk 4.235 core_clk 3.275}
-    typ {bus_clk 2.658 core_clk 2.032}
-    fast {bus_clk 1.778 core_clk 1.335}
+    slow {bus_clk 4.922 core_clk 3.859}
+    typ {bus_clk 3.093 core_clk 2.392}
+    fast {bus_clk 2.076 core_clk 1.576}
 } $::fte_corner]
 
 # clocks
