@@ -242,9 +242,8 @@ BIST description       The Gadulka-FTE interface, section Memory BIST
 Timing models
 ~~~~~~~~~~~~~
 
-Each timing model times one mode of the block at one corner. Until ``make handoff`` runs on a routed layout with
-this method, ``handoff/`` holds release 1.0's functional models (``fte_top_CORNER.lib``), which hold no on-chip
-variation and only the latest clock-to-output. Use the model of the chip mode that you time:
+Each timing model times one mode of the block at one corner, nine models in all, built by ``make handoff`` from the
+final database of run record-1. Use the model of the chip mode that you time:
 
 ============  ===========  =======================================================
 Chip mode     Block mode   Model and constraints
@@ -278,13 +277,18 @@ loaded with 20 fF, so that a chip session reads the block's own slack at every p
 between the driver's delay into the model pin, seen as one lumped load, and into the block's extracted port net.
 ``make model-tables`` writes its share, the derates' share and the outputs' launch spread for each port, with each
 group's slack on the block and on the model, into ``doc/integration/models.rst`` from the logs of ``make handoff``
-and ``make handoff-timing``. It has not yet been run on a routed layout. The setup and hold times are single values
+and ``make handoff-timing``. The setup and hold times are single values
 at the slew that a ``sg13g2_buf_4`` gives each pin, and a different driver or load moves the clock-to-output along
 the model's load table only.
 
-The pessimism of each port group, the block's slack less the model's, is as follows. A rehearsal of every model on
-the placed database of a build of 04cad1e, with estimated parasitics, read the figures below (run handoff-2). They
-have not yet been measured on a routed layout.
+The pessimism of each port group, the block's slack less the model's, is as follows. On the final database of run
+record-1 every port group of the nine models read the block's own slack to within 0.05 ps (the table below), as the
+rehearsal on a placed database had (run handoff-2). The smallest slack of any port group is hold at ``bus_out`` at the
+fast corner in ``func``: 0.022 ns on the block and on the model.
+
+.. include:: integration/models.rst
+
+The reasons by port group:
 
 ====================================================  ===========  =================================================
 Port groups                                           Pessimism    Reason

@@ -241,6 +241,13 @@ route-8      3c4254a   detailed        +0.113    0          +0.050     0        
                                                                                         hold +0.025 ns; skew 0.198
                                                                                         to 0.259 ns after the ECO
                                                                                         balance; two ECO faults fixed
+record-1     b7715b0   GDS, sign-off   +0.624    0          +0.041     0         clean  the candidate from an empty
+                       in both                                                          folder at 14 threads in
+                       variants                                                         5 h 12 min, the same DEF as
+                                                                                        route-8's builds; group skew
+                                                                                        0.198 to 0.262 ns; 995,184 um²
+                                                                                        cells; parasitics fails on
+                                                                                        one spare tie net
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -317,3 +324,5 @@ Records:
 - ``route-8.rst``: the rail stacks narrowed under the tap stripes, their drop and current density beside the old
   ones, the placer's mirroring step that did not repeat, the build of the candidate with both changes, its
   detailed routing at eight and six threads, and the ECO stage's balance and the two faults of its first round.
+- ``record-1.rst``: the candidate of release 1.1 built from an empty folder at the release's thread count, its
+  stage digests beside route-8's builds, its ECO stage, and its record run.

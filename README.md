@@ -18,28 +18,19 @@ spots over the merger and over the LK unit. The core is 2,978.88 x 1,489.32 um (
 placed (run grt-11, 02e7cf7).
 
 The design has two pixel lanes, the number nearest the planned size, and registers at every crossing between units.
-The RTL is frozen at 02e7cf7. Its layout route-6 was built by `make final` from an empty build folder: the routing
-stage puts a diode at each gate pin whose antenna ratio relies on the driver's diffusion, and the ECO stage mends what
-is left on the extracted routes (one round: 18 antenna nets). Release 1.0 is that layout, signed off at c8c64ee (see
-Release 1.0 below). Its flow placed the bus stages' registers in an order that changed from run to run, so another
-build of its commit gave another layout. With that fixed, three builds from empty folders gave the same database
-at every stage to global route, at six and at ten threads (run repeat-1, where the later stages were not compared).
-The flow now also places 500 spare cells for metal-only changes (run spare-1) and gives each side of a memory row its
-own clock driver (run skew-2). No layout of the present flow has been routed to its end yet. The first candidate of
-release 1.1 stopped in detailed routing on congested guides, and its routing stage now routes every net again after
-the credit diodes, with the ECO stage balancing the groups' clock trees and repairing setup on the extracted routes
-(run route-7). Its detailed routing then stalled near 500 violations, and the router's report put 737 of 767 of
-them at VDD and VSS in and beside the ten 20 um tap stripes, whose rail stacks to TopMetal1 were as wide as the
-stripe and closed the vertical tracks there; the power grid now gives those stacks five cuts, as under every other
-stripe (run route-7, design review R48). The placer's mirroring step gave one continuous-integration run another
-placement than two builds of the same commit, in two cells, so detailed placement now goes without it (run
-route-8). The new candidate reaches global route in 1 h 39 min at six threads with setup +0.113 ns and hold
-+0.050 ns there, and its routing stage's global route takes under a minute instead of fifteen. Its detailed routing
-ends with no violation after 27 passes in 2 h 01 min at eight threads, with the same routed database at six
-threads, and reads setup +0.403 ns and hold +0.025 ns on its extraction. The ECO stage's balance takes the groups'
-register skew from 0.307 to 0.369 ns down to 0.198 to 0.259 ns at the slow corner there. Its first func round
-found two faults, fixed at 0589bcf and f691291 (design review R49 and R50); the stage has not yet run to its end,
-so no final database of the present flow exists (run route-8).
+The RTL is frozen at 02e7cf7. Release 1.0 (c8c64ee) is route-6's layout, and another build of its commit gave another
+layout (Release 1.0 below); the flow now repeats. Run record-1 built the candidate of release 1.1 (b7715b0) from an
+empty build folder at fourteen threads, the release's count, in 5 h 12 min, with the same DEF at every stage that
+earlier builds at three, six and eight threads reached (to the ECO stage's first round), and renewed its record with
+`make signoff RECORD=1`. The candidate carries 500 spare cells for metal-only changes (run spare-1) and a clock tree
+balanced on a global route with a driver on each side of a memory row and once more on the extracted routes (runs
+skew-2 and route-8): `make check-clock-tree` passes on its final database in func and shift at every corner, with
+register skew of 0.206, 0.262, 0.198 and 0.233 ns in groups 0 to 3 at the slow corner. Its hand-off models of func,
+shift and capture at each corner are committed, and `make handoff-timing` passes at every corner in every modelled mode, each port group reading the block's own
+slack to within 0.05 ps. Sign-off reads setup +0.624 ns and hold +0.041 ns (release 1.0: +0.703 and +0.054 ns),
+56.39 mW in func and 27.86 mW in shift, and passes drc, lvs, antenna, power, ir and 23 more checks in both variants.
+One check fails in both variants: sign-off's extraction reads one tie net of spare cells in two parts
+(`signoff/pending`, row `fte:parasitics`), so release 1.1 has not been made.
 
 ## Targets and results
 
@@ -53,24 +44,24 @@ so no final database of the present flow exists (run route-8).
 | Cells | about 31,000 (estimate) | 48,891 synthesized (34,953 logic, 6,533 flip-flops, 6,612 ties, 349 clock gates, 430 buffers, 14 macros) and 41,835 in sign-off's size check, with buffers, ties and macros aside (bound 93,000). `doc/plan.rst`, section Size, gives them by unit with the reasons | 02e7cf7, grt-11 (synthesis), 1f87792, signoff-2 (size check) |
 | Utilization | 52% | 51.5% placed (cells and macros over the core) | 02e7cf7, grt-11 |
 | Die area | 4,540,000 to 4,650,000 um² | 4,633,506 um² (3,019.20 x 1,534.68 um) | 02e7cf7, grt-11 |
-| Timing in every mode at both corners | met | met in every mode at the slow, typical and fast corners: setup +0.703 ns (slow, func and bist), +1.245 ns capture, +2.345 ns shift; hold +0.054 ns at the fast corner in every mode; recovery and removal met | c8c64ee, release-1 (route-6) |
+| Timing in every mode at both corners | met | met in every mode at the slow, typical and fast corners on sign-off's extraction: setup +0.624 ns (slow, func and bist), +0.725 ns capture, +2.669 ns shift; hold +0.041 ns at the fast corner in every mode (release 1.0: +0.703 and +0.054 ns); recovery and removal met | b7715b0, record-1 |
 | Setup at global route after repair | within 0.1 ns of met | on a fresh global route: func and bist +0.165 ns, shift +2.256 ns, capture +0.103 ns; hold at least +0.194 ns slow, +0.049 ns fast, every mode; no slew or load miss | 1d3e339, grt-13 |
-| Clock tree, register skew in a group | at most 0.30 ns | routed: 0.295, 0.409, 0.242 and 0.378 ns in groups 0 to 3 at the slow corner, 0.106 to 0.216 ns fast (open, `signoff/pending`: two clock nets run round a memory column's end, run skew-1; the present flow reads 0.215 to 0.308 ns at the slow corner on a fresh global route after the routed balance and up to 0.348 ns after the global-route stage's repair sessions, not yet routed, run skew-2; 0.323, 0.239, 0.216 and 0.383 ns on a fresh route of the candidate's global-route stage, run route-7; 0.205, 0.259, 0.198 and 0.232 ns on the routed candidate's extraction after the ECO stage's balance, before its hold rounds, run route-8); group means within 0.084 ns; clock-pin slew at most 0.115 ns (typical); port registers within their limits of the mean for every clock, and sign-off's clocks check passes | 8b5f2f2, route-6; c8c64ee, release-1; 9121901, skew-2 and route-7; 3c4254a, route-8 |
-| Static IR drop, each rail | 1.6% at measured power | 0.251% in func (53.5 mW) and 0.137% in shift (27.2 mW, the shift alone), worse rail, fed at the five taps only | c8c64ee, release-1 (route-6) |
-| Grid current density | under 56% of DCCURRENTDENSITY | 21.42% func, 12.25% shift (VDD, the worse rail) | c8c64ee, release-1 (route-6) |
-| Hold buffers | under 10% of cell area | 1.62% (962 `hold*` cells, 0.25% at macro inputs, none added by the ECO stage); `make check-hold-buffers` reads 3.43% because it also counts the clock tree's delay cells | 8b5f2f2, route-6 |
-| Scan chains | 16, balanced within 5% | 16, 404 to 412 flops (final database) | 8b5f2f2, route-6 |
+| Clock tree, register skew in a group | at most 0.30 ns | 0.206, 0.262, 0.198 and 0.233 ns in groups 0 to 3 at the slow corner, 0.134 to 0.169 ns typical, 0.106 to 0.130 ns fast, in func and shift on the final database with its extraction; `make check-clock-tree` passes in every mode and corner (release 1.0: 0.295, 0.409, 0.242 and 0.378 ns at the slow corner, open). Cause and fix: a driver on each side of a memory row, the tree balanced on a global route and once more on the extracted routes (runs skew-1, skew-2, route-8) | b7715b0, record-1 |
+| Static IR drop, each rail | 1.6% at measured power | 0.28% in func (56.39 mW) and 0.15% in shift (27.86 mW, the shift alone), worse rail, fed at the five taps only (release 1.0: 0.251% and 0.137% at 53.5 and 27.2 mW) | b7715b0, record-1 |
+| Grid current density | under 56% of DCCURRENTDENSITY | 20.44% func, 10.52% shift (the worse rail of each; `make check-current-density` on the sign-off runs' currents) | b7715b0, record-1 |
+| Hold buffers | under 10% of cell area | 1.79% (1,106 `hold*` cells, 17,848 um², 0.27% at macro inputs, from the ECO stage's last measure); `make check-hold-buffers` reads 4.38% because it also counts the clock tree's delay cells | b7715b0, record-1 |
+| Scan chains | 16, balanced within 5% | 16, 404 to 412 flops (final database) | b7715b0, record-1 |
 | Flip-flops a group | a quarter within 0.5% | 1,638, 1,631, 1,645, 1,617 (placed) | 02e7cf7, grt-11 |
-| Scan shift through all 16 chains, netlist | passes | 13,306 bits, 0 mismatches, phase right, no macro enabled; the six bring-up patterns, 39,613 bits, 0 mismatches (final netlist) | 8b5f2f2, route-6 netlist checks in signoff-4 and again in release-1 |
-| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,491 cycles, `bist_fail` low, fail register clear (final netlist) | 8b5f2f2, route-6 netlist checks in signoff-4 and again in release-1 |
-| Shift toggle activity | at most 25% an edge | 13.32% random patterns, 12.63% 0011 flush (final netlist) | 8b5f2f2, route-6 netlist checks in signoff-4 and again in release-1 |
-| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (final netlist, Icarus) | 8b5f2f2, route-6 netlist checks in signoff-4 and again in release-1 |
+| Scan shift through all 16 chains, netlist | passes | 13,306 bits, 0 mismatches, phase right, no macro enabled; the seven passes of the bring-up patterns, 39,613 bits, 0 mismatches (final netlist) | b7715b0, record-1 netlist checks |
+| Memory BIST on every macro, netlist | passes, fail register readable | done after 20,491 cycles, `bist_fail` low, fail register clear (final netlist) | b7715b0, record-1 netlist checks |
+| Shift toggle activity | at most 25% an edge | 13.60% random patterns, 12.53% 0011 flush, 17.21% the worst edge of the bring-up patterns (final netlist) | b7715b0, record-1 netlist checks |
+| Control outputs after reset, four-state | never unknown | none unknown in 42 samples (final netlist, Icarus) | b7715b0, record-1 netlist checks |
 | Global route overflow | none | 0 (17.7% of tracks used) | 1d3e339, grt-13 |
-| DRC | clean | clean, the kit's 590 rules (macros as black boxes; density and the kit's extra rules, which a release of this size leaves out, not checked), about 20 min | c8c64ee, release-1 (route-6) |
-| LVS | clean | clean, every pin and port on its net (macros as black boxes), about 22 min | c8c64ee, release-1 (route-6) |
-| Antenna | none | none (18 nets after detailed routing, mended by the ECO stage in one round) | c8c64ee, release-1 (route-6) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over; the worst memory input slew is `u_kdesc1.u_macro/A_MEN` at 0.253 ns against 0.476 ns (typical) | c8c64ee, release-1 (route-6) |
-| Whole sign-off run, both variants | SIGNOFF PASS | SIGNOFF PASS in `func` and `shift` with the release bars: 32 checks pass in each, frozen and levels not applicable | c8c64ee, release-1 (route-6) |
+| DRC | clean | clean, the kit's deck with its extra rules (macros as black boxes; density not checked), 94 min beside the other checks | b7715b0, record-1 |
+| LVS | clean | clean, every pin and port on its net (macros as black boxes) | b7715b0, record-1 |
+| Antenna | none | none (20 nets after detailed routing, mended by the ECO stage in its balance session) | b7715b0, record-1 |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over (sign-off's electrical check, 37 of 37 items in each variant) | b7715b0, record-1 |
+| Whole sign-off run, both variants | SIGNOFF PASS | SIGNOFF FAIL in `func` and `shift`: 28 checks pass in each; `parasitics` fails on one tie net of spare cells (open, `signoff/pending`), and `rebuilt` failed only on its stale pending row, now removed. Release 1.0 (c8c64ee) passed on route-6 | b7715b0, record-1 |
 
 The three mutants that survive at 0fb8bf9 change nothing that is seen at a port, for any inputs:
 
@@ -95,121 +86,24 @@ scan groups shifting on one edge, one bus stage dropped, BIST leaving the last e
 and a CONFIG packet applied at once. Each fails its run. The sixth, unstaggered group gates in the routed database,
 needs a full run and is planted only at a release: release-1 planted all six and each was caught (faults 6 of 6).
 
-`runs/runs.rst` has the table of runs. `runs/signoff.csv` holds route-6's main figures, written by the sign-off
-command itself: signoff-4's (`make signoff RECORD=1` at 8b5f2f2) for every figure but power, which that run could not
-measure, and power from a run of the power check alone with `--record` on the same layout (c8c64ee). Release-1 found
-all 22 figures within 2% of it.
+`runs/runs.rst` has the table of runs. `runs/signoff.csv` holds the candidate's main figures, written by the sign-off command itself in `make signoff
+RECORD=1` on record-1's final database (b7715b0); route-6's, which release 1.0 was judged against, are in its history
+at c8c64ee.
 
-The 20 worst hold endpoints of each mode at the fast corner on route-6's final database, with the flow's extraction
-(`make hold-endpoints`, 8b5f2f2). Sign-off's own extraction reads the worst at +0.054 ns in every mode (signoff-4).
+Hold on record-1's final database with the flow's extraction (`make hold-endpoints`, one session a mode and corner,
+b7715b0): the worst endpoint at the fast corner is `u_win3.u_macro/A_DIN[31]` from `u_lk.port_data_q[127]_reg` at
++0.013 ns in func and bist, and `u_lk.ring_q[479]_reg/SCD` at +0.023 ns in shift and capture; at the slow corner
++0.138 ns in every mode; no endpoint misses. Release 1.0 read +0.023 ns there on route-6 (8b5f2f2). The ECO stage
+leaves the func endpoint under its margin of 0.02 ns, since a buffer there would break its setup margin (run
+record-1). `doc/hold.rst` gives the endpoint tables of route-6; they have not been regenerated on record-1's layout.
 
-<details><summary>func: worst 0.023 ns</summary>
+## Release 1.1
 
-| Slack (ns) | Start | End |
-|---|---|---|
-| 0.023 | `u_merge.lk_x[5]_reg/Q` | `u_lk.incoming_x_q[5]_reg/D` |
-| 0.024 | `u_merge.lk_x[1]_reg/Q` | `u_lk.incoming_x_q[1]_reg/D` |
-| 0.025 | `u_merge.lk_x[10]_reg/Q` | `u_lk.incoming_x_q[10]_reg/D` |
-| 0.025 | `u_merge.lk_x[3]_reg/Q` | `u_lk.incoming_x_q[3]_reg/D` |
-| 0.026 | `u_merge.lk_x[6]_reg/Q` | `u_lk.incoming_x_q[6]_reg/D` |
-| 0.026 | `u_merge.lk_x[2]_reg/Q` | `u_lk.incoming_x_q[2]_reg/D` |
-| 0.030 | `u_merge.lk_x[0]_reg/Q` | `u_lk.incoming_x_q[0]_reg/D` |
-| 0.030 | `u_rescue.write_data[49]_reg/Q` | `u_kdesc1.u_macro/A_DIN[49]` |
-| 0.031 | `u_merge.lk_y[9]_reg/Q` | `u_lk.incoming_y_q[9]_reg/D` |
-| 0.036 | `u_lk.port_address_q[29]_reg/Q` | `u_win3.u_macro/A_ADDR[2]` |
-| 0.040 | `u_merge.lk_y[11]_reg/Q` | `u_merge.lk_hold_y[4]_reg/SCD` |
-| 0.040 | `u_tdesc1.rdata_q[15]_reg/Q` | `u_tdesc1.bist_sel_q_reg/SCD` |
-| 0.042 | `u_merge.lk_x[7]_reg/Q` | `u_lk.incoming_x_q[7]_reg/D` |
-| 0.042 | `u_merge.lk_x[8]_reg/Q` | `u_lk.incoming_x_q[8]_reg/D` |
-| 0.044 | `u_lk.u_solve.operand_ax_q[7]_reg/Q` | `u_lk.u_solve.coef_a_q[5]_reg/SCD` |
-| 0.046 | `u_merge.lk_x[9]_reg/Q` | `u_lk.incoming_x_q[9]_reg/D` |
-| 0.051 | `u_tdesc1.rdata_q[33]_reg/Q` | `u_tdesc1.bist_check_q_reg/SCD` |
-| 0.051 | `u_lk.load_context_d_q[1]_reg/Q` | `u_lk.load_context_d_q[2]_reg/D` |
-| 0.052 | `u_lk.row_target_q[2]_reg/Q` | `u_lk.row_target_q[4]_reg/D` |
-| 0.052 | `u_lk.g_template[0].g_pixel[1].stage_q[71]_reg/Q` | `u_lk.ring_q[202]_reg/SCD` |
-
-</details>
-
-<details><summary>bist: worst 0.023 ns</summary>
-
-| Slack (ns) | Start | End |
-|---|---|---|
-| 0.023 | `u_merge.lk_x[5]_reg/Q` | `u_lk.incoming_x_q[5]_reg/D` |
-| 0.024 | `u_merge.lk_x[1]_reg/Q` | `u_lk.incoming_x_q[1]_reg/D` |
-| 0.025 | `u_merge.lk_x[10]_reg/Q` | `u_lk.incoming_x_q[10]_reg/D` |
-| 0.025 | `u_merge.lk_x[3]_reg/Q` | `u_lk.incoming_x_q[3]_reg/D` |
-| 0.026 | `u_merge.lk_x[6]_reg/Q` | `u_lk.incoming_x_q[6]_reg/D` |
-| 0.026 | `u_merge.lk_x[2]_reg/Q` | `u_lk.incoming_x_q[2]_reg/D` |
-| 0.030 | `u_merge.lk_x[0]_reg/Q` | `u_lk.incoming_x_q[0]_reg/D` |
-| 0.030 | `u_rescue.write_data[49]_reg/Q` | `u_kdesc1.u_macro/A_DIN[49]` |
-| 0.031 | `u_merge.lk_y[9]_reg/Q` | `u_lk.incoming_y_q[9]_reg/D` |
-| 0.036 | `u_lk.port_address_q[29]_reg/Q` | `u_win3.u_macro/A_ADDR[2]` |
-| 0.040 | `u_merge.lk_y[11]_reg/Q` | `u_merge.lk_hold_y[4]_reg/SCD` |
-| 0.040 | `u_tdesc1.rdata_q[15]_reg/Q` | `u_tdesc1.bist_sel_q_reg/SCD` |
-| 0.042 | `u_merge.lk_x[7]_reg/Q` | `u_lk.incoming_x_q[7]_reg/D` |
-| 0.042 | `u_merge.lk_x[8]_reg/Q` | `u_lk.incoming_x_q[8]_reg/D` |
-| 0.044 | `u_lk.u_solve.operand_ax_q[7]_reg/Q` | `u_lk.u_solve.coef_a_q[5]_reg/SCD` |
-| 0.046 | `u_merge.lk_x[9]_reg/Q` | `u_lk.incoming_x_q[9]_reg/D` |
-| 0.051 | `u_tdesc1.rdata_q[33]_reg/Q` | `u_tdesc1.bist_check_q_reg/SCD` |
-| 0.051 | `u_lk.load_context_d_q[1]_reg/Q` | `u_lk.load_context_d_q[2]_reg/D` |
-| 0.052 | `u_lk.row_target_q[2]_reg/Q` | `u_lk.row_target_q[4]_reg/D` |
-| 0.052 | `u_lk.g_template[0].g_pixel[1].stage_q[71]_reg/Q` | `u_lk.ring_q[202]_reg/SCD` |
-
-</details>
-
-<details><summary>shift: worst 0.023 ns</summary>
-
-| Slack (ns) | Start | End |
-|---|---|---|
-| 0.023 | `u_merge.lk_x[5]_reg/Q` | `u_lk.incoming_x_q[5]_reg/D` |
-| 0.024 | `u_merge.lk_x[1]_reg/Q` | `u_lk.incoming_x_q[1]_reg/D` |
-| 0.025 | `u_merge.lk_x[10]_reg/Q` | `u_lk.incoming_x_q[10]_reg/D` |
-| 0.025 | `u_merge.lk_x[3]_reg/Q` | `u_lk.incoming_x_q[3]_reg/D` |
-| 0.026 | `u_merge.lk_x[6]_reg/Q` | `u_lk.incoming_x_q[6]_reg/D` |
-| 0.026 | `u_merge.lk_x[2]_reg/Q` | `u_lk.incoming_x_q[2]_reg/D` |
-| 0.030 | `u_merge.lk_x[0]_reg/Q` | `u_lk.incoming_x_q[0]_reg/D` |
-| 0.031 | `u_merge.lk_y[9]_reg/Q` | `u_lk.incoming_y_q[9]_reg/D` |
-| 0.040 | `u_merge.lk_y[11]_reg/Q` | `u_merge.lk_hold_y[4]_reg/SCD` |
-| 0.040 | `u_tdesc1.rdata_q[15]_reg/Q` | `u_tdesc1.bist_sel_q_reg/SCD` |
-| 0.042 | `u_merge.lk_x[7]_reg/Q` | `u_lk.incoming_x_q[7]_reg/D` |
-| 0.042 | `u_merge.lk_x[8]_reg/Q` | `u_lk.incoming_x_q[8]_reg/D` |
-| 0.044 | `u_lk.u_solve.operand_ax_q[7]_reg/Q` | `u_lk.u_solve.coef_a_q[5]_reg/SCD` |
-| 0.046 | `u_merge.lk_x[9]_reg/Q` | `u_lk.incoming_x_q[9]_reg/D` |
-| 0.051 | `u_tdesc1.rdata_q[33]_reg/Q` | `u_tdesc1.bist_check_q_reg/SCD` |
-| 0.051 | `u_lk.load_context_d_q[1]_reg/Q` | `u_lk.load_context_d_q[2]_reg/D` |
-| 0.052 | `u_lk.row_target_q[2]_reg/Q` | `u_lk.row_target_q[4]_reg/D` |
-| 0.052 | `u_lk.g_template[0].g_pixel[1].stage_q[71]_reg/Q` | `u_lk.ring_q[202]_reg/SCD` |
-| 0.054 | `u_merge.load_wdata[1]_reg/Q` | `u_rescue.write_addr[8]_reg/SCD` |
-| 0.054 | `u_merge.load_wdata[3]_reg/Q` | `u_rescue.write_data[1]_reg/SCD` |
-
-</details>
-
-<details><summary>capture: worst 0.023 ns</summary>
-
-| Slack (ns) | Start | End |
-|---|---|---|
-| 0.023 | `u_merge.lk_x[5]_reg/Q` | `u_lk.incoming_x_q[5]_reg/D` |
-| 0.024 | `u_merge.lk_x[1]_reg/Q` | `u_lk.incoming_x_q[1]_reg/D` |
-| 0.025 | `u_merge.lk_x[10]_reg/Q` | `u_lk.incoming_x_q[10]_reg/D` |
-| 0.025 | `u_merge.lk_x[3]_reg/Q` | `u_lk.incoming_x_q[3]_reg/D` |
-| 0.026 | `u_merge.lk_x[6]_reg/Q` | `u_lk.incoming_x_q[6]_reg/D` |
-| 0.026 | `u_merge.lk_x[2]_reg/Q` | `u_lk.incoming_x_q[2]_reg/D` |
-| 0.030 | `u_merge.lk_x[0]_reg/Q` | `u_lk.incoming_x_q[0]_reg/D` |
-| 0.031 | `u_merge.lk_y[9]_reg/Q` | `u_lk.incoming_y_q[9]_reg/D` |
-| 0.040 | `u_merge.lk_y[11]_reg/Q` | `u_merge.lk_hold_y[4]_reg/SCD` |
-| 0.040 | `u_tdesc1.rdata_q[15]_reg/Q` | `u_tdesc1.bist_sel_q_reg/SCD` |
-| 0.042 | `u_merge.lk_x[7]_reg/Q` | `u_lk.incoming_x_q[7]_reg/D` |
-| 0.042 | `u_merge.lk_x[8]_reg/Q` | `u_lk.incoming_x_q[8]_reg/D` |
-| 0.044 | `u_lk.u_solve.operand_ax_q[7]_reg/Q` | `u_lk.u_solve.coef_a_q[5]_reg/SCD` |
-| 0.046 | `u_merge.lk_x[9]_reg/Q` | `u_lk.incoming_x_q[9]_reg/D` |
-| 0.051 | `u_tdesc1.rdata_q[33]_reg/Q` | `u_tdesc1.bist_check_q_reg/SCD` |
-| 0.051 | `u_lk.load_context_d_q[1]_reg/Q` | `u_lk.load_context_d_q[2]_reg/D` |
-| 0.052 | `u_lk.row_target_q[2]_reg/Q` | `u_lk.row_target_q[4]_reg/D` |
-| 0.052 | `u_lk.g_template[0].g_pixel[1].stage_q[71]_reg/Q` | `u_lk.ring_q[202]_reg/SCD` |
-| 0.054 | `u_merge.load_wdata[1]_reg/Q` | `u_rescue.write_addr[8]_reg/SCD` |
-| 0.054 | `u_merge.load_wdata[3]_reg/Q` | `u_rescue.write_data[1]_reg/SCD` |
-
-</details>
+Release 1.1 has not been made. Its candidate (b7715b0) was built from an empty folder at fourteen threads and its
+record renewed (run record-1), but its sign-off ends in SIGNOFF FAIL in both variants on one net's parasitics
+(`signoff/pending`, `fte:parasitics`), so a release run with `RELEASE=1` cannot pass until that is mended. The
+release run is `make signoff RELEASE=1` (fourteen threads and seven cores a variant by default) in a fresh clone with
+an empty build folder; on this machine it takes about 6 h 50 min.
 
 ## Release 1.0
 
@@ -290,7 +184,7 @@ Each netlist check has its own target (`netlist-shift`, `netlist-bist`, `netlist
 OpenROAD, simulate it in Verilator with cell models from the kit's Liberty, and run the four-state check in Icarus with
 the kit's own cell models.
 Every register starts from a random value of `SEED` (default 1). The netlist figures in the targets table come from
-route-6's final database.
+record-1's final database.
 
 ## Hand-off views
 
