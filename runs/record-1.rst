@@ -178,6 +178,18 @@ synthesized cells      48,877          48,877          same synthesis
 
 The release run judges itself against this record, and ``excepted_endpoints`` must then read 296 exactly.
 
+The end of ``make signoff``'s table, which exited with status 1 (make: 2)::
+
+    signoff-func                 FAIL  SIGNOFF FAIL fte-func (not signed off): 28 passed; failed: parasitics, rebuilt; not applicable: lock, frozen, levels, record
+    signoff-shift                FAIL  SIGNOFF FAIL fte-shift (not signed off): 28 passed; failed: parasitics, rebuilt; not applicable: lock, frozen, levels, record
+    check-current-density        PASS  current density: 0 failed, 0 open
+    check-current-density-bad    PASS  check_current_density failed on ten times the current, as it must
+    make signoff: 15 passed, 0 open, 2 failed: exit 1
+
+Current density on the sign-off runs' currents reads 20.44% of the limit in func and 10.52% in shift (the worse rail
+of each). The run's checkout held the pending list of b7715b0, where ``fte:parasitics`` is not yet listed, so both
+variants count as failed, not open.
+
 What this run does not show
 ---------------------------
 
