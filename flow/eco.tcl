@@ -146,6 +146,23 @@ proc unwired_nets {} {
     return $unwired
 }
 
+# Signal nets whose wire the extraction reads as more than one piece.
+# The extraction orders each wire afresh and flags a net whose pins it
+# cannot reach from the driver over the wire. On record-1's layout the
+# tie net spare_inv_19_A, where a Via2 lands in the middle of a Metal3
+# segment beside a patch, extracted in two parts at every corner, and
+# sign-off's parasitics check failed on it, while drc, lvs and the
+# router's own check passed.
+proc broken_nets {} {
+    set broken {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net isDisconnected]} {
+            lappend broken $net
+        }
+    }
+    return $broken
+}
+
 if {$step eq "measure"} {
     # Count the nets without wire as routing violations, before the
     # antenna check gives them the wires of their global routes.
@@ -168,6 +185,18 @@ if {$step eq "measure"} {
     close $report
 
     extract_corners $from
+
+    # Count the nets that the extraction broke as routing violations, for
+    # the repair step to route again.
+    set broken [broken_nets]
+    set stream [open $build/reports/${from}_broken_nets.txt w]
+    foreach net $broken {
+        puts "net extracted in parts: [$net getName]"
+        puts $stream [$net getName]
+    }
+    close $stream
+    incr route_count [llength $broken]
+
     set hold [worst_hold]
     set setup [worst_setup]
     eco_report_groups $from
@@ -401,6 +430,20 @@ foreach net [unwired_nets] {
     lappend shorted $net
     puts "$stage: [$net getName] has no wire and is routed again"
 }
+# Nets that the measure step's extraction broke, routed again the same way.
+set stream [open $build/reports/${from}_broken_nets.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "net $name of ${from}_broken_nets.txt is not in the database"
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend shorted $net
+    puts "$stage: $name was extracted in parts and is routed again"
+}
+close $stream
 set touched [touched_nets $before $shorted]
 unroute $touched
 # Cells that the round added, moved or resized, for flow/eco.sh: a
@@ -437,10 +480,23 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route \
-    -droute_end_iter $route_iterations \
-    -output_drc $build/reports/${stage}_drc.rpt \
-    -verbose 1
+# Skip the router when the round left every net as it was: it would
+# spend a full pass and change nothing (record-1's rounds 9_1_func_2,
+# 9_2_bist_1 and 9_eco_1 took 16 to 18 minutes each and kept the DEF),
+# so the routes stay those of the database read. A violation left on
+# them still goes to the router, which repairs it in place.
+set stream [open $build/reports/${from}_drc.rpt]
+set violations [regexp -all -line {violation type:} [read $stream]]
+close $stream
+if {[llength $touched] == 0 && $violations == 0} {
+    file copy -force $build/reports/${from}_drc.rpt $build/reports/${stage}_drc.rpt
+    puts "$stage: no net to route again, detailed routing skipped"
+} else {
+    detailed_route \
+        -droute_end_iter $route_iterations \
+        -output_drc $build/reports/${stage}_drc.rpt \
+        -verbose 1
+}
 puts [format "%s took %.1f minutes with %d threads" $stage [expr {([clock seconds] - $start) / 60.0}] \
     $::env(THREADS)]
 
