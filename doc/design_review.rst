@@ -126,8 +126,9 @@ ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seve
      - With 256 lost tracks, rescue still needs about 110 tracks' worth of comparisons when LK has finished. If the
        next frame followed at once, its keypoints and descriptors overwrote the ones rescue was still reading, and
        the remaining tracks got plausible wrong positions.
-     - A FRAME_START is held until the previous trailer has left, so the block never holds two frames, and rescue
-       starts only after the frame's first WINDOW, when its keypoints and descriptors are complete.
+     - A FRAME_START is held until the previous trailer has entered the output buffer of the result stream, so the
+       block never works on two frames at once, and rescue starts only after the frame's first WINDOW, when its
+       keypoints and descriptors are complete.
      - Bench runs ``workload`` (frames back to back with many lost tracks) and ``backpressure``, checked against
        the reference model
    * - R14

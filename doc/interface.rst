@@ -83,10 +83,12 @@ A frame is sent as follows:
 3. N WINDOW packets, for tracks 0, 1, ..., N-1 in that order;
 4. FRAME_END, which closes the frame.
 
-N is at most 256 and K at most 512. A FRAME_START is held until the previous frame's trailer has left on the result
-stream. Note that a held packet is taken into the block's two-beat input buffer first, so ``s_axis_tready`` falls up
-to two beats after the held header, and this applies to every stall below. The block therefore never holds two frames, and the next frame's keypoints and descriptors can
-never overwrite data that the current frame still needs. You can send CONFIG packets at any point.
+N is at most 256 and K at most 512. A FRAME_START is held until the previous frame's trailer has entered the two-beat
+output buffer of the result stream, so that trailer and at most one result before it may still be waiting for
+``m_axis_tready``. Note that a held packet is taken into the block's two-beat input buffer first, so ``s_axis_tready``
+falls up to two beats after the held header, and this applies to every stall below. The block therefore never works on
+two frames at once, and the next frame's keypoints and descriptors can never overwrite data that the current frame
+still needs. You can send CONFIG packets at any point.
 
 The first WINDOW packet of a frame ends its keypoint and track loading. Rescue of a track starts only after that point,
 so it always compares against the frame's complete keypoint set. Keypoint and track entries that a frame does not send

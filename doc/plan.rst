@@ -95,8 +95,8 @@ Worst frame, start to trailer (estimate)        3,841 + 256 x 576 + (512 + 8)   
 The worst frame assumes that LK loses every track after its full 576 cycles and that rescue spends 8 cycles a track
 outside the comparisons (descriptor read and pipeline fill), which is an estimate. Rescue then needs 520 cycles a
 track, less than the LK unit's spacing of results, so LK sets the pace and the last lost track adds one rescue. The
-frame uses 63% of the frame budget. Because a FRAME_START is held until the previous trailer has left, frames never
-overlap and this is the whole cost.
+frame uses 63% of the frame budget. Because a FRAME_START is held until the previous trailer has entered the output
+buffer of the result stream, frames never overlap in the engine and this is the whole cost.
 
 The loader writes a window record in the cycles that the LK unit leaves free. While LK is busy it reads at most 10 words
 of each window memory in every slot of 64/``PIXEL_LANES`` cycles. The LK unit gives the loader a registered ready for
