@@ -273,7 +273,8 @@ LK unit and rescue unit on one track          The merger owns each track's state
                                               rescue to the rescue unit, so a track never has two owners.
 Results finishing out of order                The merger emits results strictly in track order, holding later ones.
 CONFIG packet mid-frame                       Written to the shadow set; applies from the next frame.
-``bist_start`` mid-frame                      The open frame is finished and its trailer leaves, then BIST runs. See
+``bist_start`` mid-frame                      The block finishes the open frame and waits until its trailer has
+                                              entered the output buffer of the result stream, then BIST runs. See
                                               Memory BIST.
 Output back-pressure                          Results wait in the block. The LK and rescue units finish their tracks,
                                               the input stalls when all eight slots are busy, and no result is lost.
@@ -310,11 +311,12 @@ A rising edge of ``bist_start`` requests a March C- test of all 14 SRAMs. ``bist
 so hold each level for at least three ``core_clk`` cycles. A rising edge counts only after the pin has been seen low
 following the end of a core reset, so a level held high through a reset starts nothing.
 
-On a request the block finishes the open frame, if any, waits until its trailer has left and then stops the input
-stream. The test then runs on the four memory groups in turn, ``bist_done`` rises at the end and stays high until the
-next request or core reset, and ``s_axis_tready`` returns. ``bist_fail`` rises at the first fault and stays high until
-a core reset, and it is final when ``bist_done`` rises, so a fault that only the last read finds is already shown. A 14-bit fail register, one bit a memory, can be read through the scan chains. The memories' contents are
-lost, so the next frame must be sent whole, as every frame is.
+On a request the block finishes the open frame, if any, waits until its trailer has entered the output buffer of the
+result stream and then stops the input stream. The test then runs on the four memory groups in turn, ``bist_done`` rises
+at the end and stays high until the next request or core reset, and ``s_axis_tready`` returns. ``bist_fail`` rises at
+the first fault and stays high until a core reset, and it is final when ``bist_done`` rises, so a fault that only the
+last read finds is already shown. A 14-bit fail register, one bit a memory, can be read through the scan chains. The
+memories' contents are lost, so the next frame must be sent whole, as every frame is.
 
 =====  ==========================================================================  ===============
 Group  Memories                                                                    Fail bits

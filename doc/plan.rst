@@ -429,14 +429,15 @@ measured on the random-pattern shift workload and on a 0011 chain flush.
 Memory BIST
 -----------
 
-A ``bist_start`` request waits until the open frame's trailer has left and the input has stopped. The controller then
-selects the BIST port of every wrapper and runs March C- on one group of macros at a time, with the keypoint positions
-in group 2 and the track table in group 3. March C- takes 10 operations a word, so a group of 512-word macros takes
-5,120 cycles and a run at least 20,480 cycles (about 180 us, an estimate that ignores the controller's own steps). Every
-wrapper registers the BIST select next to its macro, so the first operation follows the select by one cycle. Reads are
-checked two edges after their address, as in functional use. Each wrapper compares its own registered read data with
-the expected value, which it carries along with the read, and registers the result, so only a fail bit a memory
-crosses the die to the controller's 14-bit fail register. The fail register is on the scan chains.
+A ``bist_start`` request waits until the open frame's trailer has entered the output buffer of the result stream and the
+input has stopped. The controller then selects the BIST port of every wrapper and runs March C- on one group of macros
+at a time, with the keypoint positions in group 2 and the track table in group 3. March C- takes 10 operations a word,
+so a group of 512-word macros takes 5,120 cycles and a run at least 20,480 cycles (about 180 us, an estimate that
+ignores the controller's own steps). Every wrapper registers the BIST select next to its macro, so the first operation
+follows the select by one cycle. Reads are checked two edges after their address, as in functional use. Each wrapper
+compares its own registered read data with the expected value, which it carries along with the read, and registers the
+result, so only a fail bit a memory crosses the die to the controller's 14-bit fail register. The fail register is on
+the scan chains.
 
 Timing budgets
 --------------
