@@ -8,8 +8,9 @@ supply rail. What is seen at the ports is specified in the Gadulka-FTE interface
 derived in the Gadulka-FTE plan. This guide gives what the chip must provide around the block.
 
 The tables that carry layout, timing and power figures are generated into ``doc/integration/`` from the routed
-database and the sign-off reports, and each names the run that made it. The present tables come from the layout of
-route-6 (8b5f2f2) and the sign-off run release-1 on that layout (c8c64ee), release 1.0 (see Regenerating the tables).
+database and the sign-off reports, and each names the run that made it. The present tables come from the layout of run
+record-1 (b7715b0), except the power table, which still comes from the sign-off run release-1 on route-6's layout
+(c8c64ee), release 1.0 (see Regenerating the tables).
 
 Outline and pins
 ----------------
@@ -192,11 +193,12 @@ same corner (Clocks). The constraints apply each budget at the bus register whos
 with its late arrival for setup and its early arrival for hold, so the input arrivals are that register's late clock
 arrival plus 5.0 ns and its early clock arrival plus 0 ns.
 
-``bus_rst_n`` has the least setup slack of the west pins, because it also reaches the enable of the second stage's
-clock gate, which is clocked ahead of the stage's registers. The table is timed on the flow's own extraction, the one
-that the hand-off views use. The sign-off command times the same paths on its own extraction, and on route-4's layout
-it found the same worst pins with 0.01 to 0.09 ns more slack. These figures are the block alone against its budgets. No timing
-of the ISP, the block and the DRAM controller together has been run.
+``bus_in_valid`` has the least setup slack of the west pins and ``bus_rst_n`` the next, because each also reaches the
+enable of a clock gate (``bus_in_valid`` the first stage's, ``bus_rst_n`` both), which is clocked ahead of its stage's
+registers. The table is timed on the flow's own extraction, the one that the hand-off views use. The sign-off command
+times the same paths on its own extraction, and on route-4's layout it found the same worst pins with 0.01 to 0.09 ns
+more slack. These figures are the block alone against its budgets. No timing of the ISP, the block and the DRAM
+controller together has been run.
 
 Power
 -----

@@ -7,10 +7,10 @@ The registers fall in four clock groups of nearly equal size, and chains 4g to 4
 of the flops switch on one edge. The 14 SRAM macros are disabled in scan mode and are tested by the block's own March
 C- controller in functional mode, whose 14-bit fail register is read out through the chains.
 
-Chain figures in this guide come from the scan description ``doc/scan_chains.txt`` of route-6's routed database
-(built by ``make final`` at 6d92991, description committed at 8b5f2f2): 6,531 scan flops in chains of 404 to 412
-flops and one lockup latch. After any change of the layout, ``make scan-description`` writes the description of the
-new database, and the figures that follow from it change with it.
+Every figure in this guide comes from the layout of run record-1 (b7715b0), the layout of the committed hand-off
+views and of the scan description ``doc/scan_chains.txt``: 6,531 scan flops in chains of 404 to 412 flops and one
+lockup latch. After any change of the layout, ``make scan-description`` writes the description of the new database,
+and the figures that follow from it change with it.
 
 Test pins
 ---------
@@ -64,24 +64,27 @@ Tester timing
 
 The tester drives and strobes every pin on ``test_clk`` within 40% of its period (5.0 ns). The budgets count from the
 mean arrival of ``test_clk`` at the registers, not from the pin, so the windows at the pin move with the clock tree's
-insertion delay. On route-6's layout the sign-off timing (run signoff-4, 8b5f2f2) places that arrival 3.159 ns
-(early) to 3.495 ns (late) after the pin's rising edge at the slow corner and 1.280 to 1.416 ns at the fast corner.
-These are the arrivals at the register that the constraints take as the mean (``u_loader.entry3_q[43]_reg`` slow,
-``u_lk.track_q[5]_reg`` fast), as the hold and setup reports of ``shift`` and ``capture`` give them, with the same
-values in both modes. The timing checks of signoff-4, with every test pin at these budgets in ``shift`` and
-``capture``, passed at every corner. The run as a whole ended in SIGNOFF FAIL, because the checks that read route-6's
-final netlist stopped at a diode name beginning with a digit (the ECO stage names these diodes otherwise since
-bbd4520), and because a pending row no longer matched a failure. Neither touches these arrivals. A tester that must
-work at both corners therefore has these windows, counted from the rising edge at the ``test_clk`` pin:
+insertion delay. The hand-off constraints of ``shift`` and ``capture`` give that mean arrival as ``fte_mean_arrival``,
+3.985 ns after the pin's rising edge at the slow corner and 1.612 ns at the fast corner. The sign-off timing counts the
+budgets from the clock pin of the register nearest that mean, whose arrival the constraints' 5% derate moves to about
+3.79 ns (early) and 4.18 ns (late) at the slow corner and 1.53 and 1.69 ns at the fast corner. With every test pin at
+these budgets in ``shift`` and ``capture``, the sign-off timing of the layout passed at every corner, and under the
+hand-off constraints every port group reads positive slack in both modes at every corner (Gadulka-FTE integration guide,
+section Timing models). The sign-off run as a whole ended in SIGNOFF FAIL on the parasitics of one spare tie net, which
+touches no clock arrival. A tester that must work at both corners and under both timings has these windows, counted from
+the rising edge at the ``test_clk`` pin:
 
 =====================================  ===============  ===============================================================
 Event                                  Window           Reason
 =====================================  ===============  ===============================================================
-Inputs change                          3.159 to         No earlier than the slow corner's early arrival (hold at 0 ns),
-                                       6.416 ns         no later than the fast corner's late arrival plus 5.0 ns
-                                                        (setup)
-Outputs are valid                      10.995 to        From the slow corner's late arrival plus 7.5 ns until the fast
-                                       13.780 ns        corner's early arrival at the next edge
+Inputs change                          3.985 to         No earlier than the slow corner's mean arrival (hold at 0 ns),
+                                       6.612 ns         no later than the fast corner's mean arrival plus 5.0 ns
+                                                        (setup). The sign-off timing's window is about 0.2 ns
+                                                        wider at the start and 0.08 ns at the end.
+Outputs are valid                      11.68 to         From the slow corner's late arrival plus 7.5 ns until the fast
+                                       14.03 ns         corner's early arrival at the next edge. The hand-off
+                                                        constraints' window is about 0.2 ns wider at the start and
+                                                        0.08 ns at the end.
 =====================================  ===============  ===============================================================
 
 The bring-up patterns use a cycle of 12.5 ns that fits these windows:
@@ -96,6 +99,8 @@ Outputs strobed             7.0 ns     12.0 ns after it
 ==========================  =========  ==============================================================
 
 Each cycle thus strobes the outputs before its own clock edge, and sees the result of the edge of the cycle before.
+The inputs change 1.015 ns after the input window opens and 1.612 ns before it closes, and the strobe comes about
+0.32 ns after the outputs are valid and about 2.03 ns before they may change, so the cycle fits both windows.
 
 Entering and leaving scan mode
 ------------------------------
@@ -139,13 +144,12 @@ its first S - L shifts pass through it and leave at ``scan_out`` at the end of t
 bits on its last L shifts. Before the first shift of a load, ``scan_out[c]`` shows the flop at position L - 1. The flop
 at position p appears before the group's (L - p)-th shift, which is in the cycle of edge 4(L - p - 1) + g + 1. A flop
 marked ``inverted`` in the description holds the inverse of the bit that entered, and a chain marked inverted shows
-every bit inverted at ``scan_out``. No chain or flop of route-6's database is inverted.
+every bit inverted at ``scan_out``. No chain or flop of the layout is inverted.
 
-The supply grid is sized for a quarter of the flops switching on one edge. On route-6's netlist a random load toggles
-at most 13.32% of the flops on one edge (870 of 6,533) and a 0011 flush 12.63% (825), as measured by
-``make netlist-activity`` in the ``make signoff`` run of signoff-4 at 8b5f2f2. Fill the free bits of generated patterns
-with random or repeated values, and avoid long runs of alternating bits (0101), which toggle a whole group on every
-edge.
+The supply grid is sized for a quarter of the flops switching on one edge. On the final netlist a random load toggles at
+most 13.60% of the flops on one edge and a 0011 flush 12.53%, as measured by ``make netlist-activity`` in
+``make signoff``. Fill the free bits of generated patterns with random or repeated values, and avoid long runs of
+alternating bits (0101), which toggle a whole group on every edge.
 
 Capture
 -------
@@ -153,8 +157,8 @@ Capture
 A capture is a cycle with ``scan_en`` low and one ``test_clk`` pulse. With ``scan_en`` low every group gate is open,
 so all groups take their functional data on the same edge, and ``scan_phase`` reads 0. After the capture set
 ``scan_en`` high again, and the next edge shifts group 0. Never pulse ``test_clk`` while ``scan_en`` is low unless you
-mean to capture. With one capture cycle after each load, a pattern takes 1,649 cycles (20.6 us at 80 MHz) on route-6's
-chains, because the unload of each pattern overlaps the load of the next.
+mean to capture. With one capture cycle after each load, a pattern takes 1,649 cycles (20.6 us at 80 MHz), because
+the unload of each pattern overlaps the load of the next.
 
 Note these points when you generate capture patterns:
 
@@ -185,8 +189,8 @@ Where a chain passes from a flop on the ``bus_clk`` tree to a flop on the ``core
 The latch adds no shift, so positions and cycle counts are unchanged. The description lists each latch in chain order
 on a line that begins with ``-``.
 
-Route-6's database has one, ``scan_lockup_12`` in chain 12, between ``u_bus_stage.second_data_q[58]_reg`` (position
-289, bus tree) and ``u_lk.port_data_q[121]_reg`` (position 290, core tree).
+The layout has one, ``scan_lockup_12`` in chain 12, between ``u_bus_stage.second_valid_q_reg`` (position 289, bus
+tree) and ``u_lk.port_data_q[126]_reg`` (position 290, core tree).
 
 Memory BIST
 -----------
@@ -198,17 +202,17 @@ BIST runs March C- on the four groups of memories in turn, in functional mode wi
    ``core_rst_n`` rises, and ``bist_start`` must then be low for three more cycles before a rising edge counts.
 3. Raise ``bist_start`` and hold it for at least three ``core_clk`` cycles. If a frame is open, the block finishes it
    first. Without stream traffic the run starts a few cycles later.
-4. Wait for ``bist_done``. On route-6's netlist a run takes 20,491 ``core_clk`` cycles (178 us at 115 MHz), as
-   measured by ``make netlist-bist`` in signoff-4's ``make signoff`` at 8b5f2f2.
+4. Wait for ``bist_done``. On the final netlist a run takes 20,491 ``core_clk`` cycles (178 us at 115 MHz), as
+   measured by ``make netlist-bist``.
 5. Read ``bist_fail``. It is final when ``bist_done`` rises, and both pins are static while you read them.
 
-To see which memory failed, read the fail register through the chains without a reset, because a core reset clears
-it. Stop ``core_clk`` and ``bus_clk`` low, enter scan mode with ``scan_en`` low and no ``test_clk`` pulse, raise
-``scan_en`` and shift one load while you strobe ``scan_out``. Each ``fail_bit`` line of the description gives the bit's
-chain and position, and the rule under Shift gives the cycle. Fail bit 0 of route-6's database, for example, is at
-position 356 of chain 14 (group 3, 404 flops), so it appears in cycle 4 x 47 + 4 = 192. The BIST done flag
-``u_bist.done_q_reg`` is also on the chains, and reads 1 when the read-out is aligned. ``make netlist-bist`` runs BIST
-and reads the register in this way on the final netlist.
+To see which memory failed, read the fail register through the chains without a reset, because a core reset clears it.
+Stop ``core_clk`` and ``bus_clk`` low, enter scan mode with ``scan_en`` low and no ``test_clk`` pulse, raise ``scan_en``
+and shift one load while you strobe ``scan_out``. Each ``fail_bit`` line of the description gives the bit's chain and
+position, and the rule under Shift gives the cycle. Fail bit 0, for example, is at position 366 of chain 14 (group 3,
+404 flops), so it appears in cycle 4 x 37 + 4 = 152. The BIST done flag ``u_bist.done_q_reg`` is also on the chains, and
+reads 1 when the read-out is aligned. ``make netlist-bist`` runs BIST and reads the register in this way on the final
+netlist.
 
 =====  ==============  ==========================  =====
 Bit    Instance        Memory                      Group
@@ -270,9 +274,9 @@ Pattern                       Stream at ``scan_in``                            I
                                                                                wires
 ============================  ===============================================  ========================================
 
-For route-6's chains the file holds 6 patterns in 7 passes and 11,543 cycles (144 us at 80 MHz). Route-6's chains
-have the lengths of route-4's, for which the file was generated, so it was not regenerated, and
-``make netlist-patterns`` accepts it as made for route-6's database.
+For these chains the file holds 6 patterns in 7 passes and 11,543 cycles (144 us at 80 MHz). It was generated for an
+earlier layout whose chains have the same lengths, so it was not regenerated, and ``make netlist-patterns`` accepts it
+as made for this database.
 
 ``make netlist-patterns`` plays the file on the final netlist in the netlist bench, from registers that start at
 random values, and compares every strobe. It fails on a mismatch, on a wrong ``scan_phase``, on a macro enabled in any
@@ -281,20 +285,17 @@ chains than the database's, which must then be regenerated. ``make netlist-patte
 of the file with one expected bit inverted (``tests/cases/scan_patterns_bad/flip.txt`` names it), where it must report
 exactly that bit, and on a netlist whose group gates all open on every edge.
 
-The figures below come from ``make netlist-checks`` and ``make netlist-checks-bad`` on route-6's ``final.odb`` with
-two threads, run by ``make signoff`` at 8b5f2f2 for signoff-4, where both passed every check (6 of 6 each). The
-pattern checks are part of both targets. In that run Verilator took about 2.5 minutes to build the netlist bench, and
-the pattern run took about 3 s after it (read from the times of the build and log files, while the sign-off command
-ran beside them). The netlist bench has no cell or wire delays, so it checks the order of events in each cycle but not
-the tester windows, which rest on the sign-off timing alone.
+The figures below come from ``make netlist-checks`` and ``make netlist-checks-bad`` on ``final.odb``, run by
+``make signoff``, where both passed every check (6 of 6 each, 34 minutes for both with their builds). The pattern
+checks are part of both targets. The netlist bench has no cell or wire delays, so it checks the order of events in
+each cycle but not the tester windows, which rest on the static timing alone.
 
 ===============================  ==================================================================================
 Check                            Result
 ===============================  ==================================================================================
-``make netlist-patterns``        PASS. 11,543 cycles, 39,613 chain bits and 158,572 ``scan_out`` strobes compared
-                                 with no mismatch, ``scan_phase`` right in every cycle, no macro enabled. The
-                                 worst shift edge toggles 1,133 of 6,533 flops (17.34%), on the ``chain_code``
-                                 unload.
+``make netlist-patterns``        PASS. 11,543 cycles and 39,613 chain bits compared with no mismatch,
+                                 ``scan_phase`` right in every cycle, no macro enabled. The worst shift edge
+                                 toggles 17.21% of the flops.
 ``make netlist-patterns-bad``    PASS. The inverted bit (cycle 7,000, ``scan_out[12]``) is the one mismatch, and
-                                 the netlist with unstaggered groups fails with 81,816 mismatches.
+                                 the netlist with unstaggered groups fails.
 ===============================  ==================================================================================
