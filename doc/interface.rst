@@ -90,17 +90,17 @@ falls up to two beats after the held header, and this applies to every stall bel
 two frames at once, and the next frame's keypoints and descriptors can never overwrite data that the current frame
 still needs. You can send CONFIG packets at any point.
 
-The first WINDOW packet of a frame ends its keypoint and track loading. Rescue of a track starts only after that point,
-so it always compares against the frame's complete keypoint set. Keypoint and track entries that a frame does not send
-hold stale data from an earlier frame and are used as they are: send every keypoint index below K and every track id
-below N.
+The first WINDOW packet of a frame, even one that is dropped or cut, ends its keypoint and track loading. Rescue of a
+track starts only after that point, so it always compares against the frame's complete keypoint set. Keypoint and track
+entries that a frame does not send hold stale data from an earlier frame and are used as they are: send every keypoint
+index below K and every track id below N.
 
 Configuration
 ~~~~~~~~~~~~~
 
 A CONFIG packet writes a shadow set of settings. A further CONFIG packet overwrites the shadow set. The shadow set
 becomes active when the next FRAME_START is accepted, so a frame always runs on one set of settings, and a CONFIG packet
-sent inside frame f applies from frame f+1. A CONFIG packet never stalls the stream.
+sent inside frame f applies from frame f+1. A CONFIG packet never stalls the stream, except during a BIST run.
 
 ==============  ======  =======  ===========================================================================
 Field           Bits    Reset    Meaning
@@ -227,28 +227,30 @@ Bits      Field              Trailer beat
 ========  =================  ==========================================================
 [15:0]    frame id
 [24:16]   track count        N as used
-[32:25]   error count        packets dropped or cut in this frame, saturating at 255
+[32:25]   error count        malformed packets in this frame, one each, saturating at 255
 [63:33]   zero
 ========  =================  ==========================================================
 
 Errors
 ~~~~~~
 
-The block drops a malformed packet, counts it in the frame's error count and carries on. Errors are counted from the
-accepted FRAME_START to the accepted FRAME_END. Errors outside a frame are not counted.
+The block drops, cuts or uses a malformed packet as listed below, counts it once in the frame's error count and carries
+on. Errors are counted from the accepted FRAME_START to the accepted FRAME_END. Errors outside a frame are not counted.
 
-- An unknown packet type (0, 7 to 15): the packet is dropped.
+- An unknown packet type (0, 7 to 15): the packet, up to and including its ``s_axis_tlast`` beat, is dropped.
 - A KEYPOINT with index at or above K, or a TRACK with id at or above N: the packet is dropped.
 - A KEYPOINT or TRACK after the frame's first WINDOW: the packet is dropped.
 - A WINDOW whose track id is not the next expected one: the packet is dropped. Tracks whose window never arrives are
   handed to the rescue unit when FRAME_END arrives.
-- N above 256 or K above 512 in FRAME_START: the count is taken as 256 or 512 and the error is counted.
+- N above 256, K above 512 or both in FRAME_START: each count above its limit is taken as 256 or 512, and the error
+  is counted.
 - A FRAME_START inside an open frame, or a KEYPOINT, TRACK, WINDOW or FRAME_END outside one: the packet is dropped. Only
   the first case is counted.
 - ``s_axis_tlast`` before a packet's last beat: the packet is cut and counted. A cut WINDOW leaves its track expected,
   so you can send it again. The memory words that a cut KEYPOINT or TRACK wrote are undefined.
-- No ``s_axis_tlast`` on a packet's last beat: the following beats up to and including the next ``s_axis_tlast`` are
-  dropped, and the error is counted once.
+- No ``s_axis_tlast`` on a packet's last beat: the packet is used (a FRAME_START opens its frame and a FRAME_END
+  closes it), and the following beats up to and including the next ``s_axis_tlast`` are dropped. The error is counted
+  once, in the frame that the packet opens, closes or lies in.
 
 Shared resources
 ----------------
@@ -285,12 +287,12 @@ Resets
 
 ``core_rst_n`` resets the whole core domain: every control register is cleared at once, ``s_axis_tready`` and
 ``m_axis_tvalid`` go low, an open frame is abandoned, a BIST run is aborted and ``bist_done`` and ``bist_fail`` are
-cleared. The configuration returns to its reset values. SRAM contents are kept but are not used by later frames without
-being loaded again. The release passes a two-flop synchronizer and then one register in each region of the block, so
-every core register leaves reset on the same edge, the third ``core_clk`` edge after ``core_rst_n`` rises (the fourth
-when the synchronizer's first stage resolves late). ``s_axis_tready`` rises no earlier than the edge after that, so no
-transfer is taken before the whole core is out of reset. Hold ``core_rst_n`` low for at least 3 ``core_clk`` cycles.
-A core reset leaves the bus stages untouched.
+cleared. The configuration returns to its reset values. SRAM contents are kept. As after any frame, the next frame must
+send every entry that it uses. The release passes a two-flop synchronizer and then one register in each region of the
+block, so every core register leaves reset on the same edge, the third ``core_clk`` edge after ``core_rst_n`` rises (the
+fourth when the synchronizer's first stage resolves late). ``s_axis_tready`` rises no earlier than the edge after that,
+so no transfer is taken before the whole core is out of reset. Hold ``core_rst_n`` low for at least 3 ``core_clk``
+cycles. A core reset leaves the bus stages untouched.
 
 ``bus_rst_n`` is sampled on ``bus_clk``. While it is low at a rising edge, both stages' valid flags clear, so
 ``bus_out_valid`` is low after that edge and a beat presented with ``bus_in_valid`` in that cycle is dropped. Its
@@ -313,7 +315,8 @@ following the end of a core reset, so a level held high through a reset starts n
 
 On a request the block finishes the open frame, if any, waits until its trailer has entered the output buffer of the
 result stream and then stops the input stream. The test then runs on the four memory groups in turn, ``bist_done`` rises
-at the end and stays high until the next request or core reset, and ``s_axis_tready`` returns. ``bist_fail`` rises at
+at the end and stays high until the next request or core reset, and ``s_axis_tready`` returns. The input stream stops
+for the whole run, CONFIG packets included. A run keeps the active and the shadow configuration. ``bist_fail`` rises at
 the first fault and stays high until a core reset, and it is final when ``bist_done`` rises, so a fault that only the
 last read finds is already shown. A 14-bit fail register, one bit a memory, can be read through the scan chains. The
 memories' contents are lost, so the next frame must be sent whole, as every frame is.
