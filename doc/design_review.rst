@@ -331,11 +331,11 @@ ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seve
      - Bench runs ``resets_min``, ``resets_sweep`` and ``shift``
    * - R39
      - minor
-     - The bench's 131,574 cycles a frame is about 514 a track, below the rescue unit's 520, which seems to
+     - The bench's 131,574 cycles a frame is about 514 a track, below the rescue unit's 529, which seems to
        contradict the plan's claim that LK sets the pace of a worst frame.
      - None needed. The sustained workload converges in fewer than five iterations on most levels, so it is not
-       the worst frame, whose estimate of about 152,000 cycles assumes 576 cycles a track.
-     - Bench run ``workload`` (``FIGURE frame_cycles`` against 239,583)
+       the worst frame, which assumes 576 cycles a track and takes 152,845 cycles.
+     - Bench run ``workload`` (``FIGURE frame_cycles`` against 239,583) and run rescue-1 (the worst frame)
    * - R40
      - serious
      - Spare scan flip-flops left off the chains with their clock pins tied would fail the scan description ("scan

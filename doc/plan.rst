@@ -56,11 +56,12 @@ Throughput
 ~~~~~~~~~~
 
 An LK iteration covers the 64 template pixels in 64/``PIXEL_LANES`` cycles, and each level adds as many cycles of
-Hessian set-up. At four lanes a track on which every level runs five iterations takes 3 x (16 + 5 x 16) = 288 cycles,
-and the specification's 300 cycles at four lanes scale inversely with the lane count, to 400 at three lanes and 600 at
-two. The cycles a track therefore meet the bound at every lane count, and the lane count is chosen by size: it is the
-one whose synthesized netlist comes nearest the planned 31,000 cells. Above four lanes a footprint needs two words of
-one window memory in one cycle, so ``PIXEL_LANES`` is limited to 2 to 4.
+Hessian set-up. At four lanes a track on which every level runs five iterations takes 3 x (16 + 5 x 16) = 288 cycles.
+Cycles a track are the spacing of results on the sustained run. A single track spends about twice that in the LK unit,
+because two tracks are interleaved. The specification's 300 cycles at four lanes scale inversely with the lane count, to
+400 at three lanes and 600 at two. The cycles a track therefore meet the bound at every lane count, and the lane count
+is chosen by size: it is the one whose synthesized netlist comes nearest the planned 31,000 cells. Above four lanes a
+footprint needs two words of one window memory in one cycle, so ``PIXEL_LANES`` is limited to 2 to 4.
 
 The lanes lie beside their window memories, and the accumulators and the solver lie east of the channel, so the lanes'
 products are added and registered once before they are accumulated. A slot's sums are then final in the sixth cycle
@@ -89,14 +90,22 @@ Cycles available a frame                        115 MHz / (8 cameras x 60 frames
 LK load of a full frame                         256 tracks x 576                          147,456
 Rescue load, worst frame                        256 lost tracks x 512 keypoints           131,072
 Loading before the first WINDOW, worst frame    1 + 512 x 5 + 256 x 5 beats               3,841
-Worst frame, start to trailer (estimate)        3,841 + 256 x 576 + (512 + 8)             about 152,000
+Worst frame, start to trailer                   3,841 + 256 x 576 + 300 + 1,666           about 153,300
 ==============================================  ========================================  ============
 
-The worst frame assumes that LK loses every track after its full 576 cycles and that rescue spends 8 cycles a track
-outside the comparisons (descriptor read and pipeline fill), which is an estimate. Rescue then needs 520 cycles a
-track, less than the LK unit's spacing of results, so LK sets the pace and the last lost track adds one rescue. The
-frame uses 63% of the frame budget. Because a FRAME_START is held until the previous trailer has entered the output
-buffer of the result stream, frames never overlap in the engine and this is the whole cost.
+The worst frame has LK lose every track after its full 576 cycles, with every keypoint a candidate. LK's last result
+then comes about 300 cycles after 3,841 + 256 x 576, because LK starts only when the first window record is whole and
+its two interleaved tracks finish in pairs, 160 cycles apart. The rescue unit takes K + 9 cycles a track: one to take
+the track, K comparisons, five to drain the pipeline and three to read the best keypoint's position and report. The
+merger hands it the next waiting lost track 7 to 9 cycles after the report, so rescue takes at most K + 17 cycles a
+track (run rescue-1), 529 at K = 512. That is less than the LK unit's spacing of results, so LK sets the pace. A track
+that LK loses while the rescue unit is idle waits for the rescue scan, which checks the tracks in turn, passes those
+that LK still owns and gets a check at least once in three cycles, so that wait is at most about 3 x 256 = 768 cycles.
+The first track of the last pair can wait so long, and the second then waits for its rescue, so the frame ends up
+to 768 + 2 x 529 - 160 = 1,666 cycles after LK's last result. In run rescue-1 such a frame took 152,845 cycles,
+1,251 of them after LK's last result, and it uses 64% of the frame budget. Because a FRAME_START is held until the
+previous trailer has entered the output buffer of the result stream, frames never overlap in the engine and this is the
+whole cost.
 
 The loader writes a window record in the cycles that the LK unit leaves free. While LK is busy it reads at most 10 words
 of each window memory in every slot of 64/``PIXEL_LANES`` cycles. The LK unit gives the loader a registered ready for

@@ -248,6 +248,10 @@ record-1     b7715b0   GDS, sign-off   +0.624    0          +0.041     0        
                                                                                         0.198 to 0.262 ns; 995,184 um²
                                                                                         cells; parasitics fails on
                                                                                         one spare tie net
+rescue-1     231297a   bench on the    not run   not run    not run    not run   not    rescue K + 17 cycles a track
+                       RTL                                                       run    at most; worst frame 152,845
+                                                                                        cycles, the last lost track
+                                                                                        waiting 722 for the scan
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -326,3 +330,5 @@ Records:
   detailed routing at eight and six threads, and the ECO stage's balance and the two faults of its first round.
 - ``record-1.rst``: the candidate of release 1.1 built from an empty folder at the release's thread count, its
   stage digests beside route-8's builds, its ECO stage, and its record run.
+- ``rescue-1.rst``: the rescue unit's cycles a track outside the comparisons, the merger's hand-over and the rescue
+  scan's wait, measured on the RTL with frames whose tracks all go to rescue and with the plan's worst frame.
