@@ -98,7 +98,9 @@ then comes about 300 cycles after 3,841 + 256 x 576, because LK starts only when
 its two interleaved tracks finish in pairs, 160 cycles apart. The rescue unit takes K + 9 cycles a track: one to take
 the track, K comparisons, five to drain the pipeline and three to read the best keypoint's position and report. The
 merger hands it the next waiting lost track 7 to 9 cycles after the report, so rescue takes at most K + 17 cycles a
-track (run rescue-1), 529 at K = 512. That is less than the LK unit's spacing of results, so LK sets the pace. A track
+track (run rescue-1), 529 at K = 512. A frame whose tracks all go to rescue adds about 6 cycles from FRAME_END to
+the first rescue and up to 52 from the last report to the trailer, so that run's frame of 20 such tracks took K + 18.5
+cycles a track. That is less than the LK unit's spacing of results, so LK sets the pace. A track
 that LK loses while the rescue unit is idle waits for the rescue scan, which checks the tracks in turn, passes those
 that LK still owns and gets a check at least once in three cycles, so that wait is at most about 3 x 256 = 768 cycles.
 The first track of the last pair can wait so long, and the second then waits for its rescue, so the frame ends up
