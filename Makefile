@@ -63,8 +63,20 @@ $(BUILD)/inputs/%.md5: FORCE
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
 # stages
-$(BUILD)/synth.v: $(BUILD)/inputs/synth.md5
+# Synthesis keeps the date of synth.v when it writes the same netlist, so
+# that a change of the RTL or the script that leaves the netlist as it was
+# redoes no later stage.
+$(BUILD)/synth.v: $(BUILD)/synth.done ;
+
+$(BUILD)/synth.done: $(BUILD)/inputs/synth.md5
+	@if [ -f $(BUILD)/synth.v ]; then cp -p $(BUILD)/synth.v $(BUILD)/synth.v.last; fi
 	$(YOSYS) -c flow/synth.tcl -q -l $(BUILD)/logs/1_synth.log
+	@if cmp -s $(BUILD)/synth.v $(BUILD)/synth.v.last; then \
+	    touch -r $(BUILD)/synth.v.last $(BUILD)/synth.v; \
+	    echo "synthesis wrote the netlist that the later stages were built from"; \
+	fi
+	@rm -f $(BUILD)/synth.v.last
+	@touch $@
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(BUILD)/inputs/floorplan.md5
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
