@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .PHONY: grt-timing route-detours clock-arrivals all synth floorplan scan pdn gplace place cts grt route eco final picture ci-place \
         check-floorplan check-floorplan-bad spare-list place-pictures check-clock-tree check-clock-tree-bad early \
         clean-flow check-hold-buffers check-hold-buffers-bad \
-        check-current-density check-current-density-bad handoff signoff FORCE
+        check-current-density check-current-density-bad handoff signoff lanes FORCE
 
 export RTL
 
@@ -247,6 +247,11 @@ early: $(BUILD)/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# sustained workload at two, three and four pixel lanes against 1200 / lanes
+# cycles a track, each build in build/lanes
+lanes:
+	bash tb/lanes.sh
 
 # hold buffers under a tenth of the cell area, on the final database
 check-hold-buffers:
