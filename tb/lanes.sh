@@ -8,7 +8,7 @@ lanes=(${LANES:-2 3 4})
 out=${OUT:-build/lanes}
 jobs=${JOBS:-2}
 run_seconds=${RUN_SECONDS:-300}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
 # read the RTL, the bench and the workload run from design.json
@@ -72,7 +72,7 @@ for count in "${lanes[@]}"; do
             if [ "$(grep -cE "$default" "$file")" -ne 1 ] || [ "$(diff "$file" "$dir/fte_top.v" | grep -c '^>')" -gt 1 ] \
                     || ! grep -qE "^\s*parameter integer PIXEL_LANES = $count\s*$" "$dir/fte_top.v"; then
                 echo "lanes $count: the PIXEL_LANES default of rtl/fte_top.v was not found"
-                table+=("$count - $((1200 / count)) no_build FAIL")
+                table+=("$count|-|$((1200 / count))|no build|FAIL")
                 failures=$((failures + 1))
                 continue 2
             fi
@@ -91,7 +91,7 @@ for count in "${lanes[@]}"; do
             > "$dir/verilator.log" 2>&1; then
         tail -20 "$dir/verilator.log"
         echo "lanes $count: build failed after $((SECONDS - start)) s, see $dir/verilator.log"
-        table+=("$count - $((1200 / count)) no_build FAIL")
+        table+=("$count|-|$((1200 / count))|no build|FAIL")
         failures=$((failures + 1))
         continue
     fi
@@ -117,13 +117,13 @@ for count in "${lanes[@]}"; do
     bound=$((1200 / count))
     if [ "$(wc -w <<< "$track")" -ne 1 ]; then
         echo "lanes $count: FIGURE track_cycles missing or unparsed"
-        table+=("$count - $bound ${verdict// /_} FAIL")
+        table+=("$count|-|$bound|$verdict|FAIL")
         failures=$((failures + 1))
         continue
     fi
     if [ "$seen" != "$count" ]; then
         echo "lanes $count: the bench measured ${seen:-no} lanes"
-        table+=("$count $track $bound ${verdict// /_} FAIL")
+        table+=("$count|$track|$bound|$verdict|FAIL")
         failures=$((failures + 1))
         continue
     fi
@@ -149,15 +149,15 @@ for count in "${lanes[@]}"; do
         result=FAIL
         failures=$((failures + 1))
     fi
-    table+=("$count $track $bound ${verdict// /_} ${result// /_}")
+    table+=("$count|$track|$bound|$verdict|$result")
 done
 
 # figures against the bounds
 echo
 printf '%-6s %-13s %-6s %-22s %s\n' lanes track_cycles bound bench verdict
 for row in "${table[@]}"; do
-    read -r count track bound verdict result <<< "$row"
-    printf '%-6s %-13s %-6s %-22s %s\n' "$count" "$track" "$bound" "${verdict//_/ }" "${result//_/ }"
+    IFS='|' read -r count track bound verdict result <<< "$row"
+    printf '%-6s %-13s %-6s %-22s %s\n' "$count" "$track" "$bound" "$verdict" "$result"
 done
 if [ "$failures" -gt 0 ]; then
     echo "FAIL lanes: $failures of ${#lanes[@]} lane counts failed, $open_items open"
