@@ -57,7 +57,11 @@ committed) showed this::
 
 ``LANES=5 make lanes`` stops at the build on the LK unit's elaboration check (``%Error-USERERROR: rtl/fte_lk.v:42:13:
 PIXEL_LANES must be 2, 3 or 4``). With the bench's usual ``-Wno-fatal`` Verilator only warns there, and the bench
-then runs on a five-lane design, so the script makes that message an error.
+then runs on a five-lane design, so the script makes that message an error. A scratch copy of the checkout whose
+workload entry in design.json points the bench at a missing case folder fails on the figure::
+
+    lanes 2:   BENCH FAIL: 3 errors
+    lanes 2: FIGURE track_cycles missing or unparsed
 
 The bench
 ---------

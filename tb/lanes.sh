@@ -10,6 +10,16 @@ jobs=${JOBS:-2}
 run_seconds=${RUN_SECONDS:-300}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
+if [ ${#lanes[@]} -eq 0 ]; then
+    echo "FAIL lanes: no lane count given"
+    exit 1
+fi
+for count in "${lanes[@]}"; do
+    if ! [[ $count =~ ^[1-9]$ ]]; then
+        echo "FAIL lanes: lane count '$count' is not a number from 1 to 9"
+        exit 1
+    fi
+done
 
 # read the RTL, the bench and the workload run from design.json
 read_design() {
@@ -107,6 +117,8 @@ for count in "${lanes[@]}"; do
     echo "lanes $count: ran in $((SECONDS - start)) s, exit status $status"
     if [ "$status" -eq 124 ]; then
         verdict="timed out"
+    elif [ "$status" -ne 0 ]; then
+        verdict="exit status $status"
     elif [[ $verdict != "BENCH PASS" && $verdict != BENCH\ FAIL* ]]; then
         verdict="no verdict"
     fi
@@ -130,7 +142,7 @@ for count in "${lanes[@]}"; do
     within=$(awk -v track="$track" -v count="$count" 'BEGIN { print (track * count <= 1200.0) ? 1 : 0 }')
 
     # The bench's own limit fails a miss, so a listed miss allows that error alone.
-    errors=$(grep -c 'ERROR' "$dir/workload.log")
+    errors=$(sed -n 's/^BENCH FAIL: \([0-9]*\) errors$/\1/p' "$dir/workload.log")
     limit_errors=$(grep -c 'ERROR track_cycles .* is above .*, the limit at' "$dir/workload.log")
     listed=0
     grep -qx "$count" <<< "$pending" && listed=1
@@ -142,7 +154,7 @@ for count in "${lanes[@]}"; do
             failures=$((failures + 1))
         fi
     elif [ "$within" -eq 0 ] && [ "$listed" -eq 1 ] && [[ $verdict == BENCH\ FAIL* ]] \
-            && [ "$errors" -eq 1 ] && [ "$limit_errors" -eq 1 ]; then
+            && [ "$errors" = 1 ] && [ "$limit_errors" -eq 1 ]; then
         result="OPEN (lanes_track_cycles_$count)"
         open_items=$((open_items + 1))
     else
