@@ -41,7 +41,7 @@ At f7ea75d, on the RTL and bench of 231297a, ``make lanes`` exits 1 at four lane
     4      480.0         300    BENCH FAIL: 1 errors   FAIL
     FAIL lanes: 1 of 3 lane counts failed, 0 open
 
-Each build takes about 64 s and each run 7 to 11 s, about 3.5 minutes in all. At 78c7745 the miss is listed in
+Each build takes 60 to 70 s and each run 7 to 12 s, 3.5 to 4 minutes in all. From 78c7745 on the miss is listed in
 ``signoff/pending`` as ``lanes_track_cycles_4``, so the step that continuous integration runs prints it as open and
 passes::
 
