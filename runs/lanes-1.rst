@@ -73,24 +73,52 @@ spacing from track 8 to track 30 of both frames. These tracks run five iteration
 windows waits for the slot of the track eight before it, and the span covers an even number of tracks, so both
 interleaved contexts count equally. The bench therefore already catches the four-lane miss and was not changed.
 
-Cause
------
+Cause and mend
+--------------
 
 The workload's results leave as the LK unit finishes each track. At four lanes a slot is 16 cycles, and the decision
-whether a context iterates in its next slot falls in the cycle in which the solver reports that context's last
-iteration. The context then still reads as waiting, and its next slot stays idle. That costs one slot before every
-iteration after a level's first, 12 slots of 16 cycles a track: 288 + 192 = 480. At three and two lanes the decision
-comes later in the slot (cycles 18 of 22 and 28 of 32), so those counts keep the plan's figures. The mend belongs to
-the LK unit's slot schedule.
+whether a context iterates in its next slot fell in the cycle in which the solver reported that context's last
+iteration. The context then still read as waiting, and its next slot stayed idle. That cost one slot before every
+iteration after a level's first, 12 slots of 16 cycles a track: 288 + 192 = 480. At three and two lanes the
+iteration decision comes later in the slot (cycles 18 of 22 and 28 of 32), so those counts kept the plan's figures.
 
-=====  =====  ============================  ============================  ===============================
-Lanes  Bound  track_cycles, 231297a         frame_cycles, 231297a         Plan's lane table (sizing-1)
-=====  =====  ============================  ============================  ===============================
-2      600    576.0                         131,575                       576.0, 131,574
-3      400    396.0                         93,619                        396.0, 92,013
-4      300    480.0 (miss)                  110,839                       288.0, 69,684
-=====  =====  ============================  ============================  ===============================
+Commit 2bc1366 mends the LK unit's slot schedule. Its solver reports in the cycle that forms each outcome where a
+decision would otherwise fall in the report's cycle (three and four lanes), and two lanes elaborate as before.
+``make lanes`` on a scratch merge of 31cd554 and 2bc1366 (12b25c5, not committed) meets every bound, and the row
+that is still listed then fails as it must::
+
+    lanes 4:   frame 0: results of tracks 8 to 30 every 288.0 cycles
+    lanes 4:   frame 1: results of tracks 8 to 30 every 288.0 cycles
+    lanes 4:   FIGURE track_cycles 288.0
+    lanes 4:   FIGURE frame_cycles 69337
+    lanes 4:   FIGURE pixel_lanes 4
+    lanes 4:   BENCH PASS
+    lanes 4: pending row lanes_track_cycles_4: nothing fails under it, remove the row
+
+    lanes  track_cycles  bound  bench                  verdict
+    2      576.0         600    BENCH PASS             PASS
+    3      396.0         400    BENCH PASS             PASS
+    4      288.0         300    BENCH PASS             FAIL (stale row)
+    FAIL lanes: 1 of 3 lane counts failed, 0 open
+
+With the row taken out of that scratch merge::
+
+    4      288.0         300    BENCH PASS             PASS
+    PASS lanes: 3 lane counts run, 0 open items listed in signoff/pending
+
+The ``lanes_track_cycles_4`` row must therefore leave ``signoff/pending`` together with the mend.
+
+=====  =====  ========================  ========================  ========================  ========================
+Lanes  Bound  track_cycles, 231297a     track_cycles, 2bc1366     frame_cycles, 231297a     frame_cycles, 2bc1366
+=====  =====  ========================  ========================  ========================  ========================
+2      600    576.0                     576.0                     131,575                   131,575
+3      400    396.0                     396.0                     93,619                    92,002
+4      300    480.0 (miss)              288.0                     110,839                   69,337
+=====  =====  ========================  ========================  ========================  ========================
+
+The plan's lane table, from run sizing-1 at 13017f9, gives 576.0, 396.0 and 288.0 cycles a track and 131,574, 92,013
+and 69,684 cycles a frame.
 
 Not run: the bench's other eleven runs, coverage and mutants at three and four lanes, synthesis at three and four
 lanes, and any netlist. The script does not judge ``frame_cycles``, whose bound of 239,583 cycles every count meets.
-The three-lane ``frame_cycles`` differs from the plan's lane table by 1,606 cycles and was not examined.
+The frame figures' differences from the plan's table were not examined.
