@@ -68,8 +68,8 @@ The bench
 
 The bench finds the lane count at the ports, from the phase at which the results of nine lone tracks leave within
 the LK unit's span of 16, 22 or 32 cycles. At four lanes their cycles in a span of 32 fall at two phases (1 and 17),
-so the 16-cycle span of four lanes is found and the bench applies the bound of 300 cycles itself. The figure is the mean result
-spacing from track 8 to track 30 of both frames. These tracks run five iterations on every level, each of their
+so the 16-cycle span of four lanes is found and the bench applies the bound of 300 cycles itself. The figure is the
+mean result spacing from track 8 to track 30 of both frames. These tracks run five iterations on every level, each of their
 windows waits for the slot of the track eight before it, and the span covers an even number of tracks, so both
 interleaved contexts count equally. The bench therefore already catches the four-lane miss and was not changed.
 
