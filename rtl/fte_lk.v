@@ -58,6 +58,22 @@ module fte_lk #(
     localparam integer ITER_DECIDE = SLOT - 4;
     localparam integer NEXT_ROWS = SLOT - 3;
 
+    // The solver works on a slot during the next one, starting in cycle
+    // SOLVE_START, and reports a set-up in SETUP_REPORT and an iteration in
+    // ITER_REPORT. Its reports are registered unless a decision would fall
+    // in the cycle of a registered iteration report. They then leave in
+    // the cycle that forms them.
+    localparam integer SOLVE_START = 4;
+    localparam integer EARLY_REPORT = (SETUP_DECIDE == SOLVE_START + 8 || ITER_DECIDE == SOLVE_START + 8) ? 1 : 0;
+    localparam integer SETUP_REPORT = SOLVE_START + 4 - EARLY_REPORT;
+    localparam integer ITER_REPORT = SOLVE_START + 8 - EARLY_REPORT;
+
+    generate
+        if (SETUP_DECIDE < SETUP_REPORT || PARAM_CYCLE < ITER_REPORT || ITER_DECIDE <= ITER_REPORT) begin : g_schedule_check
+            $error("a slot decision comes before the solver's report");
+        end
+    endgenerate
+
     localparam [1:0] MODE_IDLE = 2'd0;
     localparam [1:0] MODE_SETUP = 2'd1;
     localparam [1:0] MODE_ITER = 2'd2;
@@ -275,8 +291,28 @@ module fte_lk #(
 
     wire        setup_cycle = (cycle_q == SETUP_DECIDE);
     wire        iter_cycle = (cycle_q == ITER_DECIDE);
-    wire        left_window = other_run & (other_need == NEED_ITER) & ~other_inside;
-    wire        available = ~other_run | (other_need == NEED_FINISH) | left_window;
+    wire        left_window;
+    wire        available;
+
+    // A set-up decision in the cycle of a set-up report applies the report
+    // itself. At four lanes it comes before an iteration's report, so a
+    // context whose level ends early or whose patch leaves its window idles
+    // for one slot.
+    generate
+        if (SETUP_DECIDE == SETUP_REPORT) begin : g_setup_report
+            wire report = event_valid & (event_context == other);
+            wire report_lost = report & (event_kind == EVENT_SETUP_LOST);
+            wire report_iter = report & (event_kind == EVENT_SETUP_OK);
+            wire run = other_run & ~report_lost;
+
+            assign left_window = run & ((other_need == NEED_ITER) | report_iter) & ~other_inside;
+            assign available = ~run | (other_need == NEED_FINISH) | left_window;
+        end else begin : g_setup_state
+            assign left_window = other_run & (other_need == NEED_ITER) & ~other_inside;
+            assign available = ~other_run | (other_need == NEED_FINISH) | left_window;
+        end
+    endgenerate
+
     wire        accept = setup_cycle & available & issue_valid_i;
     wire        level_setup = setup_cycle & ~accept & other_run & (other_need == NEED_SETUP);
     wire        setup_lost = setup_cycle & left_window;
@@ -1120,11 +1156,13 @@ module fte_lk #(
     // solver
 
     // The solver takes its start a cycle before the sums are final.
-    wire        start = (cycle_q == 6'd4) & (prev_mode_q != MODE_IDLE);
+    wire        start = (cycle_q == SOLVE_START) & (prev_mode_q != MODE_IDLE);
     wire        init = slot_end & plan_new_q[owner_next];
 
     // The solver is clocked in group 2 to balance the scan groups.
-    fte_lk_solve u_solve (
+    fte_lk_solve #(
+        .EARLY_REPORT (EARLY_REPORT)
+    ) u_solve (
         .clk_i           (group_clk_i[2]),
         .rst_n_i         (rst_n_i),
         .test_enable_i   (test_enable_i),

@@ -1,6 +1,8 @@
 // LK solver
 
-module fte_lk_solve (
+module fte_lk_solve #(
+    parameter integer EARLY_REPORT = 0
+) (
     input  wire               clk_i,
     input  wire               rst_n_i,
     input  wire               test_enable_i,
@@ -461,40 +463,83 @@ module fte_lk_solve (
     wire [15:0] tracked_y = {position_y, 4'd0} + {{4{new_dy[11]}}, new_dy};
     wire        sad_lost = residual_q > {2'b00, cfg_sad_i, 8'h00};
 
-    always @(posedge clk_i or negedge rst_n_i) begin
-        if (!rst_n_i) begin
-            event_o <= 1'b0;
-            event_context_o <= 1'b0;
-            event_kind_o <= EVENT_SETUP_OK;
-            result_x_o <= 16'd0;
-            result_y_o <= 16'd0;
-        end else begin
-            event_o <= setup_done | update_now;
-            event_context_o <= ctx;
-            result_x_o <= {position_x, 4'd0};
-            result_y_o <= {position_y, 4'd0};
-            if (in_setup) begin
-                event_kind_o <= determinant_bad ? EVENT_SETUP_LOST : EVENT_SETUP_OK;
-            end else if (!level_end) begin
-                event_kind_o <= EVENT_CONTINUE;
-            end else if (level != 2'd0) begin
-                event_kind_o <= EVENT_LEVEL;
-            end else if (sad_lost) begin
-                event_kind_o <= EVENT_SAD_LOST;
-            end else begin
-                event_kind_o <= EVENT_TRACKED;
-                result_x_o <= tracked_x;
-                result_y_o <= tracked_y;
-            end
-        end
-    end
+    // An early report leaves in the cycle that forms it, and the level,
+    // count and delta views then show that cycle's update.
+    generate
+        if (EARLY_REPORT != 0) begin : g_report_early
+            wire       level_down = level_end && level != 2'd0;
+            wire [1:0] updated_level = level_down ? level - 2'd1 : level;
+            wire [2:0] updated_count = level_down ? 3'd0 : new_count;
+            wire [11:0] updated_dx = level_down ? next_level_dx : new_dx;
+            wire [11:0] updated_dy = level_down ? next_level_dy : new_dy;
 
-    // per-context views
-    assign level_o = level_q;
-    assign last_o[0] = (count_q[2:0] + 3'd1) >= max_iter;
-    assign last_o[1] = (count_q[5:3] + 3'd1) >= max_iter;
-    assign delta_x_o = delta_x_q;
-    assign delta_y_o = delta_y_q;
+            always @* begin
+                event_o = setup_done | update_now;
+                event_context_o = ctx;
+                result_x_o = {position_x, 4'd0};
+                result_y_o = {position_y, 4'd0};
+                if (in_setup) begin
+                    event_kind_o = determinant_bad ? EVENT_SETUP_LOST : EVENT_SETUP_OK;
+                end else if (!level_end) begin
+                    event_kind_o = EVENT_CONTINUE;
+                end else if (level != 2'd0) begin
+                    event_kind_o = EVENT_LEVEL;
+                end else if (sad_lost) begin
+                    event_kind_o = EVENT_SAD_LOST;
+                end else begin
+                    event_kind_o = EVENT_TRACKED;
+                    result_x_o = tracked_x;
+                    result_y_o = tracked_y;
+                end
+            end
+
+            for (c = 0; c < 2; c = c + 1) begin : g_view
+                wire       update = update_now & (ctx == c);
+                wire [2:0] count_view = update ? updated_count : count_q[3*c +: 3];
+
+                assign level_o[2*c +: 2] = update ? updated_level : level_q[2*c +: 2];
+                assign last_o[c] = (count_view + 3'd1) >= max_iter;
+                assign delta_x_o[12*c +: 12] = update ? updated_dx : delta_x_q[12*c +: 12];
+                assign delta_y_o[12*c +: 12] = update ? updated_dy : delta_y_q[12*c +: 12];
+            end
+        end else begin : g_report_registered
+            always @(posedge clk_i or negedge rst_n_i) begin
+                if (!rst_n_i) begin
+                    event_o <= 1'b0;
+                    event_context_o <= 1'b0;
+                    event_kind_o <= EVENT_SETUP_OK;
+                    result_x_o <= 16'd0;
+                    result_y_o <= 16'd0;
+                end else begin
+                    event_o <= setup_done | update_now;
+                    event_context_o <= ctx;
+                    result_x_o <= {position_x, 4'd0};
+                    result_y_o <= {position_y, 4'd0};
+                    if (in_setup) begin
+                        event_kind_o <= determinant_bad ? EVENT_SETUP_LOST : EVENT_SETUP_OK;
+                    end else if (!level_end) begin
+                        event_kind_o <= EVENT_CONTINUE;
+                    end else if (level != 2'd0) begin
+                        event_kind_o <= EVENT_LEVEL;
+                    end else if (sad_lost) begin
+                        event_kind_o <= EVENT_SAD_LOST;
+                    end else begin
+                        event_kind_o <= EVENT_TRACKED;
+                        result_x_o <= tracked_x;
+                        result_y_o <= tracked_y;
+                    end
+                end
+            end
+
+            // per-context views
+            assign level_o = level_q;
+            assign last_o[0] = (count_q[2:0] + 3'd1) >= max_iter;
+            assign last_o[1] = (count_q[5:3] + 3'd1) >= max_iter;
+            assign delta_x_o = delta_x_q;
+            assign delta_y_o = delta_y_q;
+        end
+    endgenerate
+
     assign position_x_o = position_x_q;
     assign position_y_o = position_y_q;
 
