@@ -65,23 +65,32 @@ footprint needs two words of one window memory in one cycle, so ``PIXEL_LANES`` 
 
 The lanes lie beside their window memories, and the accumulators and the solver lie east of the channel, so the lanes'
 products are added and registered once before they are accumulated. A slot's sums are then final in the sixth cycle
-of the next slot, and the solver starts in its fifth, one cycle later than without that register. The solver's result
-still comes before the next decision, so the cycles a track do not change (run crossings-2).
+of the next slot, and the solver starts in its fifth (cycle 4, counting from 0). It reports a set-up's outcome four
+cycles after its start and an iteration's eight cycles after, from registers. The decisions for the next slot stand at
+fixed distances before the slot's end, because the template preload and the tile-row reads follow them: the set-up
+decision in cycle ``SLOT`` - ``PRELOAD`` - 4, the next slot's parameters in ``SLOT`` - 5 and the iteration decision in
+``SLOT`` - 4, where ``SLOT`` is 64/``PIXEL_LANES`` rounded up. At two lanes every decision comes after both reports.
+At three and four lanes a decision would fall in the cycle of a registered report, so there the solver reports each
+outcome in the cycle that forms it, one cycle earlier, and an elaboration check holds every decision at or after the
+report that it reads. At four lanes the set-up decision (cycle 7) still comes before an iteration's report (cycle 11),
+so a context whose level ends early or whose patch leaves its window is idle for one slot. The sustained workload,
+whose levels all run five iterations, is not slowed by it.
 
 =======  ==================  ============  ================  ================  ===================
 Lanes    Cells synthesized   LK logic      Cycles a track    Scaled to four    Cycles a frame
                                            (bench)           lanes             (bench)
 =======  ==================  ============  ================  ================  ===================
-2        42,332              21,891        576.0             288.0             131,574
-3        49,219              28,333        396.0             297.0             92,013
-4        50,015              28,711        288.0             288.0             69,684
+2        48,877              25,808        576.0             288.0             131,575
+3        55,744              32,300        396.0             297.0             92,002
+4        56,687              32,823        288.0             288.0             69,337
 =======  ==================  ============  ================  ================  ===================
 
 The cells are those that sign-off's size check counts in the synthesized netlist (logic, flip-flops, tie cells and
-clock gates), and the cycles come from the sustained workload run, both from run sizing-1 at commit 13017f9. Every
-count meets both throughput bounds, and two lanes come nearest 31,000 cells, so ``PIXEL_LANES`` is 2. The synthesized
-size is still above the specification's estimate, mainly because the LK unit needs about 22,000 logic cells at two
-lanes against the 8,000 to 12,000 that the estimate allowed for it. `Size`_ gives the count of the frozen RTL.
+clock gates), and the cycles come from the sustained workload run of the bench built at each lane count
+(``make lanes``), both from run lanes-1 at commit 04b6e13. Every count meets both throughput bounds, and two lanes come
+nearest 31,000 cells, so ``PIXEL_LANES`` is 2 (run sizing-1 chose it so on earlier RTL). The synthesized size is still
+above the specification's estimate, mainly because the LK unit needs about 26,000 logic cells at two lanes against
+the 8,000 to 12,000 that the estimate allowed for it. `Size`_ gives the count of the frozen RTL.
 
 ==============================================  ========================================  ============
 Figure                                          Derivation                                Cycles

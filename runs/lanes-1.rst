@@ -13,7 +13,7 @@ own verdict. A build or run that fails, a time-out and a missing or unparsed fig
 Runs
 ----
 
-At f7ea75d, on the RTL and bench of 231297a, ``make lanes`` exits 1 at four lanes::
+At 743bd50, on the RTL and bench of 231297a, ``make lanes`` exits 1 at four lanes::
 
     lanes 2: built in 60 s
     lanes 2:   FIGURE track_cycles 576.0
@@ -41,7 +41,7 @@ At f7ea75d, on the RTL and bench of 231297a, ``make lanes`` exits 1 at four lane
     4      480.0         300    BENCH FAIL: 1 errors   FAIL
     FAIL lanes: 1 of 3 lane counts failed, 0 open
 
-Each build takes 60 to 70 s and each run 7 to 12 s, 3.5 to 4 minutes in all. From 78c7745 on the miss is listed in
+Each build takes 60 to 70 s and each run 7 to 12 s, 3.5 to 4 minutes in all. From 794c995 on the miss is listed in
 ``signoff/pending`` as ``lanes_track_cycles_4``, so the step that continuous integration runs prints it as open and
 passes::
 
@@ -82,43 +82,54 @@ iteration. The context then still read as waiting, and its next slot stayed idle
 iteration after a level's first, 12 slots of 16 cycles a track: 288 + 192 = 480. At three and two lanes the
 iteration decision comes later in the slot (cycles 18 of 22 and 28 of 32), so those counts kept the plan's figures.
 
-Commit 2bc1366 mends the LK unit's slot schedule. Its solver reports in the cycle that forms each outcome where a
-decision would otherwise fall in the report's cycle (three and four lanes), and two lanes elaborate as before.
-``make lanes`` on a scratch merge of 31cd554 and 2bc1366 (12b25c5, not committed) meets every bound, and the row
-that is still listed then fails as it must::
+Commit b59d146 mends the LK unit's slot schedule. Its solver reports in the cycle that forms each outcome where a
+decision would otherwise fall in the report's cycle (three and four lanes), and two lanes elaborate as before: ``make
+synth`` writes the same netlist byte for byte as for the RTL of 231297a (md5 bd28b482ef721692d5b6f89f4c7c8212). On a
+scratch merge of that mend with the listed row still in ``signoff/pending`` the row failed as it must::
+
+    4      288.0         300    BENCH PASS             FAIL (stale row)
+    FAIL lanes: 1 of 3 lane counts failed, 0 open
+
+Commit 04b6e13 takes the row out, and ``make lanes`` there meets every bound::
 
     lanes 4:   frame 0: results of tracks 8 to 30 every 288.0 cycles
     lanes 4:   frame 1: results of tracks 8 to 30 every 288.0 cycles
     lanes 4:   FIGURE track_cycles 288.0
     lanes 4:   FIGURE frame_cycles 69337
-    lanes 4:   FIGURE pixel_lanes 4
     lanes 4:   BENCH PASS
-    lanes 4: pending row lanes_track_cycles_4: nothing fails under it, remove the row
 
     lanes  track_cycles  bound  bench                  verdict
     2      576.0         600    BENCH PASS             PASS
     3      396.0         400    BENCH PASS             PASS
-    4      288.0         300    BENCH PASS             FAIL (stale row)
-    FAIL lanes: 1 of 3 lane counts failed, 0 open
-
-With the row taken out of that scratch merge::
-
     4      288.0         300    BENCH PASS             PASS
     PASS lanes: 3 lane counts run, 0 open items listed in signoff/pending
 
-The ``lanes_track_cycles_4`` row must therefore leave ``signoff/pending`` together with the mend.
-
 =====  =====  ========================  ========================  ========================  ========================
-Lanes  Bound  track_cycles, 231297a     track_cycles, 2bc1366     frame_cycles, 231297a     frame_cycles, 2bc1366
+Lanes  Bound  track_cycles, 231297a     track_cycles, 04b6e13     frame_cycles, 231297a     frame_cycles, 04b6e13
 =====  =====  ========================  ========================  ========================  ========================
 2      600    576.0                     576.0                     131,575                   131,575
 3      400    396.0                     396.0                     93,619                    92,002
 4      300    480.0 (miss)              288.0                     110,839                   69,337
 =====  =====  ========================  ========================  ========================  ========================
 
-The plan's lane table, from run sizing-1 at 13017f9, gives 576.0, 396.0 and 288.0 cycles a track and 131,574, 92,013
-and 69,684 cycles a frame.
+Synthesis at each count (``make synth PIXEL_LANES=N BUILD=build/lanes_synthN``) and sign-off's size check on each
+netlist (``signoff run signoff/fte.toml --only size -D flow=build/lanes_synthN``, two lanes from ``make synth`` in
+``build/flow``) at 04b6e13 give the plan's lane table::
 
-Not run: the bench's other eleven runs, coverage and mutants at three and four lanes, synthesis at three and four
-lanes, and any netlist. The script does not judge ``frame_cycles``, whose bound of 239,583 cycles every count meets.
+    lanes 2   figures: synth_cells=48877    u_lk logic 25808
+    lanes 3   figures: synth_cells=55744    u_lk logic 32300
+    lanes 4   figures: synth_cells=56687    u_lk logic 32823
+
+Run sizing-1 at 13017f9, on earlier RTL, had given 576.0, 396.0 and 288.0 cycles a track and 131,574, 92,013 and
+69,684 cycles a frame, and the plan's lane table now gives this run's figures.
+
+Two weaknesses stay at three and four lanes, outside the sustained workload, and are listed in ``signoff/pending``
+(``lanes_schedule``). At four lanes the set-up decision (cycle 7) comes before an iteration's report (cycle 11), so a
+context whose level ends early or whose patch leaves its window is idle for one slot. The bench's ``edge`` run, whose
+exits part expects a result every 8 slots, fails at three lanes (197.1 to 179.1 cycles against 176) and at four
+(207.1 to 181.7 against 128), with the idle slots waiting for a track. Both were seen with the bench built at those
+counts by hand, and ``make lanes`` runs only the workload.
+
+Not run: the bench's other eleven runs, coverage and mutants at three and four lanes, and any netlist at three or four
+lanes. The script does not judge ``frame_cycles``, whose bound of 239,583 cycles every count meets.
 The frame figures' differences from the plan's table were not examined.
