@@ -252,6 +252,12 @@ rescue-1     231297a   bench on the    not run   not run    not run    not run  
                        RTL                                                       run    at most; worst frame 152,845
                                                                                         cycles, the last lost track
                                                                                         waiting 722 for the scan
+lanes-1      231297a,  bench on the    not run   not run    not run    not run   not    cycles a track 576.0, 396.0,
+             04b6e13   RTL at 2, 3                                               run    480.0 at two, three and four
+                       and 4 lanes                                                      lanes before the LK slot
+                                                                                        mend, 576.0, 396.0, 288.0
+                                                                                        after; 48,877, 55,744 and
+                                                                                        56,687 cells synthesized
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -332,3 +338,5 @@ Records:
   stage digests beside route-8's builds, its ECO stage, and its record run.
 - ``rescue-1.rst``: the rescue unit's cycles a track outside the comparisons, the merger's hand-over and the rescue
   scan's wait, measured on the RTL with frames whose tracks all go to rescue and with the plan's worst frame.
+- ``lanes-1.rst``: the sustained workload built at two, three and four pixel lanes (``make lanes``), which missed 300
+  cycles a track at four lanes until the LK unit's slot schedule was mended, and the lane table's synthesis.

@@ -36,7 +36,7 @@ One check fails in both variants: sign-off's extraction reads one tie net of spa
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Cycles a tracked feature at four lanes | at most 300 | 288.0 (576.0 at two lanes, bench) | 7d6452a, CI |
+| Cycles a tracked feature at four lanes | at most 300 | 288.0 with the bench built at four lanes (`make lanes`); 576.0 of 600 at two lanes, the laid-out count, and 396.0 of 400 at three | 04b6e13, lanes-1 |
 | Cycles a 256-track frame | at most 239,583 | 131,575 at two lanes | 7d6452a, CI |
 | Bench runs | all pass | 17 of 17 items, 22.2 s of RTL simulation against the 40 s allowed (26.2 s for the bench of 6215b61 on the same machine), with `patience` 2 for loaded machines | 0fb8bf9, CI |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20; the survivors 95, 100 and 109 cannot change a port (below) | 0fb8bf9, CI |
@@ -145,7 +145,7 @@ IHP SG13G2 kit under `$PDK_ROOT`, Python 3 (standard library only), a Tcl 8.6 sh
 ## Use
 
 The test command is `bash .ci/run`. It runs the sign-off command on the lock, the design description, the bench and
-the coverage and the mutants, the flow through placement with its constraint, macro and supply checks, the sign-off command's early
+the coverage and the mutants, the sustained workload at two, three and four pixel lanes (`make lanes`), the flow through placement with its constraint, macro and supply checks, the sign-off command's early
 run on the placed database, and the floorplan and scan check, and it closes with a count of passed and failed steps.
 
 | Command | What it does |
@@ -176,6 +176,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | `python3 scripts/scan_patterns.py` | regenerates the scan load and unload patterns in `tests/cases/scan_patterns` from `doc/scan_chains.txt` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/fte.toml --only bench --out build/bench` | the bench on the RTL |
+| `make lanes` | the bench's sustained workload built at two, three and four pixel lanes in `build/lanes`, with cycles a track against 600, 400 and 300 (`LANES` picks the counts) |
 
 `build/` is best made a link to a folder under `/var/cache`. A stage reruns when the content of its inputs changes.
 
@@ -260,4 +261,7 @@ at both corners with no slew or load miss and no overflow. At that commit synthe
 2,978.88 x 1,489.32 um (die 3,019.20 x 1,534.68 um). It had been frozen at fddc910 and opened again for the change to
 two pixel lanes, the registers at the crossings between units, the reset release by region, the registered lane sum,
 the LK solver's multiply-accumulate and divider steps in modules of their own, and the merger's owner read a cycle
-ahead. The bench's coverage (90% of lines and branches) and the mutants run in CI on every change.
+ahead. The LK unit's slot schedule changed at b59d146 for three and four lanes, where the solver now reports each
+outcome in the cycle that forms it. At two lanes that RTL elaborates as before, and `make synth` writes the same netlist as before the change
+(231297a) byte for byte, so the layout stands. The bench's coverage (90% of lines and branches) and the mutants run in
+CI on every change.
