@@ -130,6 +130,12 @@ exits part expects a result every 8 slots, fails at three lanes (197.1 to 179.1 
 (207.1 to 181.7 against 128), with the idle slots waiting for a track. Both were seen with the bench built at those
 counts by hand, and ``make lanes`` runs only the workload.
 
+The workload regenerated with ``max_iter`` 2 (into the build folder, not committed) gives 192.0 cycles a track at four
+lanes before the mend and 189.8 after, against 144 by 3 x (16 + 2 x 16) and within the bound of 300. Its idle slots
+all wait for the loader to bring a track, none for an iteration, so there the loader sets the pace. The solver's early
+reports at three and four lanes add combinational paths (the solver to its done registers, the determinant to
+``issue_ready``), and no layout at those counts has been timed.
+
 Not run: the bench's other eleven runs, coverage and mutants at three and four lanes, and any netlist at three or four
 lanes. The script does not judge ``frame_cycles``, whose bound of 239,583 cycles every count meets.
 The frame figures' differences from the plan's table were not examined.
