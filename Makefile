@@ -39,7 +39,7 @@ INPUTS_place     := flow/detail_place.tcl flow/rebuffer_chains.tcl $(FUNC_SDC) $
 INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_sides.tcl flow/rebuffer_chains.tcl $(CONSTRAINTS) $(SETTINGS)
 INPUTS_grt       := flow/grt_balance.tcl flow/clock_balance.tcl flow/global_route.tcl flow/grt_repair.tcl flow/clock_routing.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_route     := flow/detail_route.tcl flow/clock_routing.tcl $(SETTINGS)
-INPUTS_eco       := flow/eco.sh flow/eco.tcl flow/eco_balance.tcl flow/clock_routing.tcl $(CONSTRAINTS) $(SETTINGS)
+INPUTS_eco       := flow/eco.sh flow/eco.tcl flow/eco_balance.tcl flow/spef_parts.py flow/clock_routing.tcl $(CONSTRAINTS) $(SETTINGS)
 INPUTS_final     := flow/final.tcl flow/stream_gds.py $(SETTINGS)
 
 # Repair sessions after the first global route, each on a fresh global

@@ -146,23 +146,6 @@ proc unwired_nets {} {
     return $unwired
 }
 
-# Signal nets whose wire the extraction reads as more than one piece.
-# The extraction orders each wire afresh and flags a net whose pins it
-# cannot reach from the driver over the wire. On record-1's layout the
-# tie net spare_inv_19_A, where a Via2 lands in the middle of a Metal3
-# segment beside a patch, extracted in two parts at every corner, and
-# sign-off's parasitics check failed on it, while drc, lvs and the
-# router's own check passed.
-proc broken_nets {} {
-    set broken {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net isDisconnected]} {
-            lappend broken $net
-        }
-    }
-    return $broken
-}
-
 if {$step eq "measure"} {
     # Count the nets without wire as routing violations, before the
     # antenna check gives them the wires of their global routes.
@@ -186,13 +169,18 @@ if {$step eq "measure"} {
 
     extract_corners $from
 
-    # Count the nets that the extraction broke as routing violations, for
-    # the repair step to route again.
-    set broken [broken_nets]
+    # Count the nets whose extraction falls in parts as routing violations,
+    # for the repair step to route again. On record-1's layout the tie net
+    # spare_inv_19_A, where a Via2 lands in the middle of a Metal3 segment
+    # beside a patch, extracted in two parts at every corner, and sign-off's
+    # parasitics check failed on it while drc, lvs and the router's own
+    # check passed. The database's disconnected flag does not show it: after
+    # extraction it is set on 40,578 nets of the same layout.
+    set broken [split [string trim [exec python3 flow/spef_parts.py $build/${from}_fast.spef]] "\n"]
     set stream [open $build/reports/${from}_broken_nets.txt w]
-    foreach net $broken {
-        puts "net extracted in parts: [$net getName]"
-        puts $stream [$net getName]
+    foreach name $broken {
+        puts "net extracted in parts: $name"
+        puts $stream $name
     }
     close $stream
     incr route_count [llength $broken]
