@@ -410,11 +410,20 @@ proc unroute {nets} {
 # The router's shorted nets, and every net that a repair left without
 # wire (unwired_nets), routed again from a new global route: connecting a
 # pin again puts the net on the incremental global route's list.
-set shorted [shorted_nets $build/reports/${from}_drc.rpt]
-foreach net [unwired_nets] {
+# A spare cell's pin is held as dont_touch, which the reconnection lifts
+# for the moment it takes.
+proc reconnect {net} {
     set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
+}
+set shorted [shorted_nets $build/reports/${from}_drc.rpt]
+foreach net [unwired_nets] {
+    reconnect $net
     lappend shorted $net
     puts "$stage: [$net getName] has no wire and is routed again"
 }
@@ -425,9 +434,7 @@ foreach name [split [string trim [read $stream]] "\n"] {
     if {$net eq "NULL"} {
         error "net $name of ${from}_broken_nets.txt is not in the database"
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    reconnect $net
     lappend shorted $net
     puts "$stage: $name was extracted in parts and is routed again"
 }
