@@ -39,8 +39,8 @@ INPUTS_place     := flow/detail_place.tcl flow/rebuffer_chains.tcl $(FUNC_SDC) $
 INPUTS_cts       := flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/clock_sides.tcl flow/rebuffer_chains.tcl $(CONSTRAINTS) $(SETTINGS)
 INPUTS_grt       := flow/grt_balance.tcl flow/clock_balance.tcl flow/global_route.tcl flow/grt_repair.tcl flow/clock_routing.tcl $(FUNC_SDC) $(SETTINGS)
 INPUTS_route     := flow/detail_route.tcl flow/clock_routing.tcl $(SETTINGS)
-INPUTS_eco       := flow/eco.sh flow/eco.tcl flow/eco_balance.tcl flow/spef_parts.py flow/clock_routing.tcl $(CONSTRAINTS) $(SETTINGS)
-INPUTS_final     := flow/final.tcl flow/stream_gds.py $(SETTINGS)
+INPUTS_eco       := flow/eco.sh flow/eco.tcl flow/eco_balance.tcl flow/clock_routing.tcl $(CONSTRAINTS) $(SETTINGS)
+INPUTS_final     := flow/final_parts.tcl flow/final.tcl flow/spef_parts.py flow/stream_gds.py $(SETTINGS)
 
 # Repair sessions after the first global route, each on a fresh global
 # route of its own: database:mode. Each func session repairs slew, load
@@ -141,6 +141,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/inputs/eco.md5
 
 # final database, DEF, netlist and parasitics, then the GDS from the DEF
 $(BUILD)/final.odb: $(BUILD)/9_eco.odb $(BUILD)/inputs/final.md5
+	$(OPENROAD) flow/final_parts.tcl 2>&1 | tee $(BUILD)/logs/9_final_parts.log
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb

@@ -168,23 +168,6 @@ if {$step eq "measure"} {
     close $report
 
     extract_corners $from
-
-    # Count the nets whose extraction falls in parts as routing violations,
-    # for the repair step to route again. On record-1's layout the tie net
-    # spare_inv_19_A, where a Via2 lands in the middle of a Metal3 segment
-    # beside a patch, extracted in two parts at every corner, and sign-off's
-    # parasitics check failed on it while drc, lvs and the router's own
-    # check passed. The database's disconnected flag does not show it: after
-    # extraction it is set on 40,578 nets of the same layout.
-    set broken [split [string trim [exec python3 flow/spef_parts.py $build/${from}_fast.spef]] "\n"]
-    set stream [open $build/reports/${from}_broken_nets.txt w]
-    foreach name $broken {
-        puts "net extracted in parts: $name"
-        puts $stream $name
-    }
-    close $stream
-    incr route_count [llength $broken]
-
     set hold [worst_hold]
     set setup [worst_setup]
     eco_report_groups $from
@@ -410,35 +393,14 @@ proc unroute {nets} {
 # The router's shorted nets, and every net that a repair left without
 # wire (unwired_nets), routed again from a new global route: connecting a
 # pin again puts the net on the incremental global route's list.
-# A spare cell's pin is held as dont_touch, which the reconnection lifts
-# for the moment it takes.
-proc reconnect {net} {
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $held
-}
 set shorted [shorted_nets $build/reports/${from}_drc.rpt]
 foreach net [unwired_nets] {
-    reconnect $net
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
     lappend shorted $net
     puts "$stage: [$net getName] has no wire and is routed again"
 }
-# Nets that the measure step's extraction broke, routed again the same way.
-set stream [open $build/reports/${from}_broken_nets.txt]
-foreach name [split [string trim [read $stream]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "net $name of ${from}_broken_nets.txt is not in the database"
-    }
-    reconnect $net
-    lappend shorted $net
-    puts "$stage: $name was extracted in parts and is routed again"
-}
-close $stream
 set touched [touched_nets $before $shorted]
 unroute $touched
 # Cells that the round added, moved or resized, for flow/eco.sh: a
@@ -475,23 +437,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Skip the router when the round left every net as it was: it would
-# spend a full pass and change nothing (record-1's rounds 9_1_func_2,
-# 9_2_bist_1 and 9_eco_1 took 16 to 18 minutes each and kept the DEF),
-# so the routes stay those of the database read. A violation left on
-# them still goes to the router, which repairs it in place.
-set stream [open $build/reports/${from}_drc.rpt]
-set violations [regexp -all -line {violation type:} [read $stream]]
-close $stream
-if {[llength $touched] == 0 && $violations == 0} {
-    file copy -force $build/reports/${from}_drc.rpt $build/reports/${stage}_drc.rpt
-    puts "$stage: no net to route again, detailed routing skipped"
-} else {
-    detailed_route \
-        -droute_end_iter $route_iterations \
-        -output_drc $build/reports/${stage}_drc.rpt \
-        -verbose 1
-}
+detailed_route \
+    -droute_end_iter $route_iterations \
+    -output_drc $build/reports/${stage}_drc.rpt \
+    -verbose 1
 puts [format "%s took %.1f minutes with %d threads" $stage [expr {([clock seconds] - $start) / 60.0}] \
     $::env(THREADS)]
 
