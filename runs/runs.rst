@@ -258,6 +258,14 @@ lanes-1      231297a,  bench on the    not run   not run    not run    not run  
                                                                                         mend, 576.0, 396.0, 288.0
                                                                                         after; 48,877, 55,744 and
                                                                                         56,687 cells synthesized
+parasitics-  231297a   detailed        +0.403    0          +0.025     0         not    record-1's 8_route again from
+1            to        route, ECO                                                run    an empty folder; one net in
+             00e8809   balance, final                                                   parts, routed again into the
+                       stage on it                                                      same wire; whole once its
+                                                                                        end-to-end segments are joined
+                                                                                        in the final stage, and
+                                                                                        sign-off's parasitics check
+                                                                                        passes on it
 ===========  ========  ==============  ========  =========  =========  ========  =====  ==============================
 
 Records:
@@ -340,3 +348,5 @@ Records:
   scan's wait, measured on the RTL with frames whose tracks all go to rescue and with the plan's worst frame.
 - ``lanes-1.rst``: the sustained workload built at two, three and four pixel lanes (``make lanes``), which missed 300
   cycles a track at four lanes until the LK unit's slot schedule was mended, and the lane table's synthesis.
+- ``parasitics-1.rst``: the tie net that sign-off's extraction read in two parts, the attempts on its wire, and the
+  final stage's join of its end-to-end segments.

@@ -29,8 +29,10 @@ register skew of 0.206, 0.262, 0.198 and 0.233 ns in groups 0 to 3 at the slow c
 shift and capture at each corner are committed, and `make handoff-timing` passes at every corner in every modelled mode, each port group reading the block's own
 slack to within 0.05 ps. Sign-off reads setup +0.624 ns and hold +0.041 ns (release 1.0: +0.703 and +0.054 ns),
 56.39 mW in func and 27.86 mW in shift, and passes drc, lvs, antenna, power, ir and 23 more checks in both variants.
-One check fails in both variants: sign-off's extraction reads one tie net of spare cells in two parts
-(`signoff/pending`, row `fte:parasitics`), so release 1.1 has not been made.
+One check fails in both variants: sign-off's extraction reads one tie net of spare cells in two parts. The final
+stage now joins the end-to-end segments of such a net, with the same shapes, and sign-off's parasitics check then
+passes (run parasitics-1). The record has not yet been renewed on the layout that the flow now builds, so release 1.1
+has not been made.
 
 ## Targets and results
 
@@ -61,7 +63,7 @@ One check fails in both variants: sign-off's extraction reads one tie net of spa
 | LVS | clean | clean, every pin and port on its net (macros as black boxes) | b7715b0, record-1 |
 | Antenna | none | none (20 nets after detailed routing, mended by the ECO stage in its balance session) | b7715b0, record-1 |
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over (sign-off's electrical check, 37 of 37 items in each variant) | b7715b0, record-1 |
-| Whole sign-off run, both variants | SIGNOFF PASS | SIGNOFF FAIL in `func` and `shift`: 28 checks pass in each; `parasitics` fails on one tie net of spare cells (open, `signoff/pending`), and `rebuilt` failed only on its stale pending row, now removed. Release 1.0 (c8c64ee) passed on route-6 | b7715b0, record-1 |
+| Whole sign-off run, both variants | SIGNOFF PASS | SIGNOFF FAIL in `func` and `shift`: 28 checks pass in each; `parasitics` fails on one tie net of spare cells, and `rebuilt` failed only on its stale pending row, now removed. The final stage now joins that net's end-to-end segments, and `parasitics` passes at every corner on a final database so built (00e8809, parasitics-1). Release 1.0 (c8c64ee) passed on route-6 | b7715b0, record-1 |
 
 The three mutants that survive at 0fb8bf9 change nothing that is seen at a port, for any inputs:
 
@@ -100,10 +102,12 @@ record-1). `doc/hold.rst` gives the endpoint tables of route-6; they have not be
 ## Release 1.1
 
 Release 1.1 has not been made. Its candidate (b7715b0) was built from an empty folder at fourteen threads and its
-record renewed (run record-1), but its sign-off ends in SIGNOFF FAIL in both variants on one net's parasitics
-(`signoff/pending`, `fte:parasitics`), so a release run with `RELEASE=1` cannot pass until that is mended. The
-release run is `make signoff RELEASE=1` (fourteen threads and seven cores a variant by default) in a fresh clone with
-an empty build folder; on this machine it takes about 6 h 50 min.
+record renewed (run record-1), but its sign-off ends in SIGNOFF FAIL in both variants on one net's parasitics. The
+extraction orders the net's wire so that one part of it is lost, and the final stage now writes the end-to-end
+segments of such a net as one segment with the same shapes, after which sign-off reads it whole (run parasitics-1,
+00e8809). The layout that the flow now builds differs from record-1's in that wire alone, and its record has not been
+renewed (`make signoff RECORD=1`). The release run is `make signoff RELEASE=1` (fourteen threads and seven cores a
+variant by default) in a fresh clone with an empty build folder; on this machine it takes about 6 h 50 min.
 
 ## Release 1.0
 
