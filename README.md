@@ -155,7 +155,7 @@ run on the placed database, and the floorplan and scan check, and it closes with
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, placement with scan stitched and ties shared, in `build/flow` |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree balanced with delay cells and repaired in all four modes at both corners; global route with diodes at the macros and repair on the routes; a second global route with antenna repair, fill and detailed route; then `final.odb`, netlist, SPEF and `final.gds` |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree balanced with delay cells and repaired in all four modes at both corners; global route with diodes at the macros and repair on the routes; a second global route with antenna repair, fill and detailed route; then `final.odb`, netlist, SPEF and `final.gds`, with the end-to-end segments of every net that the extraction reads in parts joined first (`flow/final_parts.tcl`) |
 | `make handoff` | the hand-off views in `build/handoff` from `build/flow/final.odb`, which it does not rebuild: GDS, abstract LEF, netlist, SPEF at slow and fast, a Liberty timing model of `func`, `shift` and `capture` at slow, typical and fast, the constraints of each mode and the bus stages' timing report |
 | `make handoff-copy` | copies the built abstract, timing models and constraints into `handoff/`, where they are committed |
 | `make handoff-timing`, `make handoff-timing-bad` | the integrator's timing session at each corner in each modelled mode on the committed views, port by port against the block, and its bad cases in `tests/cases` |
