@@ -105,8 +105,9 @@ Release 1.1 has not been made. Its candidate (b7715b0) was built from an empty f
 record renewed (run record-1), but its sign-off ends in SIGNOFF FAIL in both variants on one net's parasitics. The
 extraction orders the net's wire so that one part of it is lost, and the final stage now writes the end-to-end
 segments of such a net as one segment with the same shapes, after which sign-off reads it whole (run parasitics-1,
-00e8809). The layout that the flow now builds differs from record-1's in that wire alone, and its record has not been
-renewed (`make signoff RECORD=1`). The release run is `make signoff RELEASE=1` (fourteen threads and seven cores a
+00e8809). Rebuilt from an empty folder, the candidate gave record-1's DEF again up to the ECO stage's balance
+(9_0_skew), and the ECO stage is again record-1's, so the flow's layout is expected to differ from record-1's in that
+wire alone. Its ECO and final stages and its record (`make signoff RECORD=1`) have not been run to the end. The release run is `make signoff RELEASE=1` (fourteen threads and seven cores a
 variant by default) in a fresh clone with an empty build folder; on this machine it takes about 6 h 50 min.
 
 ## Release 1.0
