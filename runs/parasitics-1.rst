@@ -95,7 +95,7 @@ needs::
 
 The ECO stage of record-1 was then started again on ``8_route`` with the final stage's join in place (00e8809). Its
 balance session gave record-1's DEF (``9_0_skew`` d87acd6b, 32 minutes) and its first func measure read hold
--0.010 ns, setup +0.398 ns and no routing violation, as in record-1. It had not ended when the work was committed.
+-0.010 ns, setup +0.398 ns and no routing violation. It had not ended when the work was committed.
 
 Not run here: the rest of that ECO stage and its final stage, any sign-off check on them, the record's renewal
 (``make signoff RECORD=1``) and a release run.
