@@ -136,8 +136,8 @@ ownership check reading its owner a cycle ahead. Rows R40 to R44 are from a seve
      - A ``bist_start`` in mid-frame stopped the loader at a packet boundary. Waiting for the trailer then never
        ended, because the rest of the frame was held outside. Starting BIST anyway erased the frame's memories and
        left its output open while the source went on with the same frame.
-     - The block finishes the open frame, waits until its trailer has entered the output buffer of the result
-       stream, and only then stops the input and runs March C-.
+     - The block takes the open frame up to its FRAME_END, stops the input, waits until the frame's trailer has
+       entered the output buffer of the result stream, and only then runs March C-.
      - Bench run ``bist`` (fails if ``bist_done`` rises before the open frame's trailer, or if an input beat is
        taken after that trailer while BIST is pending)
    * - R15

@@ -100,7 +100,8 @@ Configuration
 
 A CONFIG packet writes a shadow set of settings. A further CONFIG packet overwrites the shadow set. The shadow set
 becomes active when the next FRAME_START is accepted, so a frame always runs on one set of settings, and a CONFIG packet
-sent inside frame f applies from frame f+1. A CONFIG packet never stalls the stream, except during a BIST run.
+sent inside frame f applies from frame f+1. A CONFIG packet never stalls the stream, except while the input is stopped
+for BIST (Memory BIST).
 
 ==============  ======  =======  ===========================================================================
 Field           Bits    Reset    Meaning
@@ -313,13 +314,14 @@ A rising edge of ``bist_start`` requests a March C- test of all 14 SRAMs. ``bist
 so hold each level for at least three ``core_clk`` cycles. A rising edge counts only after the pin has been seen low
 following the end of a core reset, so a level held high through a reset starts nothing.
 
-On a request the block finishes the open frame, if any, waits until its trailer has entered the output buffer of the
-result stream and then stops the input stream. The test then runs on the four memory groups in turn, ``bist_done`` rises
-at the end and stays high until the next request or core reset, and ``s_axis_tready`` returns. The input stream stops
-for the whole run, CONFIG packets included. A run keeps the active and the shadow configuration. ``bist_fail`` rises at
-the first fault and stays high until a core reset, and it is final when ``bist_done`` rises, so a fault that only the
-last read finds is already shown. A 14-bit fail register, one bit a memory, can be read through the scan chains. The
-memories' contents are lost, so the next frame must be sent whole, as every frame is.
+On a request the block takes the open frame, if any, up to its FRAME_END and then stops the input stream. The test
+starts once that frame's trailer has entered the output buffer of the result stream and runs on the four memory groups
+in turn. ``bist_done`` rises at the end and stays high until the next request or core reset, and ``s_axis_tready``
+returns. The input stays stopped until the run ends, CONFIG packets included. A run keeps the active and the shadow
+configuration. ``bist_fail`` rises at the first fault and stays high until a core reset, and it is final when
+``bist_done`` rises, so a fault that only the last read finds is already shown. A 14-bit fail register, one bit a
+memory, can be read through the scan chains. The memories' contents are lost, so the next frame must be sent whole, as
+every frame is.
 
 =====  ==========================================================================  ===============
 Group  Memories                                                                    Fail bits
